@@ -1,0 +1,509 @@
+gfec specification
+==================
+
+gfec is the echo canceller of a DAB/DAB+ on-channel repeater. It takes
+complex samples from the down-converter's ADC on the west edge, subtracts an
+adaptive estimate of the repeater's own signal coupled back from the transmit
+antenna, and drives the up-converter's DAC on the east edge. The core runs on
+one 114.688 MHz clock (8.72 ns) from a pad. One complex sample arrives every
+56 core cycles (2.048 MS/s), so every unit works in a fixed 56-cycle
+schedule.
+
+The chip is built in IHP SG13G2 with a 59-pad ring (43 signal and 16 supply
+pads). It has ``LANES`` = 4 FIR lanes of 56 taps (224 taps, 109 us span),
+nine SRAMs, full scan, memory BIST and an IEEE 1149.1 TAP. Ports, registers,
+the SPI frame and the TAP are specified in the interface document
+(``doc/interface.rst``).
+
+Signal model
+------------
+
+We write x(n) for the received sample after DC removal, y(n) for the
+transmitted sample (the DAC word pair), and s(n) for the off-air signal
+that the repeater must pass on. The antenna coupling adds a filtered copy of
+y to the input::
+
+    x(n) = s(n) + sum_k h(k) y(n - k)
+
+The chip estimates the coupled part with an FIR filter of 224 complex taps
+w(k) placed at the loop delay D::
+
+    yhat(n) = sum_{k=0}^{223} w(k) y(n - D - k)
+    e(n)    = x(n) - yhat(n)
+    y(n)    = sat(round(g e(n)))
+
+and adapts the taps by LMS, ``w(k) += mu e(n) conj(y(n - D - k))``. The
+taps model the path after the gain, so they stay valid when the gain
+changes.
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned. ``>>>`` is an
+arithmetic shift right. ``sat_N`` clips to the range of an N-bit signed
+integer. ``rnd_k(v)`` is ``(v + 2^(k-1)) >>> k``, which rounds half up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - fraction bits
+     - note
+   * - ADC word, DAC word, y
+     - 12
+     - 0
+     - sample units (LSB)
+   * - DC estimate accumulator
+     - 24
+     - 12
+     - per component
+   * - x after DC removal
+     - 12
+     - 0
+     -
+   * - tap w
+     - 16
+     - 14
+     - range -2 to 2, per component
+   * - product w y, one component
+     - 29
+     - 14
+     - exact
+   * - lane accumulator
+     - 35
+     - 14
+     - exact over 56 products
+   * - lane sum
+     - 24
+     - 8
+     - ``sat_24(rnd_6(acc))``
+   * - yhat
+     - 26
+     - 8
+     - exact sum of the lane sums
+   * - e (full)
+     - 27
+     - 8
+     - ``(x << 8) - yhat``, exact
+   * - residual e_r
+     - 16
+     - 4
+     - ``sat_16(rnd_4(e))``
+   * - gain g
+     - 16 unsigned
+     - 12
+     - 0x1000 is unity
+   * - y
+     - 12
+     - 0
+     - ``sat_12(rnd_16(e_r * g))``
+   * - scaled residual me
+     - 16
+     - 4
+     - ``rnd_a(e_r)``, or ``e_r`` when a = 0
+   * - update term u
+     - 29
+     - 4
+     - ``me * conj(yr)``, exact
+   * - tap step
+     - 17
+     - 14
+     - ``rnd_12(u)``
+
+DC removal
+~~~~~~~~~~
+
+Each component has its own 24-bit accumulator ``acc`` (reset 0), updated
+with every captured word ``r``::
+
+    acc <= acc + (((r << 12) - acc) >>> 10)
+    dc   = acc >>> 12
+    x    = DCR_EN ? sat_12(r - dc) : r
+
+The accumulator runs whether or not DC removal is enabled. The time constant
+is 1,024 samples (0.5 ms), well below the lowest DAB subcarrier spacing of
+1 kHz.
+
+FIR and output stage
+~~~~~~~~~~~~~~~~~~~~
+
+For lane L (0 to ``LANES``-1) and tap position k (0 to 55), the complex
+product is ``p = w(56L+k) * y(n - D - 56L - k)`` with
+``p_re = w_re y_re - w_im y_im`` and ``p_im = w_re y_im + w_im y_re``. The
+lane accumulator adds the 56 products exactly. The lane sum is
+``sat_24(rnd_6(acc))`` per component, yhat is the exact sum of the lane sums,
+and then, per component::
+
+    e   = (x << 8) - yhat
+    e_r = sat_16(rnd_4(e))
+    y   = muted ? 0 : sat_12(rnd_16(e_r * g))
+
+g is the effective gain of the sample (see start-up gain). A DAC word is
+counted as saturated when ``sat_12`` clips it.
+
+LMS update
+~~~~~~~~~~
+
+The step exponent a is ``MU_TRAIN`` for a sample in a training window and
+``MU_DATA`` otherwise (including while unlocked). With yr the regressor of
+the tap::
+
+    me   = (a == 0) ? e_r : rnd_a(e_r)
+    u_re = me_re yr_re + me_im yr_im
+    u_im = me_im yr_re - me_re yr_im
+    w   <= sat_16(w + rnd_12(u))         per component
+
+With the reset values (a = 6 in training, 10 in data), the step is
+2^-28 and 2^-32 in sample units, about a third of the stability bound for a
+signal of -10 dBFS over 224 taps.
+
+Sample schedule
+---------------
+
+The word timer counts the core cycles of a sample period as ``s`` = 0 to 55.
+"At ``s`` = k" means at the rising ``core_clk`` edge after which the counter
+reads k. Period n is the period in which sample n is captured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - event
+   * - 0, 28
+     - ``adc_clk`` and ``dac_clk`` rise (high for s = 0 to 13 and 28 to 41)
+   * - 1
+     - ``adc_iq`` and ``dac_iq`` fall, Q word of sample n-1 loaded into the
+       output pad register
+   * - 20
+     - input pad register captures the I word of sample n
+   * - 29
+     - ``adc_iq`` and ``dac_iq`` rise, I word of sample n loaded into the
+       output pad register
+   * - 48
+     - input pad register captures the Q word of sample n
+   * - 12 of period n-1 to 11 of period n
+     - FIR pass for yhat(n)
+   * - by 21
+     - yhat(n) at the subtractor
+   * - by 52
+     - e_r(n), both components, at the update engine
+
+``adc_iq`` is high across the ``s`` = 0 edge, which launches the I word at
+the ADC, and low across the ``s`` = 28 edge, which launches the Q word. It
+changes at s = 1 and 29, half a word away from both edges, so the ADC samples
+a settled level. ``dac_iq`` has the same waveform and is high while
+``dac_data`` holds the I word.
+
+The ADC launches a word at its ``adc_clk`` edge (s = 0 or 28) and its data is
+valid at most 110 ns later. The chip captures 20 cycles after the launch
+(174.4 ns), which leaves 64 ns of setup, and the next word is launched 8
+cycles after the capture (70 ns of hold). The output pad register loads 9
+cycles after the input pad register and the DAC captures on the next
+``dac_clk`` edge, 27 cycles (235 ns) later, against a 100 ns output budget.
+So every word leaves the DAC pins exactly 56 cycles (488.28 ns) after it
+entered at the ADC pins, in every configuration.
+
+FIR lanes and banks
+-------------------
+
+Lane L holds taps 56L to 56L+55 and its window is y(n-D-56L-k) for k = 0 to
+55. Each lane owns two 64x64 SRAMs:
+
+* the tap bank, word j holding taps 2j (bits 31:0) and 2j+1 (bits 63:32),
+  each as I in the low and Q in the high 16 bits, words 0 to 27 used;
+* the history bank, a circular store of 128 samples, two a word, each as I
+  and Q sign-extended to 16 bits. A lane keeps its 56-sample window, the two
+  samples beyond it that the update needs, and the sample being written.
+
+In each pass a lane writes its incoming sample with the bit mask, reads 28
+tap words and 28 or 29 history words (a sample pair straddles two words on
+every other pass, because the window moves by one sample), and does one
+complex MAC a cycle. Lane 0's incoming sample for the pass of yhat(m) is
+y(m-D), read from the delay line. Lane L+1's incoming sample for that pass
+is y(m-D-56L-56), which is lane L's position k = 55 in the pass of
+yhat(m-1). Lane L reads that word first in its pass, so the sample reaches
+lane L+1 a whole pass before lane L+1 reads it.
+
+Update schedule
+~~~~~~~~~~~~~~~
+
+The update engine serves one lane in the pass of yhat(m), with
+the residual e_r(m-2) and, for tap k of the lane, the regressor
+yr = y(m-2-D-56L-k). In that pass the regressor sits two positions further
+along the window (k+2) than the sample that the FIR reads with the same
+tap, so the update of tap word j waits for history word j+1, or j+2 on a
+straddle pass. The FIR of the served lane uses the taps as they were before
+the pass, and the new taps are read from the next pass on. In the served
+lane the tap bank does 28 reads and 28 writes a pass; the last writes spill
+into the odd cycles of the next pass. Every lane has the same number of
+register stages to the update engine and to the adder tree.
+
+With c the last clear point (below), the pass of yhat(m) serves lane
+``(m - c) mod LANES``.
+
+An update is skipped (the taps stay as read) when any of these holds for
+sample m-2: ``ADAPT`` is 0, the sample lies in the freeze after a clear
+point, or either DAC word of the sample was muted.
+
+Loop delay
+----------
+
+D runs from ``D_MIN`` = 2 to 512 samples. y(n) is written to the delay line
+at s = 2 of period n+1, and lane 0's sample y(m-D) is read at s = 3 of
+period m-1, before the pass of yhat(m) starts, so D = 2 needs no bypass. D = 1 is impossible because y(m-1) leaves
+the output stage after the pass of yhat(m) has begun.
+
+The delay line is a 512x32 SRAM holding y(n) at address n mod 512, I in bits
+11:0 and Q in bits 27:16, each sign-extended to 16 bits. Each period it does
+one write, one read for lane 0 and up to eight reads for the estimator.
+
+D in use (``D_CUR``) comes from ``D_REG`` when ``EST_EN`` is 0, and from the
+estimator when ``EST_EN`` is 1 and a delay has been accepted. Until then it
+is ``D_REG``. Both sources are clamped to ``D_MIN`` to 512.
+
+Clear points
+~~~~~~~~~~~~
+
+A clear point c is a sample at which the taps are set to zero. It happens
+after every reset and BIST run (c is the first live sample), when ``CLEAR``
+is written, and when D changes. From c on:
+
+* yhat(m) for m >= c uses the new D;
+* yhat(m) is zero for c <= m < c + 256 (the freeze), while the update
+  engine writes zero to every tap of the lane that it serves, so all taps
+  are zero long before the freeze ends;
+* updates with e_r(n) for n < c + 254 are skipped, so the first update runs
+  in the pass of yhat(c+256), when every lane's window and regressors hold
+  only samples taken with the new D;
+* the effective gain returns to ``GAIN_START`` (see start-up gain).
+
+A ``D_REG`` or ``CLEAR`` write (or an ``EST_EN`` change that changes D) is
+taken at the next s = 0, and the clear point is the sample captured in the
+following period. A delay accepted by the estimator applies at the next
+frame boundary: the clear point is the first sample of the frame.
+
+Start-up gain
+~~~~~~~~~~~~~
+
+A repeater whose gain exceeds its isolation oscillates with zero taps. So
+after every clear point the effective gain is ``GAIN_START`` (reset 1/16,
+-24 dB). It becomes ``GAIN`` from the first sample after a training window
+that lies wholly after the clear point, during which ``LOCK`` was high and D
+was accepted (or ``EST_EN`` is 0). The gain then stays at ``GAIN`` until the
+next clear point. A loss of lock does not lower it.
+
+Frame timing
+------------
+
+A DAB mode I frame has 196,608 samples at 2.048 MS/s (96 ms): a null symbol
+of 2,656 samples and 76 symbols of 2,552, the first being the phase
+reference symbol (PRS). The lengths are registers (``FRAME_LEN``,
+``NULL_LEN``, ``SYMBOL_LEN``) with the mode I values at reset, so modes II to
+IV and short test frames are also served.
+
+Power detection, per sample, on x::
+
+    p      = x_re^2 + x_im^2                        (23 bits unsigned)
+    s_acc <= s_acc + p - (s_acc >> 5)               (28 bits, short term)
+    l_acc <= l_acc + p - (l_acc >> 12)              (35 bits, long term)
+    dip    = ((s_acc >> 5) << NULL_SHIFT) < (l_acc >> 12)
+
+``NULL_SHIFT`` (reset 3) sets the dip threshold at 2^-NULL_SHIFT of the long
+term power (-9 dB).
+
+The frame counter f runs from 0 to frame length - 1, with f = 0 the first
+sample of the null. A null end is the first sample without a dip after at
+least ``NULL_LEN``/2 consecutive dip samples.
+
+* Unlocked: a null end sets f to ``NULL_LEN``. A second null end within
+  16 samples of f = ``NULL_LEN`` one frame later sets ``LOCK``.
+* Locked: a null end within 16 samples of f = ``NULL_LEN`` sets f to
+  ``NULL_LEN`` again. A frame with no such null end is a miss, and four
+  misses in a row clear ``LOCK``.
+
+While locked, the training window is f < ``NULL_LEN`` + ``SYMBOL_LEN`` (the
+null and the PRS) and the rest is the data window. A frame boundary is the
+sample with f = 0. While unlocked every sample is in the data window.
+
+Loop-delay estimator
+--------------------
+
+The estimator measures lags m from ``EST_LAG_MIN`` to ``EST_LAG_MAX``
+(clamped to ``D_MIN`` to 511), eight a frame, so a full sweep of 510 lags
+takes 64 frames (6.1 s). In each locked frame it accumulates, over the
+samples with 64 <= f < ``NULL_LEN`` - 64 and for its eight lags::
+
+    C(m) += x(n) conj(y(n-m))          (complex, 38 bits per component)
+    E(m) += |y(n-m)|^2                 (36 bits unsigned)
+
+Lags are normalised by their y energy and compared exactly as integers::
+
+    P(m) = (C_re >>> 16)^2 + (C_im >>> 16)^2
+    Q(m) = (E >> 16) + 1
+    m beats b  when  P(m) Q(b) > P(b) Q(m)
+
+Lags are compared in increasing order, so the lower lag wins a tie. A frame
+in which ``mute`` was active during the window is discarded and its lags are
+measured again in the next frame. After the last lag of a sweep the sweep's
+peak p is known. With the guard ``EST_GUARD`` (reset 16) and the hold range
+``EST_HOLD`` (reset 8):
+
+* the candidate delay is ``max(D_MIN, p - EST_GUARD)``, so the window begins
+  before the strongest path and covers any earlier, weaker path and the
+  leading side of a fractional delay;
+* while a delay is accepted and p lies within ``EST_HOLD`` of
+  D + ``EST_GUARD``, D is kept. A delay between two samples therefore does
+  not move D back and forth;
+* otherwise the candidate is accepted when the previous complete sweep's
+  peak was within one lag of p. The new D applies at the next frame
+  boundary, which is a clear point.
+
+The estimator runs only while ``LOCK`` is high. With ``EST_EN`` = 0 it still
+sweeps and reports ``EST_PEAK`` but does not change D.
+
+Memories, BIST and zero fill
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - use
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 2 x ``LANES``
+     - tap and history bank of each lane
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 1
+     - delay line
+
+Every ``A_DOUT`` goes straight into a register at its pin; the datapath and
+the BIST compare both read that register. Functional requests are applied
+to the macro pins in the cycle before the edge that samples them, and the
+read data is in the pin register after the following edge. ``A_DLY`` is tied
+to 1.
+
+March C- runs on all nine macros in parallel through their BIST ports, over
+addresses 0 to 511. A macro ignores addresses beyond its depth, which keeps
+the march order on each macro::
+
+    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+That is 10 operations a word, 5,120 cycles a data background for the 512
+addresses. Four backgrounds (solid, alternate bits, bit pairs and nibbles,
+with their complements) take 20,480 cycles. A run takes less than 22,000
+cycles with the idle cycles and the zero fill, under the 50,000-cycle limit.
+
+The datasheet allows no access in the cycle before or after ``A_BIST_EN``
+changes. BIST therefore first takes the datapath down (functional
+``A_MEN`` low and the lane clocks gated), waits an idle cycle, raises
+``A_BIST_EN``, waits another, runs, and leaves the same way. With the
+datapath stopped, BIST draws less than a training window.
+
+The macros power up with random contents and BIST leaves its last background
+in them. After every core reset and every BIST run the controller writes
+zero to every word of every macro in parallel through the BIST ports
+(512 cycles), with the DAC words held at zero. The datapath becomes live at
+the first s = 0 after the fill. After a core reset the fill ends within 560
+cycles, so the datapath becomes live at s = 0 of period 10, counting the
+period that begins when the core reset is released as period 0. Sample 0 is
+the sample captured in that period, and it is a clear point.
+
+A write of ``RESTART`` restarts the datapath with the register file kept.
+The command is taken at the next s = 0, which starts period q. The datapath
+is held in reset, the fill runs as after a core reset, and the datapath
+becomes live at s = 0 of period q+10 with sample 0 captured in that period.
+A BIST run restarts the datapath in the same way. Frame timing and the
+estimator restart too, so lock is acquired again.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - modes
+   * - ``core_clk``
+     - pad
+     - 8.72 ns (40 ns in shift and capture)
+     - all
+   * - ``word_clk``
+     - divider register, core/28
+     - 244.16 ns
+     - func, mbist
+   * - ``adc_clk``, ``dac_clk``
+     - forwarded on their ports
+     - 244.16 ns
+     - func, mbist
+   * - ``spi_sck``
+     - pad, asynchronous
+     - 50 ns
+     - func, mbist, jtag
+   * - ``jtag_tck``
+     - pad, asynchronous
+     - 100 ns
+     - func, mbist, jtag
+
+Every datapath register runs on ``core_clk``. The word clock is only driven
+out, and units decode the word timer's count. In ``test_mode`` a clock mux
+replaces ``spi_sck`` and ``jtag_tck`` by ``core_clk``, so scan needs one
+clock. Each lane's logic is behind a clock gate that is closed while the
+datapath is not live. Every crossing between clocks goes through a two-flop
+synchroniser or a handshake behind one.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_n`` low
+     - core, register file, SPI logic, word timer; starts the zero fill
+     - 4 ``core_clk`` cycles, with ``spi_sck`` idle
+   * - ``spi_cs_n`` high
+     - SPI bit counter and MISO enable only
+     - one ``spi_sck`` period (50 ns)
+   * - ``jtag_trst_n`` low, or Test-Logic-Reset
+     - TAP controller, instruction register (to IDCODE)
+     - 2 ``jtag_tck`` periods, or five TCK cycles with TMS high
+
+``rst_n`` is asserted asynchronously and released through a two-flop reset
+synchroniser on ``core_clk``. The SPI logic is released by the same
+synchronised reset while SCK is idle, so the first edges of a frame are not
+lost. The received SPI word and its request toggle sit in ``spi_sck``
+registers that only ``rst_n`` clears, so a host that raises ``spi_cs_n``
+right after the last edge does not lose a write. ``jtag_trst_n`` and
+Test-Logic-Reset reset the TAP alone, so the core can stay in reset during
+boundary scan. The board holds ``jtag_trst_n`` low at power-up, because the
+pads have no pull resistors.
+
+While a logic block is in reset its port accepts nothing: SPI frames during
+``rst_n`` low are ignored and MISO stays high-impedance, ADC words are not
+captured and the DAC words are zero until the datapath is live, and the TAP
+stays in Test-Logic-Reset while ``jtag_trst_n`` is low.
+
+``mute`` is synchronised by two flops and takes effect at the next load of
+the output pad register, so a DAC word never changes between its edges. A
+change of the pin at least four core cycles before a load edge applies at
+that load. ``scan_en`` acts only while ``test_mode`` is high.
+
+Test modes
+----------
+
+In ``test_mode`` every asynchronous reset comes straight from ``rst_n`` and
+the TAP's instruction decode is forced to its normal state, so shifting the
+TAP's own registers can't switch the boundary cells under the scan pins.
+Scan has eight chains, balanced within one flop and ordered by placement
+from west to east, chain i from ``adc_data[i]`` to ``dac_data[i]``. Scan
+flops are ``sg13g2_sdfrbpq_1``, clock gates ``sg13g2_slgcp_1`` with the test
+enable on the qualified scan enable, and a lockup latch
+(``sg13g2_dllrq_1``) goes wherever a chain passes between the core, SPI and
+TCK domains. Scan capture is timed at the 25 MHz shift clock (stuck-at test);
+MBIST runs at the core clock.
