@@ -114,12 +114,13 @@ integer. ``rnd_k(v)`` is ``(v + 2^(k-1)) >>> k``, which rounds half up.
 DC removal
 ~~~~~~~~~~
 
-Each component has its own 24-bit accumulator ``acc`` (reset 0), updated
-with every captured word ``r``::
+Each component has its own 24-bit accumulator ``acc`` (reset 0). For every
+captured word ``r``, x is formed with the accumulator as it was before the
+word, and the accumulator is then updated::
 
-    acc <= acc + (((r << 12) - acc) >>> 10)
     dc   = acc >>> 12
     x    = DCR_EN ? sat_12(r - dc) : r
+    acc <= acc + (((r << 12) - acc) >>> 10)
 
 The accumulator runs whether or not DC removal is enabled. The time constant
 is 1,024 samples (0.5 ms), well below the lowest DAB subcarrier spacing of
@@ -242,9 +243,10 @@ register stages to the update engine and to the adder tree.
 With c the last clear point (below), the pass of yhat(m) serves lane
 ``(m - c) mod LANES``.
 
-An update is skipped (the taps stay as read) when any of these holds for
-sample m-2: ``ADAPT`` is 0, the sample lies in the freeze after a clear
-point, or either DAC word of the sample was muted.
+An update is skipped (the taps stay as read) when ``ADAPT`` is 0, when the
+pass lies in the freeze after a clear point (m < c + 256), or when either
+DAC word of sample m-2 was muted. ``ADAPT`` and the step exponents are taken
+at s = 0, so the pass of yhat(m) uses the values of period m-1.
 
 Loop delay
 ----------
@@ -287,11 +289,18 @@ Start-up gain
 ~~~~~~~~~~~~~
 
 A repeater whose gain exceeds its isolation oscillates with zero taps. So
-after every clear point the effective gain is ``GAIN_START`` (reset 1/16,
--24 dB). It becomes ``GAIN`` from the first sample after a training window
-that lies wholly after the clear point, during which ``LOCK`` was high and D
-was accepted (or ``EST_EN`` is 0). The gain then stays at ``GAIN`` until the
-next clear point. A loss of lock does not lower it.
+after every clear point the effective gain is ``GAIN_START`` (reset 1/4,
+-12 dB). A training window qualifies when it starts (f = 0) at or after the
+clear point and D is accepted (or ``EST_EN`` is 0) on every sample of it.
+If n is the first sample after a qualifying window, the gain becomes
+``GAIN`` from sample n+1. The output stage learns that the window has ended
+from the flag of sample n, after the I word of sample n has left, so sample n
+itself still has the start-up gain. The gain then stays at ``GAIN`` until
+the next clear point. A loss of lock does not lower it.
+
+Note that the taps adapt more slowly at the start-up gain, since the
+regressors scale with the gain. ``GAIN_START`` must keep the loop gain below
+one with zero taps, and no lower than that.
 
 Frame timing
 ------------
@@ -304,27 +313,45 @@ IV and short test frames are also served.
 
 Power detection, per sample, on x::
 
-    p      = x_re^2 + x_im^2                        (23 bits unsigned)
+    p      = min(x_re^2 + x_im^2, 2^23 - 1)         (23 bits unsigned)
     s_acc <= s_acc + p - (s_acc >> 5)               (28 bits, short term)
     l_acc <= l_acc + p - (l_acc >> 12)              (35 bits, long term)
     dip    = ((s_acc >> 5) << NULL_SHIFT) < (l_acc >> 12)
 
+The dip of sample n uses both accumulators after they have taken p(n).
+
 ``NULL_SHIFT`` (reset 3) sets the dip threshold at 2^-NULL_SHIFT of the long
 term power (-9 dB).
 
-The frame counter f runs from 0 to frame length - 1, with f = 0 the first
-sample of the null. A null end is the first sample without a dip after at
-least ``NULL_LEN``/2 consecutive dip samples.
+A 12-bit counter, saturating at 4,095, counts consecutive dip samples. A
+null end is a sample without a dip after at least ``NULL_LEN``/2 dip
+samples (integer division).
 
-* Unlocked: a null end sets f to ``NULL_LEN``. A second null end within
-  16 samples of f = ``NULL_LEN`` one frame later sets ``LOCK``.
-* Locked: a null end within 16 samples of f = ``NULL_LEN`` sets f to
-  ``NULL_LEN`` again. A frame with no such null end is a miss, and four
-  misses in a row clear ``LOCK``.
+The frame counter f runs from 0 to frame length - 1 and advances by one
+every sample, f = 0 being the first sample of the null. It is 0 for sample
+0. Write f' for the advanced count of sample n, and call sample n in place
+when ``|f' - NULL_LEN| <= 16``.
 
-While locked, the training window is f < ``NULL_LEN`` + ``SYMBOL_LEN`` (the
-null and the PRS) and the rest is the data window. A frame boundary is the
-sample with f = 0. While unlocked every sample is in the data window.
+* Unlocked: a null end sets f to ``NULL_LEN`` and arms the search. A null
+  end that is in place while armed sets ``LOCK``. A null end out of place
+  re-arms the search at its own position.
+* Locked: only a null end in place sets f to ``NULL_LEN``. The miss check
+  is made at the sample whose advanced count f' is ``NULL_LEN`` + 17 and
+  that is no null end. It counts a miss unless a null end has been taken
+  since the last check or since lock was gained, and a hit clears the miss
+  count. The fourth miss in a row clears ``LOCK`` at that sample and disarms
+  the search, so two null ends are needed to lock again.
+
+The frame length, ``NULL_LEN``, ``SYMBOL_LEN`` and ``NULL_SHIFT`` are taken
+at each s = 0 and apply to that period's sample. A change while locked can
+misplace one frame boundary or window.
+
+While locked, the training window is the null, f < ``NULL_LEN``. There the
+direct signal is absent and the input holds the echo and noise alone, so the
+large step converges without the signal's own disturbance. The rest of the
+frame is the data window. A frame boundary is the sample with f = 0. While
+unlocked every sample is in the data window. The lock and training flags of
+sample n are taken after sample n has been processed.
 
 Loop-delay estimator
 --------------------
@@ -339,13 +366,19 @@ samples with 64 <= f < ``NULL_LEN`` - 64 and for its eight lags::
 
 Lags are normalised by their y energy and compared exactly as integers::
 
-    P(m) = (C_re >>> 16)^2 + (C_im >>> 16)^2
-    Q(m) = (E >> 16) + 1
+    P(m) = (C_re >>> 8)^2 + (C_im >>> 8)^2         (61 bits unsigned)
+    Q(m) = (E >> 8) + 1                             (28 bits)
     m beats b  when  P(m) Q(b) > P(b) Q(m)
 
-Lags are compared in increasing order, so the lower lag wins a tie. A frame
-in which ``mute`` was active during the window is discarded and its lags are
-measured again in the next frame. After the last lag of a sweep the sweep's
+y before sample 0 and muted words read as zero. Lags are compared in
+increasing order, so the lower lag wins a tie. A frame counts only when
+``LOCK`` is high and no word is muted on every sample of its window.
+Otherwise it is discarded and its lags are measured again in the next frame.
+A loss of lock restarts the sweep from ``EST_LAG_MIN``, forgets the
+previous sweep's peak and drops a delay that is waiting for its frame
+boundary. An accepted delay stays accepted. The lag range is taken at the
+first window sample of each sweep, and the first lag of a sweep is its best
+until another beats it. After the last lag of a sweep the sweep's
 peak p is known. With the guard ``EST_GUARD`` (reset 16) and the hold range
 ``EST_HOLD`` (reset 8):
 
@@ -353,14 +386,21 @@ peak p is known. With the guard ``EST_GUARD`` (reset 16) and the hold range
   before the strongest path and covers any earlier, weaker path and the
   leading side of a fractional delay;
 * while a delay is accepted and p lies within ``EST_HOLD`` of
-  D + ``EST_GUARD``, D is kept. A delay between two samples therefore does
+  D + ``EST_GUARD`` (D being the estimator's own accepted delay), D is
+  kept. A delay between two samples therefore does
   not move D back and forth;
 * otherwise the candidate is accepted when the previous complete sweep's
   peak was within one lag of p. The new D applies at the next frame
-  boundary, which is a clear point.
+  boundary, where ``D_ACCEPTED`` rises. That sample is a clear point when
+  the new D differs from D in use, and not otherwise.
 
-The estimator runs only while ``LOCK`` is high. With ``EST_EN`` = 0 it still
-sweeps and reports ``EST_PEAK`` but does not change D.
+The estimator runs only while ``LOCK`` is high. Its decisions are made
+whatever ``EST_EN`` is, but D in use is the estimator's accepted delay only
+while ``EST_EN`` is 1. D in use is chosen at every s = 0 and is ``D_REG``
+(clamped to 2 to 512) until a delay is accepted. A pending delay applies at
+the s = 0 of period c-1 while ``LOCK`` is high and f(c-2) is the frame
+length minus 2, so c is the first sample of the next frame. A ``CLEAR``
+write while the datapath is not live is dropped.
 
 Memories, BIST and zero fill
 ----------------------------
@@ -485,7 +525,9 @@ boundary scan. The board holds ``jtag_trst_n`` low at power-up, because the
 pads have no pull resistors.
 
 While a logic block is in reset its port accepts nothing: SPI frames during
-``rst_n`` low are ignored and MISO stays high-impedance, ADC words are not
+``rst_n`` low are ignored and MISO stays high-impedance, a frame already
+under way when ``rst_n`` rises is ignored too (so the host keeps
+``spi_cs_n`` high for at least 50 ns after ``rst_n`` rises), ADC words are not
 captured and the DAC words are zero until the datapath is live, and the TAP
 stays in Test-Logic-Reset while ``jtag_trst_n`` is low.
 
@@ -507,3 +549,72 @@ enable on the qualified scan enable, and a lockup latch
 (``sg13g2_dllrq_1``) goes wherever a chain passes between the core, SPI and
 TCK domains. Scan capture is timed at the 25 MHz shift clock (stuck-at test);
 MBIST runs at the core clock.
+
+Floorplan
+---------
+
+The core is square and sized for 53% utilization, counting standard cells,
+taps and macros over the core area. The first synthesis sets the exact size
+(see the run records). The plan's budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - 8 banks of 784.48 x 64.36 um
+     - 403,900
+   * - delay line, 416.64 x 191.34 um
+     - 79,700
+   * - 5,000 scan flops at 63.5 um2
+     - 317,000
+   * - 27,000 other cells at about 10 um2
+     - 270,000
+   * - clock tree, hold cells and repair, about 15%
+     - 90,000
+
+That is about 1,160,000 um2, so a core of about 1.48 mm a side at 53%. With
+the pad ring (180 um pads, 70 um bond pads and the seal ring) the die is
+about 2.2 mm. The west and east pad rows carry 18 pads of 80 um, 1,440 um of
+the 1,580 um between the corner cells.
+
+* The lane banks form one column, 784 um wide, from the north edge of the
+  core to the south edge, 225 um from its west edge. From north to south:
+  T0, C0, H0, H1, C1, T1, corridor, T2, C2, H2, H3, C3, T3, with T a tap
+  bank, H a history bank and C the channel that holds the lane's logic.
+  Banks that face a channel put their pins on it (R0 above the channel, MX
+  below). Banks of neighbouring lanes meet back to back, 10 um apart under a
+  placement blockage.
+* Eight banks take 515 um, the two back-to-back gaps 20 um and the corridor
+  140 um, which leaves about 200 um for each channel. With a 10 um halo at
+  each pin edge a channel has 180 um of rows (141,000 um2) for a lane of
+  about 80,000 um2, 57% full.
+* The corridor runs the full width of the core at mid height. It carries the
+  subtractor path from the ADC registers on the west edge through the adder
+  tree and the update engine at the centre of the column to the output stage
+  and the DAC registers on the east edge.
+* A 25 um flank on each side of the column stays free of cells, for routes
+  along it.
+* The west strip, 200 um wide, holds the receive front end, frame timing,
+  the SPI target and the register file at its north end, and the TAP and
+  BIST sequencer at its south end.
+* The east strip, about 445 um wide, holds the delay-line SRAM against the
+  north edge of the core with its pins facing south, the estimator below it,
+  and the output stage where the corridor meets it.
+* Only TopMetal1 runs north-south over a bank, since the banks block Metal1
+  to Metal4 and Metal5 carries their straps. That gives about 150 tracks
+  over a bank, and each flank adds about 100 on Metal2 and Metal4. The wires
+  that cross T1 or T2 are one update bus (about 100), one half sum (48) and
+  the hand-over between lanes 1 and 2 (24), about 170 in all, registered at
+  each channel.
+
+Power
+-----
+
+A ring on TopMetal1 and TopMetal2 joins the four core VDD/VSS pad pairs, one
+on each side. The grid is TopMetal2 straps one way and TopMetal1 the other,
+with Metal5 straps over each macro to its Metal4 pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) and the cells' Metal1 rails below. The IR limit is
+2% per rail at 1.25 times the power of a training window with all lanes, the
+update engine and every SRAM busy. Static drop is linear in current, so the
+drop at the workload's own power is held to 1.6%.

@@ -1,4 +1,4 @@
-include = "signoff/gfec.limits.toml"
+include = ["signoff/gfec.limits.toml", "signoff/gfec_timing.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,107 @@
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/gfec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/gfec_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/gfec_shift.sdc", "flow/sdc/gfec_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/sdc/gfec_mbist.sdc"]
+
+[[mode]]
+name = "jtag"
+sdc = ["flow/sdc/gfec_jtag.sdc"]
+
+# PADS
+[[timing.macro_pin]]
+name = [
+  "u_pad_adc_clk.u_cell/pad",
+  "u_pad_adc_iq.u_cell/pad",
+  "u_pad_dac_clk.u_cell/pad",
+  "u_pad_dac_iq.u_cell/pad",
+  "u_pad_dac_data_*.u_cell/pad",
+  "u_pad_spi_miso.u_cell/pad",
+  "u_pad_irq.u_cell/pad",
+  "u_pad_jtag_tdo.u_cell/pad",
+]
+reason = "The board puts 10 pF on every output. sg13g2_IOPadTriOut16mA states 2.2 pF as its limit, but its delay and slew tables run to 10 pF, so the pins are held to the tables' range."
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "In test_mode every asynchronous reset comes straight from the rst_n pin, which the tester drives in step with the scan clock."
+
+[[crossing]]
+scheme = "other"
+from = ["adc_data", "spi_cs_n", "spi_mosi", "rst_n", "mute"]
+modes = ["jtag"]
+reason = "Under EXTEST the board drives every pin from its own boundary register, and what the core and the SPI logic take from the pins is not used until the next reset."
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["g_bsr_*"]
+reason = "SAMPLE and EXTEST capture the pins and the core outputs on TCK without a synchroniser, as IEEE 1149.1 allows. The captured bit only leaves on TDO."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist", "jtag"]
+reason = "The chip reset, released through gfec_reset_sync on core_clk."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_reset_sync.released*"]
+to = ["u_core.u_spi_target.*"]
+reason = "The synchronised core reset also clears the SPI logic. The host keeps SCK idle while rst_n is low and until the core is out of reset, so the release meets no SCK edge."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mute"]
+reason = "An outside pin, asynchronous to every clock."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n", "u_core.u_spi_target.request_toggle*"]
+reason = "The SPI select and the request toggle of each received frame, each into its own gfec_sync on core_clk."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_target.host_write*", "u_core.u_spi_target.host_address*"]
+reason = "The received word is written before its request toggle and held until the next frame completes."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_target.read_data*"]
+to = ["u_core.u_spi_target.miso_shift*"]
+reason = "The core fetches the read word within the turnaround bit of a read frame and holds it until the next request, so it is stable for a whole SCK period before the edge that loads it. An assertion in gfec_spi_target checks the order."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_start_req*", "u_core.u_mbist_ctrl.start_ack*", "u_core.u_mbist_ctrl.busy*", "u_core.u_mbist_ctrl.done*"]
+reason = "Four-phase MBIST start handshake between TCK and core_clk, and the run flags read by MBIST_STATUS."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist_ctrl.cycles*", "u_core.u_mbist_ctrl.pass*"]
+reason = "The MBIST result is written in the cycle that done rises and held until the next run. The TAP captures it only behind its synchronised copy of done."
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "Scan chains are stitched after placement, from adc_data[7:0] to dac_data[7:0]. Functional mode holds both test pins low."
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "sg13g2_dllrq_1 lockup latches where a scan chain passes between the core, SPI and TCK domains."
