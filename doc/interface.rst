@@ -361,7 +361,7 @@ them are ignored. Reads have no side effects.
    * - 0x07
      - GAIN_START
      - RW
-     - 0x0100
+     - 0x0400
      - unsigned Q4.12
    * - 0x08
      - MU

@@ -106,7 +106,7 @@ does nothing, and a request that arrives during a fill or a run is served
 after it. Capture-DR of MBIST_CTRL reads back the pending request.
 
 A run stops the datapath, runs March C- with four data backgrounds on all
-nine macros in parallel, writes zero to every word, and restarts the
+seven macros in parallel, writes zero to every word, and restarts the
 datapath as after a RESTART command. It takes 21,010 ``core_clk`` cycles,
 about 183 us at 114.688 MHz. The result stays in the core until the next
 run or core reset.
@@ -129,6 +129,9 @@ run or core reset.
    * - 26:11
      - CYCLES
      - ``core_clk`` cycles of the last run, saturating at 0xFFFF
+
+Macro 2L is the tap bank of lane L, macro 2L+1 its history bank and macro 8
+the delay line. With three lanes, macros 6 and 7 do not exist and read 1.
 
 PASS and CYCLES read zero while DONE is 0. DONE and BUSY pass through
 two-flop synchronisers on ``jtag_tck``, and the result fields are captured

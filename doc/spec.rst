@@ -10,10 +10,9 @@ one 114.688 MHz clock (8.72 ns) from a pad. One complex sample arrives every
 schedule.
 
 The chip is built in IHP SG13G2 with a 59-pad ring (43 signal and 16 supply
-pads). It has ``LANES`` = 4 FIR lanes of 56 taps (224 taps, 109 us span),
-nine SRAMs, full scan, memory BIST and an IEEE 1149.1 TAP. Ports, registers,
-the SPI frame and the TAP are specified in the interface document
-(``doc/interface.rst``).
+pads). It has ``LANES`` = 3 FIR lanes of 56 taps (168 taps, 82 us span),
+seven SRAMs, full scan, memory BIST and an IEEE 1149.1 TAP. Ports, registers,
+the SPI frame and the TAP are specified in the interface document.
 
 Signal model
 ------------
@@ -25,10 +24,11 @@ y to the input::
 
     x(n) = s(n) + sum_k h(k) y(n - k)
 
-The chip estimates the coupled part with an FIR filter of 224 complex taps
+The chip estimates the coupled part with an FIR filter of 56 ``LANES``
+complex taps
 w(k) placed at the loop delay D::
 
-    yhat(n) = sum_{k=0}^{223} w(k) y(n - D - k)
+    yhat(n) = sum_{k=0}^{56 LANES - 1} w(k) y(n - D - k)
     e(n)    = x(n) - yhat(n)
     y(n)    = sat(round(g e(n)))
 
@@ -157,7 +157,7 @@ the tap::
 
 With the reset values (a = 6 in training, 10 in data), the step is
 2^-28 and 2^-32 in sample units, about a third of the stability bound for a
-signal of -10 dBFS over 224 taps.
+signal of -10 dBFS over 168 taps.
 
 Sample schedule
 ---------------
@@ -197,13 +197,83 @@ a settled level. ``dac_iq`` has the same waveform and is high while
 ``dac_data`` holds the I word.
 
 The ADC launches a word at its ``adc_clk`` edge (s = 0 or 28) and its data is
-valid at most 110 ns later. The chip captures 20 cycles after the launch
-(174.4 ns), which leaves 64 ns of setup, and the next word is launched 8
-cycles after the capture (70 ns of hold). The output pad register loads 9
-cycles after the input pad register and the DAC captures on the next
-``dac_clk`` edge, 27 cycles (235 ns) later, against a 100 ns output budget.
-So every word leaves the DAC pins exactly 56 cycles (488.28 ns) after it
+valid at most 110 ns later. The chip captures 20 cycles after the launch,
+and the next word is launched 8 cycles after the capture. The output pad
+register loads 9 cycles after the input pad register and the DAC captures
+on the next ``dac_clk`` edge, 27 cycles later. The margins are derived under
+"Sizes and margins". So every word leaves the DAC pins exactly 56 cycles (488.28 ns) after it
 entered at the ADC pins, in every configuration.
+
+Datapath timing
+~~~~~~~~~~~~~~~
+
+Inside the core every unit decodes the counter. A register "at s = k" holds
+its new value while the counter reads k. A macro request "at s = k" is on
+the macro pins while the counter reads k and is sampled by the edge that
+follows. For the sample period of x(n):
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - unit
+     - event
+   * - 0
+     - all
+     - register settings taken for this period, clear point pulse
+   * - 2
+     - delay line
+     - write of y(n-1) on the pins
+   * - 3
+     - delay line
+     - lane 0 read of y(n+1-D) on the pins
+   * - 6
+     - delay line
+     - y(n+1-D) in lane 0's input register
+   * - 9 to 16
+     - delay line
+     - estimator reads on the pins, one lag a cycle
+   * - 11
+     - FIR lanes
+     - last cycle of the pass of yhat(n), every lane takes its incoming
+       sample for the next pass
+   * - 12
+     - FIR lanes
+     - first cycle of the pass of yhat(n+1)
+   * - 17
+     - FIR lanes, update engine
+     - lane sums of yhat(n), scaled residual of e_r(n-1) for the pass of
+       yhat(n+1)
+   * - 18
+     - adder tree
+     - half sums
+   * - 19
+     - adder tree
+     - yhat(n), zero inside the freeze
+   * - 22
+     - receive front end
+     - x_re(n) after DC removal
+   * - 23 to 28
+     - output stage
+     - I word: difference, residual, two gain partial products, product,
+       rounded and saturated word
+   * - 50
+     - receive front end
+     - x_im(n) after DC removal
+   * - 51 to 0
+     - output stage
+     - Q word, same stages
+   * - 52
+     - output stage
+     - e_r(n), both components, to the update engine
+   * - 54
+     - frame timing
+     - lock and training flags of sample n
+
+The output stage takes yhat three cycles after it settles, and the
+residual and the words of one sample share every pipeline stage, the I
+word 28 cycles ahead of the Q word. ``mute`` is sampled at s = 28 and 0,
+one cycle ahead of each load of the output pad register.
 
 FIR lanes and banks
 -------------------
@@ -218,9 +288,10 @@ Lane L holds taps 56L to 56L+55 and its window is y(n-D-56L-k) for k = 0 to
   samples beyond it that the update needs, and the sample being written.
 
 In each pass a lane writes its incoming sample with the bit mask, reads 28
-tap words and 28 or 29 history words (a sample pair straddles two words on
-every other pass, because the window moves by one sample), and does one
-complex MAC a cycle. Lane 0's incoming sample for the pass of yhat(m) is
+tap words and 28 history words, and does one complex MAC a cycle. The window
+moves by one sample a pass, so on every other pass (the straddle pass) a tap
+word's two samples lie in two history words; the lane then keeps the last
+sample from a register instead of reading a 29th word. Lane 0's incoming sample for the pass of yhat(m) is
 y(m-D), read from the delay line. Lane L+1's incoming sample for that pass
 is y(m-D-56L-56), which is lane L's position k = 55 in the pass of
 yhat(m-1). Lane L reads that word first in its pass, so the sample reaches
@@ -233,8 +304,9 @@ The update engine serves one lane in the pass of yhat(m), with
 the residual e_r(m-2) and, for tap k of the lane, the regressor
 yr = y(m-2-D-56L-k). In that pass the regressor sits two positions further
 along the window (k+2) than the sample that the FIR reads with the same
-tap, so the update of tap word j waits for history word j+1, or j+2 on a
-straddle pass. The FIR of the served lane uses the taps as they were before
+tap. The update engine makes no bank reads of its own: its regressor is the
+FIR's sample stream delayed by two taps, and the regressors of taps 54 and
+55 sit in the hand-over registers. The FIR of the served lane uses the taps as they were before
 the pass, and the new taps are read from the next pass on. In the served
 lane the tap bank does 28 reads and 28 writes a pass; the last writes spill
 into the odd cycles of the next pass. Every lane has the same number of
@@ -247,6 +319,103 @@ An update is skipped (the taps stay as read) when ``ADAPT`` is 0, when the
 pass lies in the freeze after a clear point (m < c + 256), or when either
 DAC word of sample m-2 was muted. ``ADAPT`` and the step exponents are taken
 at s = 0, so the pass of yhat(m) uses the values of period m-1.
+
+Pass timing and bank ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We count the cycles of a pass as c = 0 to 55, with c = s - 12 modulo 56.
+The pass of yhat(m) runs from s = 12 of period m-1 to s = 11 of period m,
+and every lane runs its pass in the same cycles. Each lane counts its
+passes from the live start, so the pass of yhat(m) has the parity of m,
+with sample 0 the first live sample.
+
+In the history bank, position p (modulo 128) is held in word p/2, in the
+low half for even p and in the high half for odd p. In the pass of yhat(m)
+the incoming sample is written to position m and tap k uses position m-k.
+We call a pass aligned when m is odd, since its window m-55 to m then starts
+at the low half of a word, and straddle when m is even.
+
+The lane multiplies its taps in the order 55 down to 0. Tap word 27-i is read
+at c = 2i, and tap 55-c with its sample reaches the operand registers in
+cycle c+3. Its product is added at the end of cycle c+4. The sum of tap 0
+is therefore complete in cycle 4 of the next pass, when it is rounded into
+the lane sum (s = 17).
+
+.. list-table:: Tap bank, both parities
+   :header-rows: 1
+
+   * - pass cycle
+     - request on the pins
+   * - 0, 2, ..., 54
+     - read of word 27 - c/2
+   * - 11, 13, ..., 55
+     - served lane only: write of word 27 - (c-11)/2 (words 27 to 5)
+   * - 1, 3, 5, 7, 9
+     - lane served in the previous pass only: write of words 4 to 0
+
+.. list-table:: History bank
+   :header-rows: 1
+
+   * - 
+     - aligned pass (m odd)
+     - straddle pass (m even)
+   * - reads
+     - c = 0, 2, ..., 54, the word holding position m-54+c
+     - c = 1, 3, ..., 55, the word holding position m-54+c
+   * - incoming sample written
+     - c = 1, high half, bit mask
+     - c = 0, low half, bit mask
+   * - sample of tap 55 (position m-55)
+     - from the word read at c = 0
+     - kept in a register from the aligned pass before
+   * - port cycles
+     - 29 of 56
+     - 29 of 56
+
+A read is placed one cycle before the first of its two samples is needed,
+which puts the reads of the two parities on opposite cycles and leaves the
+other cycles for the write. In a straddle pass the word of position m-55 is
+not read again, because a read at c = 55 of the aligned pass before would
+replace the pin register before its last sample is taken.
+
+.. list-table:: Delay line, every period n
+   :header-rows: 1
+
+   * - s
+     - request on the pins
+   * - 2
+     - write of y(n-1) at address (n-1) mod 512
+   * - 3
+     - read of y(n+1-D) for lane 0
+   * - 9 to 16
+     - estimator reads of y(n-1-m) for its eight lags m
+   * - port cycles
+     - at most 10 of 56
+
+Update lag and hand-over
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The update engine loads e_r(m-2), scaled by the step of sample m-2, at
+s = 17 of period m-1 (c = 5 of the pass of yhat(m)), when tap 55 of the
+served lane reaches it. Tap 55-c is on the lane's update bus in cycle c+4,
+at the engine in cycle c+5, and back on the return bus in cycle c+9, after
+the product, step and saturation stages. The engine holds the odd tap of a word and writes the
+pair at c = 11 + 2i for word 27-i, 11 cycles after the word was read. The
+FIR of the served lane has read every word before its write, so it uses
+the old taps, and the lane uses the new ones from the pass of yhat(m+1).
+Words 4 to 0 are written at c = 1 to 9 of that next pass, before its reads
+of them at c = 46 to 54.
+
+The update therefore lags the FIR by two samples. Its regressor for tap k is
+the FIR sample of tap k+2 in the same pass, which is the operand stream
+delayed by two cycles. The regressors of taps 55 and 54 (positions m-57 and
+m-56) left the window in the two passes before and are kept in the lane's
+hand-over registers, so the update needs no history bank read of its own.
+
+The hand-over register of lane L takes the sample of tap 55 (position
+m-55) in cycle 3 of the pass of yhat(m). Lane L+1 takes it at c = 55 as its
+incoming sample for the pass of yhat(m+1), writes it at c = 0 or 1 of that
+pass and first reads it, as its tap 0, at c = 54 or 55.
 
 Loop delay
 ----------
@@ -310,6 +479,29 @@ of 2,656 samples and 76 symbols of 2,552, the first being the phase
 reference symbol (PRS). The lengths are registers (``FRAME_LEN``,
 ``NULL_LEN``, ``SYMBOL_LEN``) with the mode I values at reset, so modes II to
 IV and short test frames are also served.
+
+.. list-table:: Mode I frame at reset values, f counted from the null
+   :header-rows: 1
+
+   * - part
+     - f
+     - samples
+     - window while locked
+   * - null symbol
+     - 0 to 2,655
+     - 2,656
+     - training
+   * - phase reference symbol
+     - 2,656 to 5,207
+     - 2,552
+     - data
+   * - symbols 2 to 76
+     - 5,208 to 196,607
+     - 75 x 2,552
+     - data
+
+The chip times the PRS only through f, since it starts at f = ``NULL_LEN``.
+The estimator window of a frame is f = 64 to 2,591.
 
 Power detection, per sample, on x::
 
@@ -424,7 +616,7 @@ to the macro pins in the cycle before the edge that samples them, and the
 read data is in the pin register after the following edge. ``A_DLY`` is tied
 to 1.
 
-March C- runs on all nine macros in parallel through their BIST ports, over
+March C- runs on all seven macros in parallel through their BIST ports, over
 addresses 0 to 511. A macro ignores addresses beyond its depth, which keeps
 the march order on each macro::
 
@@ -513,6 +705,9 @@ Resets
    * - ``jtag_trst_n`` low, or Test-Logic-Reset
      - TAP controller, instruction register (to IDCODE)
      - 2 ``jtag_tck`` periods, or five TCK cycles with TMS high
+   * - datapath reset, from ``RESTART`` or a BIST run
+     - every datapath unit, from the receive front end to the output stage
+     - the zero fill (531 cycles) or the BIST run (21,010 cycles)
 
 ``rst_n`` is asserted asynchronously and released through a two-flop reset
 synchroniser on ``core_clk``. The SPI logic is released by the same
@@ -530,6 +725,43 @@ under way when ``rst_n`` rises is ignored too (so the host keeps
 ``spi_cs_n`` high for at least 50 ns after ``rst_n`` rises), ADC words are not
 captured and the DAC words are zero until the datapath is live, and the TAP
 stays in Test-Logic-Reset while ``jtag_trst_n`` is low.
+
+Each reset alone does the following:
+
+* ``rst_n`` sets the registers to their reset values, stops the word timer
+  with the forwarded clocks high, aborts a BIST run (DONE reads 0 after it)
+  and holds the datapath in reset until the fill after release has ended.
+  The TAP and the boundary register keep their state, so pins under EXTEST
+  stay under the TAP.
+* ``spi_cs_n`` high ends a frame. A write whose last edge has passed is
+  still taken.
+* ``jtag_trst_n`` resets the TAP, the boundary register and the MBIST
+  request. A BIST run under way continues, and its result can be read
+  after the TAP is back.
+* The datapath reset clears the sample state, frame timing and the
+  estimator, while the register file, the SPI target, the word timer and
+  the TAP keep running. The datapath is live again at s = 0 of period q+10
+  (see below).
+
+Every reset is asserted asynchronously on every flop that it clears, the
+synchronisers included, so no clock has to run while it is low and no
+pipeline needs extra cycles. The minimum lengths
+cover the reset pads and trees with margin. The release is what carries the
+rules:
+
+* ``rst_n`` is released through the reset synchroniser, which needs
+  ``core_clk`` running. The SPI logic is released by the same reset, so
+  ``spi_sck`` must stay idle and ``spi_cs_n`` high from ``rst_n`` rising
+  for 50 ns. The core reset is released at most three core cycles after the
+  pin rises (26.2 ns, one edge lost to recovery included), and the core
+  sees ``spi_cs_n`` high one edge later, at most 34.9 ns after the pin.
+* The fill is not part of the ``rst_n`` length. It starts at the release
+  and a new ``rst_n`` pulse during a fill or a BIST run starts it again.
+* ``jtag_trst_n`` is not synchronised to TCK, so TMS must be high, or TCK
+  stopped, while it rises. The controller then stays in Test-Logic-Reset.
+* A core reset leaves an MBIST request in the TAP standing, and the run
+  starts after the fill. A TAP reset drops the request, and the core's
+  acknowledge falls within three core cycles of the request.
 
 ``mute`` is synchronised by two flops and takes effect at the next load of
 the output pad register, so a DAC word never changes between its edges. A
@@ -550,63 +782,120 @@ enable on the qualified scan enable, and a lockup latch
 TCK domains. Scan capture is timed at the 25 MHz shift clock (stuck-at test);
 MBIST runs at the core clock.
 
+With ``test_mode`` high the clocking and resets change as follows:
+
+* ``spi_sck`` and ``jtag_tck`` are replaced by ``core_clk`` in their clock
+  muxes, so the SPI and TAP flops shift on the scan clock in their own
+  branches.
+* The core, datapath and SPI resets come straight from the ``rst_n`` pin,
+  bypassing the reset synchroniser and the fill, and the TAP is reset by
+  ``rst_n`` instead of ``jtag_trst_n``.
+* ``spi_cs_n`` no longer resets the SPI bit counter, so that the counter is
+  scan-controllable.
+* The lane clock gates take ``scan_en`` as their test enable and are open
+  during shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - clocks
+     - pins
+   * - func
+     - 0
+     - ``core_clk`` 8.72 ns, ``spi_sck``, ``jtag_tck``
+     - converter, SPI and JTAG budgets
+   * - mbist
+     - 0
+     - as func, run started through the TAP
+     - as func
+   * - jtag
+     - 0
+     - ``jtag_tck`` 100 ns, pins under EXTEST, CLAMP or HIGHZ
+     - JTAG budgets on every pin
+   * - shift
+     - 1
+     - ``core_clk`` 40 ns on every branch, ``scan_en`` high
+     - 10 ns in and out
+   * - capture
+     - 1
+     - ``core_clk`` 40 ns on every branch, ``scan_en`` low
+     - 10 ns in and out
+
+Size
+----
+
+The number of lanes is the size parameter. The plan took four lanes (224
+taps, nine SRAMs) for about 32,000 cells and accepts three to five. The
+first synthesis of the whole chip at four lanes gave about 50,800 logic
+cells (106,853 with the buffers and ties that ABC leaves, which the flow
+removes). One lane with its two collars is about 5,600 cells, so three
+lanes give about 45,000 and five about 56,000. Three lanes come nearest the
+planned size, so ``LANES`` = 3: 168 taps spanning 82 us, six bank SRAMs and
+the delay line. The run records give the counts. With three lanes the
+update engine serves every tap every third sample.
+
 Floorplan
 ---------
 
 The core is square and sized for 53% utilization, counting standard cells,
-taps and macros over the core area. The first synthesis sets the exact size
-(see the run records). The plan's budget is:
+taps and macros over the core area. At three lanes the budget is:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - 8 banks of 784.48 x 64.36 um
-     - 403,900
+   * - 6 banks of 784.48 x 64.36 um
+     - 302,900
    * - delay line, 416.64 x 191.34 um
      - 79,700
-   * - 5,000 scan flops at 63.5 um2
-     - 317,000
-   * - 27,000 other cells at about 10 um2
-     - 270,000
+   * - logic after synthesis, buffers removed
+     - 650,000
+   * - scan flops, 5,400 at 14.5 um2 more each
+     - 78,000
    * - clock tree, hold cells and repair, about 15%
-     - 90,000
+     - 110,000
 
-That is about 1,160,000 um2, so a core of about 1.48 mm a side at 53%. With
+That is about 1,220,000 um2, so a core of about 1.52 mm a side at 53%. With
 the pad ring (180 um pads, 70 um bond pads and the seal ring) the die is
 about 2.2 mm. The west and east pad rows carry 18 pads of 80 um, 1,440 um of
-the 1,580 um between the corner cells.
+the 1,520 um beside the core.
 
-* The lane banks form one column, 784 um wide, from the north edge of the
-  core to the south edge, 225 um from its west edge. From north to south:
-  T0, C0, H0, H1, C1, T1, corridor, T2, C2, H2, H3, C3, T3, with T a tap
-  bank, H a history bank and C the channel that holds the lane's logic.
-  Banks that face a channel put their pins on it (R0 above the channel, MX
-  below). Banks of neighbouring lanes meet back to back, 10 um apart under a
-  placement blockage.
-* Eight banks take 515 um, the two back-to-back gaps 20 um and the corridor
-  140 um, which leaves about 200 um for each channel. With a 10 um halo at
-  each pin edge a channel has 180 um of rows (141,000 um2) for a lane of
-  about 80,000 um2, 57% full.
-* The corridor runs the full width of the core at mid height. It carries the
-  subtractor path from the ADC registers on the west edge through the adder
-  tree and the update engine at the centre of the column to the output stage
-  and the DAC registers on the east edge.
-* A 25 um flank on each side of the column stays free of cells, for routes
+* The lane banks form one column, 784 um wide, 225 um from the core's west
+  edge, starting at the north edge of the core. From north to south: T0,
+  C0, H0, H1, C1, T1, corridor, T2, C2, H2. T is a tap bank, H a history
+  bank and C the channel between them that holds the lane's logic. Banks
+  that face a channel put their pins on it (R0 above the channel, MX
+  below). H0 and H1 meet back to back, 10 um apart under a placement
+  blockage.
+* Six banks take 386 um, the back-to-back gap 10 um, the corridor 140 um
+  and three channels of 200 um, 1,136 um in all, which leaves about 380 um
+  below H2. With a 10 um halo at each pin edge a channel has 180 um of rows
+  (141,000 um2) for a lane of about 80,000 um2 with its scan flops, 57% full.
+* The corridor runs the full width of the core, between lanes 1 and 2 near
+  mid height. It carries the subtractor path from the ADC registers on the
+  west edge through the adder tree and the update engine at the centre of
+  the column to the output stage and the DAC registers on the east edge.
+* A 25 um flank on each side of the column stays free of cells for routes
   along it.
-* The west strip, 200 um wide, holds the receive front end, frame timing,
-  the SPI target and the register file at its north end, and the TAP and
-  BIST sequencer at its south end.
-* The east strip, about 445 um wide, holds the delay-line SRAM against the
+* The west strip, 200 um wide, holds the receive front end, the SPI target
+  and the register file at its north end, and the TAP and BIST sequencer at
+  its south end, beside their pads. Frame timing sits below the column,
+  south of H2, next to the estimator.
+* The east strip, about 460 um wide, holds the delay-line SRAM against the
   north edge of the core with its pins facing south, the estimator below it,
-  and the output stage where the corridor meets it.
+  and the output stage where the corridor meets it. y(n-D) runs west into
+  C0.
 * Only TopMetal1 runs north-south over a bank, since the banks block Metal1
   to Metal4 and Metal5 carries their straps. That gives about 150 tracks
   over a bank, and each flank adds about 100 on Metal2 and Metal4. The wires
   that cross T1 or T2 are one update bus (about 100), one half sum (48) and
   the hand-over between lanes 1 and 2 (24), about 170 in all, registered at
   each channel.
+* ``core_clk`` enters at the north pad nearest the column's west flank and
+  the root of its tree sits at the centre of the corridor.
 
 Power
 -----
@@ -618,3 +907,128 @@ with Metal5 straps over each macro to its Metal4 pins (``VDD!``,
 2% per rail at 1.25 times the power of a training window with all lanes, the
 update engine and every SRAM busy. Static drop is linear in current, so the
 drop at the workload's own power is held to 1.6%.
+
+Sizes and margins
+-----------------
+
+Converter buses
+~~~~~~~~~~~~~~~
+
+Both converters are timed against the forwarded clocks, which leave the
+core on the same edge as the schedule's counter. The pad and clock
+insertion delays of the forwarded clock move both margins of a bus by the
+same amount in opposite directions, and sign-off timing includes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - available
+     - budget
+     - margin before pad delays
+   * - ADC word to the capture at s = 20 or 48
+     - 20 cycles, 174.4 ns
+     - 110 ns
+     - 64.4 ns setup
+   * - ADC word held after the capture
+     - next launch 8 cycles later, 69.8 ns
+     - 0 ns
+     - 69.8 ns hold
+   * - DAC word from its load to the ``dac_clk`` edge
+     - 27 cycles, 235.4 ns
+     - 100 ns
+     - 135.4 ns setup
+   * - DAC word held after the ``dac_clk`` edge
+     - next load 1 cycle later, 8.72 ns
+     - 0 ns
+     - 8.72 ns hold
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+Every ``A_DOUT`` goes straight into its pin register, so the read path is
+the macro's clock-to-data and one wire. The macros are clocked about 0.5 ns
+ahead of their registers. At the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term (ns)
+     - 64x64
+     - 512x32
+   * - clock period
+     - 8.72
+     - 8.72
+   * - macro clock ahead of the register
+     - +0.50
+     - +0.50
+   * - read data after the macro clock
+     - -5.30
+     - -6.70
+   * - 5% derate on the read
+     - -0.27
+     - -0.34
+   * - setup uncertainty
+     - -0.26
+     - -0.26
+   * - left for the register's setup and the wire
+     - 3.39
+     - 1.92
+
+The early macro clock also covers part of the macro's input hold of up to
+1.2 ns at the slow corner, and hold repair covers the remaining 0.7 ns on
+the request pins.
+
+BIST and fill
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - BIST run (cycles)
+     - fill alone (cycles)
+   * - stop the datapath and settle
+     - 12
+     - 12
+   * - ``A_BIST_EN`` high, no access
+     - 2
+     - 2
+   * - March C-, 4 backgrounds of 10 x 512 operations
+     - 20,480
+     -
+   * - zero fill of 512 addresses
+     - 512
+     - 512
+   * - leave, ``A_BIST_EN`` low before the datapath returns
+     - 4
+     - 4
+   * - total
+     - 21,010 (183.2 us)
+     - 530
+
+A BIST run is under the 50,000-cycle limit with 58% to spare, and its cycle
+count fits the 16-bit CYCLES field. The fill after a core reset ends 530
+cycles after the release, inside the window of cycles 504 to 559 that
+makes the datapath live at s = 0 of period 10. After ``RESTART`` the fill
+starts one cycle after the s = 0 that takes the command and ends 531
+cycles after that s = 0, so the datapath is live at s = 0 of period q+10.
+
+Estimator sweep
+~~~~~~~~~~~~~~~
+
+The estimator measures eight lags a frame on the delay line's free cycles.
+The full range of 510 lags (2 to 511) therefore takes 64 frames, 6.14 s. A
+delay is accepted only when two complete sweeps in a row peak within one lag
+of each other, so the first delay is accepted no sooner than 128 locked
+frames (12.3 s) after lock, and it applies at the next frame boundary. Every
+discarded frame adds 96 ms. A narrower range set by ``EST_LAG_MIN`` and
+``EST_LAG_MAX`` shortens the sweep in proportion.
+
+IR drop
+~~~~~~~
+
+The limit of 2% per rail is 24 mV at the nominal 1.20 V, at 1.25 times the
+power of a training window. Static drop is linear in current, so the drop at
+the training window's own power must stay below 24 / 1.25 = 19.2 mV.
+BIST stops the datapath first and therefore draws less than that window.

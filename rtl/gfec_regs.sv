@@ -116,7 +116,7 @@ module gfec_regs (
       dcr_en <= 1'b1;
       est_en <= 1'b1;
       gain <= 16'h1000;
-      gain_start <= 16'h0100;
+      gain_start <= 16'h0400;
       mu_train <= 4'd6;
       mu_data <= 4'd10;
       d_reg <= 10'd16;
