@@ -534,6 +534,10 @@ when ``|f' - NULL_LEN| <= 16``.
   count. The fourth miss in a row clears ``LOCK`` at that sample and disarms
   the search, so two null ends are needed to lock again.
 
+The miss check is skipped on any sample that is a null end, taken or not,
+and the null end that gains lock counts as a hit. The hit flag is cleared
+at every check.
+
 The frame length, ``NULL_LEN``, ``SYMBOL_LEN`` and ``NULL_SHIFT`` are taken
 at each s = 0 and apply to that period's sample. A change while locked can
 misplace one frame boundary or window.
@@ -569,7 +573,8 @@ Otherwise it is discarded and its lags are measured again in the next frame.
 A loss of lock restarts the sweep from ``EST_LAG_MIN``, forgets the
 previous sweep's peak and drops a delay that is waiting for its frame
 boundary. An accepted delay stays accepted. The lag range is taken at the
-first window sample of each sweep, and the first lag of a sweep is its best
+first window sample of each sweep (when ``EST_LAG_MIN`` exceeds
+``EST_LAG_MAX`` the sweep is the single lag ``EST_LAG_MIN``), and the first lag of a sweep is its best
 until another beats it. After the last lag of a sweep the sweep's
 peak p is known. With the guard ``EST_GUARD`` (reset 16) and the hold range
 ``EST_HOLD`` (reset 8):

@@ -1,6 +1,6 @@
 import numpy as np
 
-LANES = 4
+LANES = 3
 TAPS_PER_LANE = 56
 TAPS = LANES * TAPS_PER_LANE
 D_MIN = 2
@@ -10,6 +10,8 @@ LOCK_TOLERANCE = 16
 MISSES_TO_UNLOCK = 4
 ESTIMATOR_MARGIN = 64
 ESTIMATOR_LAGS_PER_FRAME = 8
+POWER_MAX = (1 << 23) - 1
+MISS_CHECK_OFFSET = LOCK_TOLERANCE + 1
 
 # The window end is seen with the train flag of the first sample outside it,
 # which the output stage only has after that sample's I word has left. Full gain
@@ -132,7 +134,7 @@ class FrameTiming:
         self.misses = 0
 
     def step(self, x_re, x_im):
-        power = x_re * x_re + x_im * x_im
+        power = min(x_re * x_re + x_im * x_im, POWER_MAX)
         self.short_acc += power - (self.short_acc >> 5)
         self.long_acc += power - (self.long_acc >> 12)
         dip = ((self.short_acc >> 5) << self.null_shift) < (self.long_acc >> 12)
@@ -140,6 +142,7 @@ class FrameTiming:
         self.dip_run = min(self.dip_run + 1, 0xFFF) if dip else 0
 
         f = 0 if self.f is None else (self.f + 1) % self.frame_len
+        advanced = f
         in_place = abs(f - self.null_len) <= LOCK_TOLERANCE
         lock_gained = False
         lock_lost = False
@@ -158,20 +161,18 @@ class FrameTiming:
             f = self.null_len
             self.hit = True
 
-        # miss count
-        if self.lock:
-            if f == 0:
-                self.hit = False
-            if f == self.null_len + LOCK_TOLERANCE:
-                if self.hit:
+        # miss check
+        if self.lock and not lock_gained and not null_end and advanced == self.null_len + MISS_CHECK_OFFSET:
+            if self.hit:
+                self.misses = 0
+            else:
+                self.misses += 1
+                if self.misses == MISSES_TO_UNLOCK:
+                    self.lock = False
+                    self.armed = False
                     self.misses = 0
-                else:
-                    self.misses += 1
-                    if self.misses == MISSES_TO_UNLOCK:
-                        self.lock = False
-                        self.armed = False
-                        self.misses = 0
-                        lock_lost = True
+                    lock_lost = True
+            self.hit = False
 
         self.f = f
         return {
@@ -189,17 +190,18 @@ class FrameTiming:
 
 class DelayEstimator:
     def __init__(self, regs):
-        self.lag_min = min(regs.est_lag_min, regs.est_lag_max)
-        self.lag_max = regs.est_lag_max
+        # A range with its ends swapped is the single lag EST_LAG_MIN.
+        self.lag_min = regs.est_lag_min
+        self.lag_max = max(regs.est_lag_max, regs.est_lag_min)
         self.guard = regs.est_guard
         self.hold = regs.est_hold
-        self.est_en = regs.est_en
         self.null_len = regs.null_len
         self.group = 0
         self.best = None
         self.previous_peak = None
         self.peak = 0
         self.accepted = False
+        self.d_accepted = None
         self.pending_d = None
         self.window_ok = False
         self.lags = []
@@ -216,8 +218,9 @@ class DelayEstimator:
         self.group = 0
         self.best = None
         self.previous_peak = None
+        self.pending_d = None
 
-    def step(self, n, frame, x_re, x_im, y_history, muted, d_cur):
+    def step(self, n, frame, x_re, x_im, y_history, muted):
         if frame["lock_lost"]:
             self.restart_sweep()
         f = frame["f"]
@@ -268,13 +271,12 @@ class DelayEstimator:
         self.group = 0
         self.best = None
         decision = "none"
-        if self.est_en:
-            candidate = max(D_MIN, peak - self.guard)
-            if self.accepted and abs(peak - (d_cur + self.guard)) <= self.hold:
-                decision = "hold"
-            elif self.previous_peak is not None and abs(self.previous_peak - peak) <= 1:
-                self.pending_d = candidate
-                decision = "accept"
+        candidate = max(D_MIN, peak - self.guard)
+        if self.accepted and abs(peak - (self.d_accepted + self.guard)) <= self.hold:
+            decision = "hold"
+        elif self.previous_peak is not None and abs(self.previous_peak - peak) <= 1:
+            self.pending_d = candidate
+            decision = "accept"
         self.previous_peak = peak
         self.sweeps.append((n, peak, decision))
         return peak
@@ -374,6 +376,7 @@ class GfecModel:
         self.n = 0
 
         self.d_cur = self.regs.d_reg
+        self.frame_history = [(False, None), (False, None)]
         self.clear_point = 0
         self.clear_points = [0]
         self.d_changes = []
@@ -404,11 +407,17 @@ class GfecModel:
         self.train[n] = frame["train"]
 
         # accepted delay at the frame boundary
-        if frame["frame_start"] and self.estimator.pending_d is not None:
-            new_d = self.estimator.pending_d
-            self.estimator.pending_d = None
-            self.estimator.accepted = True
-            if new_d != self.d_cur:
+        # The pending delay is applied on the lock and count of sample n-2,
+        # which are the newest ones known at s = 0 of period n-1.
+        lock_before, f_before = self.frame_history[0]
+        self.frame_history = [self.frame_history[1], (frame["lock"], frame["f"])]
+        estimator = self.estimator
+        if estimator.pending_d is not None and lock_before and f_before == regs.frame_len - 2:
+            new_d = estimator.pending_d
+            estimator.pending_d = None
+            estimator.accepted = True
+            estimator.d_accepted = new_d
+            if regs.est_en and new_d != self.d_cur:
                 self.d_changes.append((n, self.d_cur, new_d))
                 self.d_cur = new_d
                 self.start_clear_point(n)
@@ -445,7 +454,7 @@ class GfecModel:
         self.y_history.put(n, out["y_re"], out["y_im"], mute)
 
         # estimator
-        peak = self.estimator.step(n, frame, x_re, x_im, self.y_history, mute, self.d_cur)
+        peak = self.estimator.step(n, frame, x_re, x_im, self.y_history, mute)
 
         # start-up gain
         train = frame["train"]

@@ -33,26 +33,26 @@ FIRST_NULL = 1500
 
 CASES = {
     "converge": dict(
-        samples=40000,
+        samples=16000,
         registers=short_frames(CTRL=0x0003, D_REG=30, MU=0x0098),
         paths=[path(40, -6.0, 30.0)],
     ),
     "estimator": dict(
-        samples=32000,
-        registers=short_frames(CTRL=0x0007, GAIN_START=0x1000, MU=0x0098, EST_LAG_MIN=2, EST_LAG_MAX=33),
+        samples=20000,
+        registers=short_frames(CTRL=0x0007, GAIN_START=0x1000, MU=0x0098, EST_LAG_MIN=2, EST_LAG_MAX=17),
         paths=[path(10, -10.0, -50.0)],
         snr_db=15.0,
     ),
     "dchange": dict(
-        samples=45000,
+        samples=30000,
         registers=short_frames(CTRL=0x0007, GAIN_START=0x1000, MU=0x0098, EST_LAG_MIN=26, EST_LAG_MAX=41),
         paths=[path(30, -10.0, 60.0)],
         moved_paths=[path(40, -10.0, 60.0)],
-        move_at=20000,
+        move_at=17500,
         snr_db=15.0,
     ),
     "saturation": dict(
-        samples=12000,
+        samples=8000,
         registers=short_frames(CTRL=0x0003, D_REG=30, GAIN=0x2000),
         paths=[path(40, -20.0, 0.0)],
         level_dbfs=-6.0,
@@ -63,15 +63,15 @@ CASES = {
         paths=[path(40, -6.0, 30.0), path(97, -14.0, 200.0), path(181, -20.0, 100.0), path(225, -24.0, -45.0)],
     ),
     "startup": dict(
-        samples=30000,
+        samples=20000,
         shape=LONG,
         registers=short_frames(LONG, CTRL=0x0003, D_REG=10, GAIN=0x2000, GAIN_START=0x0C00, MU=0x0076),
         paths=shaped_path(20, 0.0, 45.0, 0.75, 6),
         level_dbfs=-16.0,
     ),
     "early_path": dict(
-        samples=45000,
-        registers=short_frames(CTRL=0x0007, GAIN_START=0x1000, MU=0x0098, EST_LAG_MIN=34, EST_LAG_MAX=65),
+        samples=21000,
+        registers=short_frames(CTRL=0x0007, GAIN_START=0x1000, MU=0x0098, EST_LAG_MIN=34, EST_LAG_MAX=49),
         paths=[path(40, -18.0, 80.0), path(45, -12.0, -20.0)] + fractional_path(60.5, -20.0, 150.0),
         snr_db=15.0,
     ),

@@ -89,7 +89,7 @@ def test_update_converges_open_loop():
     for m in range(samples):
         yhat_re, yhat_im = fir.yhat(history, m, 2)
         if m >= 2:
-            fir.update(m % 4, residual[m - 2][0], residual[m - 2][1], 4, history, m, 2)
+            fir.update(m % fir.lanes, residual[m - 2][0], residual[m - 2][1], 4, history, m, 2)
         y_re, y_im = history.sample(m - 7)
         x_re = rnd(h_re * y_re - h_im * y_im, 14)
         x_im = rnd(h_re * y_im + h_im * y_re, 14)

@@ -41,7 +41,7 @@ module gfec_delay_estimator (
   localparam logic [9:0] DELAY_MIN = 10'(gfec_pkg::D_MIN);
   localparam logic [9:0] DELAY_MAX = 10'd512;
   localparam logic [8:0] LAG_MIN = 9'(gfec_pkg::D_MIN);
-  localparam int STEPS = 22;
+  localparam int STEPS = 30;
 
   // SAMPLE OF THE WINDOW
   // in_window holds the window flag of sample n through period n+1, when
@@ -177,25 +177,27 @@ module gfec_delay_estimator (
   end
 
   // HEAD TERMS
-  logic signed [21:0] head_re;
-  logic signed [21:0] head_im;
-  logic [21:0]        mag_re;
-  logic [21:0]        mag_im;
-  logic [20:0]        head_q;
+  logic signed [29:0] head_re;
+  logic signed [29:0] head_im;
+  logic [29:0]        mag_re;
+  logic [29:0]        mag_im;
+  logic [27:0]        head_q;
 
-  assign head_re = 22'(corr_re[0] >>> 16);
-  assign head_im = 22'(corr_im[0] >>> 16);
-  assign mag_re = head_re[21] ? 22'(-head_re) : head_re;
-  assign mag_im = head_im[21] ? 22'(-head_im) : head_im;
-  assign head_q = 21'(power_y[0] >> 16) + 21'd1;
+  assign head_re = 30'(corr_re[0] >>> 8);
+  assign head_im = 30'(corr_im[0] >>> 8);
+  assign mag_re = head_re[29] ? 30'(-head_re) : head_re;
+  assign mag_im = head_im[29] ? 30'(-head_im) : head_im;
+  assign head_q = 28'(power_y[0] >> 8) + 28'd1;
 
   // SERIAL ENGINE
   // Each step adds one bit of two products, most significant first:
   // acc = 2 acc + a op_a, then acc = acc +/- b op_b. SQUARE forms P(m) in
-  // 22 steps and COMPARE forms P(m) Q(b) - P(b) Q(m) in 22 more. The
-  // 69-bit sum is too long for one cycle, so acc is a ring of three 23-bit
+  // 30 steps and COMPARE forms P(m) Q(b) - P(b) Q(m) in 30 more. The
+  // 92-bit sum is too long for one cycle, so acc is a ring of four 23-bit
   // segments that each addition visits low segment first, with the carry
-  // and the shifted-out bit held between cycles.
+  // and the shifted-out bit held between cycles. A lag takes 484 cycles, so
+  // eight lags end 69 samples after the window, before the miss check at
+  // NULL_LEN + 17 can drop the lock.
   typedef enum logic [2:0] {
     IDLE,
     LOAD,
@@ -214,19 +216,19 @@ module gfec_delay_estimator (
   logic        second;                // adding b op_b
   logic        carry;
   logic        shift_bit;
-  logic [68:0] acc;
-  logic [43:0] op_a;
-  logic [43:0] op_b;
-  logic [21:0] bits_a;
-  logic [21:0] bits_b;
-  logic [43:0] best_p;
-  logic [20:0] best_q;
+  logic [91:0] acc;
+  logic [60:0] op_a;
+  logic [60:0] op_b;
+  logic [29:0] bits_a;
+  logic [29:0] bits_b;
+  logic [60:0] best_p;
+  logic [27:0] best_q;
   logic [8:0]  best_lag;
   logic        have_best;
   logic        discard;
   logic [9:0]  slot_lag;
   logic        subtract;
-  logic [68:0] term;
+  logic [91:0] term;
   logic [22:0] term_part;
   logic [22:0] acc_part;
   logic [23:0] part_sum;
@@ -235,11 +237,11 @@ module gfec_delay_estimator (
 
   assign slot_lag = {1'b0, base} + {7'd0, slot};
   assign subtract = second && (state == COMPARE);
-  assign term = second ? (bits_b[21] ? 69'(op_b) : '0) : (bits_a[21] ? 69'(op_a) : '0);
-  assign term_part = (segment == 2'd0) ? term[22:0] : (segment == 2'd1) ? term[45:23] : term[68:46];
+  assign term = second ? (bits_b[29] ? 92'(op_b) : '0) : (bits_a[29] ? 92'(op_a) : '0);
+  assign term_part = (segment == 2'd0) ? term[22:0] : (segment == 2'd1) ? term[45:23] : (segment == 2'd2) ? term[68:46] : term[91:69];
   assign acc_part = second ? acc[22:0] : {acc[21:0], (segment == 2'd0) ? 1'b0 : shift_bit};
   assign part_sum = {1'b0, acc_part} + {1'b0, subtract ? ~term_part : term_part} + 24'((segment == 2'd0) ? subtract : carry);
-  assign last_cycle = second && (segment == 2'd2) && (step == 5'(STEPS - 1));
+  assign last_cycle = second && (segment == 2'd3) && (step == 5'(STEPS - 1));
   assign turn_clear = state == NEXT;
   assign sweep_done = {1'b0, base} + 10'd8 > {1'b0, sweep_last};
 
@@ -315,8 +317,8 @@ module gfec_delay_estimator (
           segment <= '0;
           second <= 1'b0;
           acc <= '0;
-          op_a <= 44'(mag_re);
-          op_b <= 44'(mag_im);
+          op_a <= 61'(mag_re);
+          op_b <= 61'(mag_im);
           bits_a <= mag_re;
           bits_b <= mag_im;
           if (discard || slot_lag > {1'b0, sweep_last}) begin
@@ -327,14 +329,14 @@ module gfec_delay_estimator (
         end
 
         SQUARE, COMPARE: begin
-          acc <= {part_sum[22:0], acc[68:23]};
+          acc <= {part_sum[22:0], acc[91:23]};
           carry <= part_sum[23];
           shift_bit <= acc[22];
-          segment <= (segment == 2'd2) ? 2'd0 : segment + 2'd1;
-          if (segment == 2'd2) begin
+          segment <= segment + 2'd1;
+          if (segment == 2'd3) begin
             second <= !second;
           end
-          if (segment == 2'd2 && second) begin
+          if (segment == 2'd3 && second) begin
             bits_a <= bits_a << 1;
             bits_b <= bits_b << 1;
             step <= step + 5'd1;
@@ -348,13 +350,13 @@ module gfec_delay_estimator (
           if (have_best) begin
             step <= '0;
             acc <= '0;
-            op_a <= acc[43:0];
+            op_a <= acc[60:0];
             op_b <= best_p;
-            bits_a <= 22'(best_q);
-            bits_b <= 22'(head_q);
+            bits_a <= 30'(best_q);
+            bits_b <= 30'(head_q);
             state <= COMPARE;
           end else begin
-            best_p <= acc[43:0];
+            best_p <= acc[60:0];
             best_q <= head_q;
             best_lag <= slot_lag[8:0];
             have_best <= 1'b1;
@@ -363,7 +365,7 @@ module gfec_delay_estimator (
         end
 
         COMPARED: begin
-          if (!acc[68] && acc != '0) begin
+          if (!acc[91] && acc != '0) begin
             best_p <= op_a;
             best_q <= head_q;
             best_lag <= slot_lag[8:0];

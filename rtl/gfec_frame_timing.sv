@@ -30,19 +30,16 @@ module gfec_frame_timing (
   // SETTINGS TAKEN AT S = 0
   logic [18:0] frame_samples;
   logic [11:0] null_samples;
-  logic [11:0] symbol_samples;
   logic [2:0]  shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_samples <= '0;
       null_samples <= '0;
-      symbol_samples <= '0;
       shift <= '0;
     end else if (phase == LAST_PHASE) begin
       frame_samples <= {frame_len, 3'b000};
       null_samples <= null_len;
-      symbol_samples <= symbol_len;
       shift <= null_shift;
     end
   end
@@ -118,7 +115,6 @@ module gfec_frame_timing (
   logic        predicted_window;
   logic        predicted_start;
   logic        predicted_ahead;
-  logic        null_train;
   logic        null_start;
   logic        null_ahead;
   logic        run_long;
@@ -134,18 +130,16 @@ module gfec_frame_timing (
       predicted_window <= 1'b0;
       predicted_start <= 1'b0;
       predicted_ahead <= 1'b0;
-      null_train <= 1'b0;
       null_start <= 1'b0;
       null_ahead <= 1'b0;
       run_long <= 1'b0;
     end else if (stage1) begin
       predicted_near <= (predicted_wide + 20'd16 >= null_wide) && (predicted_wide <= null_wide + 20'd16);
       predicted_check <= predicted_wide == null_wide + 20'd17;
-      predicted_train <= predicted_wide < null_wide + {8'd0, symbol_samples};
+      predicted_train <= predicted_wide < null_wide;
       predicted_window <= (predicted >= 19'd64) && (predicted_wide + 20'd64 < null_wide);
       predicted_start <= predicted == 19'd0;
       predicted_ahead <= predicted_wide + 20'd2 == {1'b0, frame_samples};
-      null_train <= symbol_samples != 12'd0;
       null_start <= null_samples == 12'd0;
       null_ahead <= null_wide + 20'd2 == {1'b0, frame_samples};
       run_long <= dip_run >= {1'b0, null_samples[11:1]};
@@ -172,7 +166,7 @@ module gfec_frame_timing (
     if (!lock && null_end && armed && predicted_near) begin
       lock_next = 1'b1;
     end
-    if (lock && !null_taken && predicted_check && !hit && misses == MISS_LIMIT) begin
+    if (lock && !null_end && predicted_check && !hit && misses == MISS_LIMIT) begin
       lock_next = 1'b0;
     end
   end
@@ -220,7 +214,7 @@ module gfec_frame_timing (
         if (lock_next && null_taken) begin
           hit <= 1'b1;
         end
-        if (lock && !null_taken && predicted_check) begin
+        if (lock && !null_end && predicted_check) begin
           hit <= 1'b0;
           if (hit) begin
             misses <= '0;
@@ -234,7 +228,7 @@ module gfec_frame_timing (
 
         // Sample flags
         if (null_taken) begin
-          smp_train <= lock_next && null_train;
+          smp_train <= 1'b0;
           smp_frame_start <= null_start;
           smp_window <= 1'b0;
           boundary_next <= lock_next && null_ahead;

@@ -203,7 +203,7 @@ module gfec_frame_tb;
     if (ref_lock && ref_f == 0) ref_locked_frames++;
     locked_frame_at[n] = ref_locked_frames;
     exp_lock[n] = ref_lock;
-    exp_train[n] = ref_lock && (ref_f < nl + int'(symbol_len));
+    exp_train[n] = ref_lock && (ref_f < nl);
     exp_start[n] = ref_f == 0;
     exp_window[n] = ref_lock && (ref_f >= 64) && (ref_f < nl - 64);
     exp_next[n] = ref_lock && (ref_f + 2 == frame_total);
