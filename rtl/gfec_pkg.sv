@@ -1,7 +1,7 @@
 // Sizes and shared types of the gfec units.
 package gfec_pkg;
 
-  localparam int LANES = 4;       // FIR lanes, 56 taps each
+  localparam int LANES = 3;       // FIR lanes, 56 taps each
   localparam int D_MIN = 2;       // shortest loop delay in samples
   localparam int BIST_BUS_W = 24; // sequencer to collar broadcast
 
