@@ -24,7 +24,6 @@ module gfec_core (
 
   import gfec_pkg::*;
 
-  localparam int MACROS = 2 * LANES + 1;
   localparam int TOP_LANES = (LANES + 1) / 2;
 
   // RESETS AND TEST ENABLE
@@ -225,8 +224,16 @@ module gfec_core (
   );
 
   // MEMORY TEST AND FILL
+  // Fail flags keep the four-lane layout with the delay line at index 8.
+  // Flags of banks that are not built are tied low and read as pass.
+  localparam int DELAY_FLAG = 8;
+
   logic [BIST_BUS_W-1:0] bist_bus;
-  logic [MACROS-1:0]     bist_fail;
+  logic [8:0]            bist_fail;
+
+  for (genvar index = 2 * LANES; index < DELAY_FLAG; index++) begin : g_absent_bank
+    assign bist_fail[index] = 1'b0;
+  end
 
   gfec_mbist_ctrl u_mbist_ctrl (
     .clk       (core_clk),
@@ -343,7 +350,7 @@ module gfec_core (
     .est_rd_data  (est_rd_data),
     .est_rd_valid (est_rd_valid),
     .bist_bus     (bist_bus),
-    .bist_fail    (bist_fail[2 * LANES])
+    .bist_fail    (bist_fail[DELAY_FLAG])
   );
 
   // FIR LANES

@@ -17,8 +17,9 @@ module gfec_fir_sum #(
   localparam logic [5:0] YHAT_LOAD = 6'd18;
 
   // HALF SUMS
-  // Lanes 0 and 1 meet in the channel of lane 1, lanes 2 and 3 in that of
-  // lane 2, so one half sum crosses each bank next to the corridor.
+  // The top half (lanes 0 and 1) meets in the channel of lane 1 and the
+  // bottom half in that of lane 2, so one half sum crosses each bank next to
+  // the corridor. With three lanes the bottom half is lane 2 alone.
   logic signed [25:0] top_next_re;
   logic signed [25:0] top_next_im;
   logic signed [25:0] bottom_next_re;

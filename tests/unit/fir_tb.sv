@@ -254,6 +254,7 @@ module fir_tb;
   bit  filled = 1'b0;
   int  errors = 0;
   int  checked = 0;
+  int  served_checked = 0;
   int  period = -1;
   int  seed = 1;
   int  full_scale_from = 700;
@@ -389,6 +390,15 @@ module fir_tb;
           y_muted_valid <= 1'b1;
         end
 
+        // The pass of yhat(m) serves lane (m - c) mod LANES
+        if (phase == 6'd20) begin
+          served_checked = served_checked + 1;
+          if (serve != LANES'(1) << ((period + 1 - clear_sample) % LANES)) begin
+            errors = errors + 1;
+            $display("MISMATCH pass of yhat(%0d) serves %b", period + 1, serve);
+          end
+        end
+
         if (phase == 6'd25 && period >= 1) begin
           checked = checked + 1;
           if ($signed(yhat_re) != expect_re[period] || $signed(yhat_im) != expect_im[period]) begin
@@ -441,11 +451,11 @@ module fir_tb;
         nonzero_taps = nonzero_taps + 1;
       end
     end
-    $display("checked %0d samples, %0d mismatches, %0d of %0d model taps non-zero, bist_fail %b",
-             checked, errors, nonzero_taps, TAPS, bist_fail);
+    $display("checked %0d samples and %0d served lanes, %0d mismatches, %0d of %0d model taps non-zero, bist_fail %b",
+             checked, served_checked, errors, nonzero_taps, TAPS, bist_fail);
     $display("model: %0d updated passes, %0d skipped, %0d lane sums clipped, %0d tap components clipped",
              updates, skips, lane_clips, tap_clips);
-    if (errors == 0 && checked > 800 && nonzero_taps > TAPS / 2 && bist_fail == '0) begin
+    if (errors == 0 && checked > 800 && served_checked > 800 && nonzero_taps > TAPS / 2 && bist_fail == '0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");

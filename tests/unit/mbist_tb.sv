@@ -212,11 +212,12 @@ module mbist_tb;
     if (status[0] !== 1'b1) fail("done not set");
     if (status[1] !== 1'b0) fail("busy still set");
     if (status[26:11] > 22000 || status[26:11] < 20480) fail("BIST cycle count out of range");
+    // Flags 1 to 7 have no macro here and must read as pass
     if (expect_fault) begin
       if (status[2] !== 1'b0) fail("stuck bit in the tap bank not detected");
-      if (status[10] !== 1'b1) fail("delay line failed without a fault");
+      if (status[10:3] !== 8'hFF) fail("a fault-free flag failed BIST");
     end else begin
-      if (status[2] !== 1'b1 || status[10] !== 1'b1) fail("a fault-free macro failed BIST");
+      if (status[10:2] !== 9'h1FF) fail("a fault-free macro failed BIST");
     end
     check_zero("after BIST");
 
