@@ -7,7 +7,7 @@ module gfec_clock_mux (
 );
 
   // Kept as one kit cell so that the constraints can name its pins.
-  (* keep, dont_touch = "true" *)
+  (* keep *)
   sg13g2_mux2_1 u_cell (
     .A0 (clk0_i),
     .A1 (clk1_i),

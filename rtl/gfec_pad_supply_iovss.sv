@@ -2,7 +2,7 @@
 module gfec_pad_supply_iovss;
 
   // The cell has only supply pins, so it must be kept by name.
-  (* keep, dont_touch = "true" *)
+  (* keep *)
   sg13g2_IOPadIOVss u_cell ();
 
 endmodule
