@@ -1,0 +1,39 @@
+CHECKS_OUT  ?= build/checks
+SCAN_CHAINS ?= build/flow/scan_chains.txt
+
+.PHONY: four-state four-state-bad scan-shift scan-shift-small scan-shift-bad
+
+# FOUR-STATE SIMULATION
+four-state:
+	scripts/four_state.sh $(or $(NETLIST),build/flow/results/1_synth.v) $(CHECKS_OUT)/four_state
+
+# The check must refuse a netlist whose word clock register has lost its reset.
+four-state-bad:
+	mkdir -p $(CHECKS_OUT)/four_state_bad
+	awk '/^ *sg13g2_[a-z0-9_]+ .*u_word_timer\.word_clk/ { found = 1 } \
+	     found && /\.RESET_B\(/ { sub(/\.RESET_B\([^)]*\)/, ".RESET_B()"); found = 0; cut++ } \
+	     { print } END { exit cut != 1 }' \
+	  $(or $(NETLIST),build/flow/results/1_synth.v) > $(CHECKS_OUT)/four_state_bad/gfec_no_reset.v
+	FOUR_STATE_CYCLES=600 scripts/four_state.sh $(CHECKS_OUT)/four_state_bad/gfec_no_reset.v \
+	  $(CHECKS_OUT)/four_state_bad > $(CHECKS_OUT)/four_state_bad/check.log 2>&1; test $$? -ne 0
+	grep "four-state: FAIL: an output was unknown after reset" $(CHECKS_OUT)/four_state_bad/check.log
+
+# SCAN SHIFT SIMULATION
+scan-shift:
+	scripts/scan_shift.sh $(or $(NETLIST),build/flow/results/6_final.v) $(SCAN_CHAINS) $(CHECKS_OUT)/scan_shift
+
+scan-shift-small:
+	scripts/scan_shift.sh tests/cases/scan_small.v tests/cases/scan_small_chains.txt $(CHECKS_OUT)/scan_small
+
+# The check must refuse a broken chain and a chain whose length is stated wrong.
+scan-shift-bad: scan-shift-small
+	mkdir -p $(CHECKS_OUT)/scan_bad
+	sed 's/\.SCD(chain3\[0\])/.SCD(logic_zero)/' tests/cases/scan_small.v > $(CHECKS_OUT)/scan_bad/broken.v
+	scripts/scan_shift.sh $(CHECKS_OUT)/scan_bad/broken.v tests/cases/scan_small_chains.txt \
+	  $(CHECKS_OUT)/scan_bad/broken > $(CHECKS_OUT)/scan_bad/broken.log 2>&1; test $$? -ne 0
+	grep -m 1 "^ERROR chain 3" $(CHECKS_OUT)/scan_bad/broken.log
+	sed '/^u_chain5_2$$/d; s/^chain 5 length 3 /chain 5 length 2 /' tests/cases/scan_small_chains.txt \
+	  > $(CHECKS_OUT)/scan_bad/short_chains.txt
+	scripts/scan_shift.sh tests/cases/scan_small.v $(CHECKS_OUT)/scan_bad/short_chains.txt \
+	  $(CHECKS_OUT)/scan_bad/length > $(CHECKS_OUT)/scan_bad/length.log 2>&1; test $$? -ne 0
+	grep -m 1 "^ERROR chain 5" $(CHECKS_OUT)/scan_bad/length.log
