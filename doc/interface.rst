@@ -470,7 +470,7 @@ Resets
 reset                           clears                            minimum length
 ==============================  ================================  ==========================
 ``rst_n`` low                   core, register file, SPI target,  4 ``core_clk`` cycles,
-                                word timer, starts the zero fill  ``spi_sck`` idle
+                                word timer, starts the zero fill  ``spi_cs_n`` high at release
 ``spi_cs_n`` high               SPI bit counter and MISO enable   50 ns
 ``jtag_trst_n`` low or          TAP controller and instruction    2 ``jtag_tck`` periods
 Test-Logic-Reset                register                          or 5 TCK with TMS high
@@ -548,11 +548,14 @@ SPI during core reset
 ---------------------
 
 Frames while ``rst_n`` is low are ignored and ``spi_miso`` stays
-high-impedance. A frame that is under way when ``rst_n`` rises is ignored
-as well, however many edges follow, because the target counts requests only
-after it has seen ``spi_cs_n`` high following the release. The host must
-therefore keep ``spi_cs_n`` high for at least 50 ns after ``rst_n`` rises.
-The first frame after that is accepted.
+high-impedance, because every SPI register is held in reset. The target
+can't see that a frame began before the release, so the host must raise
+``spi_cs_n`` before ``rst_n`` rises and keep it high, with ``spi_sck`` low,
+for at least 50 ns after ``rst_n`` rises. A frame cut by a reset is ended by
+the host while ``rst_n`` is still low, and it does nothing. The first frame
+after the 50 ns is accepted. A frame still under way when the core reset is
+released has no defined outcome, because the target counts its remaining
+edges as a new frame.
 
 Frames cut short and frames back to back
 ----------------------------------------

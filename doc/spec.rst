@@ -703,7 +703,8 @@ Resets
      - minimum length
    * - ``rst_n`` low
      - core, register file, SPI logic, word timer; starts the zero fill
-     - 4 ``core_clk`` cycles, with ``spi_sck`` idle
+     - 4 ``core_clk`` cycles, with ``spi_cs_n`` high and ``spi_sck`` idle
+       at the release
    * - ``spi_cs_n`` high
      - SPI bit counter and MISO enable only
      - one ``spi_sck`` period (50 ns)
@@ -724,12 +725,15 @@ Test-Logic-Reset reset the TAP alone, so the core can stay in reset during
 boundary scan. The board holds ``jtag_trst_n`` low at power-up, because the
 pads have no pull resistors.
 
-While a logic block is in reset its port accepts nothing: SPI frames during
-``rst_n`` low are ignored and MISO stays high-impedance, a frame already
-under way when ``rst_n`` rises is ignored too (so the host keeps
-``spi_cs_n`` high for at least 50 ns after ``rst_n`` rises), ADC words are not
-captured and the DAC words are zero until the datapath is live, and the TAP
-stays in Test-Logic-Reset while ``jtag_trst_n`` is low.
+While a logic block is in reset its port accepts nothing. SPI frames while
+``rst_n`` is low are ignored and MISO stays high-impedance. The SPI target
+can't tell a frame that began before the release from a new one, so the
+host must raise ``spi_cs_n`` before ``rst_n`` rises and keep it high, with
+``spi_sck`` low, for at least 50 ns after. A frame cut by a reset is
+therefore ended by the host while ``rst_n`` is still low, and it does
+nothing. ADC words are not captured and the DAC words are zero until the
+datapath is live, and the TAP stays in Test-Logic-Reset while
+``jtag_trst_n`` is low.
 
 Each reset alone does the following:
 
@@ -756,8 +760,8 @@ rules:
 
 * ``rst_n`` is released through the reset synchroniser, which needs
   ``core_clk`` running. The SPI logic is released by the same reset, so
-  ``spi_sck`` must stay idle and ``spi_cs_n`` high from ``rst_n`` rising
-  for 50 ns. The core reset is released at most three core cycles after the
+  ``spi_cs_n`` must be high and ``spi_sck`` idle from before ``rst_n``
+  rises until 50 ns after. The core reset is released at most three core cycles after the
   pin rises (26.2 ns, one edge lost to recovery included), and the core
   sees ``spi_cs_n`` high one edge later, at most 34.9 ns after the pin.
 * The fill is not part of the ``rst_n`` length. It starts at the release

@@ -36,8 +36,8 @@ module gfec_delay_estimator (
   localparam logic [5:0] READ_FIRST = 6'd8;
   localparam logic [5:0] DATA_FIRST = 6'd11;
   localparam logic [5:0] DATA_LAST = 6'd18;
-  localparam logic [5:0] ADD_FIRST = 6'd13;
-  localparam logic [5:0] ADD_LAST = 6'd20;
+  localparam logic [5:0] ADD_FIRST = 6'd14;
+  localparam logic [5:0] ADD_LAST = 6'd21;
   localparam logic [9:0] DELAY_MIN = 10'(gfec_pkg::D_MIN);
   localparam logic [9:0] DELAY_MAX = 10'd512;
   localparam logic [8:0] LAG_MIN = 9'(gfec_pkg::D_MIN);
@@ -102,11 +102,10 @@ module gfec_delay_estimator (
   end
 
   // PRODUCTS
+  // Products and their sums take a stage each to meet the core clock, so the
+  // lags are added at s = 14 to 21, three cycles after their read data.
   logic signed [11:0] y_re;
   logic signed [11:0] y_im;
-  logic signed [24:0] cross_re;
-  logic signed [24:0] cross_im;
-  logic [23:0]        energy;
   logic signed [23:0] product_rr;
   logic signed [23:0] product_ii;
   logic signed [23:0] product_ir;
@@ -114,25 +113,41 @@ module gfec_delay_estimator (
   logic signed [23:0] square_r;
   logic signed [23:0] square_i;
 
-  assign product_rr = x_hold_re * y_re;
-  assign product_ii = x_hold_im * y_im;
-  assign product_ir = x_hold_im * y_re;
-  assign product_ri = x_hold_re * y_im;
-  assign square_r = y_re * y_re;
-  assign square_i = y_im * y_im;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       y_re <= '0;
       y_im <= '0;
-      cross_re <= '0;
-      cross_im <= '0;
-      energy <= '0;
+      product_rr <= '0;
+      product_ii <= '0;
+      product_ir <= '0;
+      product_ri <= '0;
+      square_r <= '0;
+      square_i <= '0;
     end else begin
       if (est_rd_valid) begin
         y_re <= est_rd_data[11:0];
         y_im <= est_rd_data[27:16];
       end
+      product_rr <= x_hold_re * y_re;
+      product_ii <= x_hold_im * y_im;
+      product_ir <= x_hold_im * y_re;
+      product_ri <= x_hold_re * y_im;
+      square_r <= y_re * y_re;
+      square_i <= y_im * y_im;
+    end
+  end
+
+  // SUMS
+  logic signed [24:0] cross_re;
+  logic signed [24:0] cross_im;
+  logic [23:0]        energy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cross_re <= '0;
+      cross_im <= '0;
+      energy <= '0;
+    end else begin
       cross_re <= 25'(product_rr) + 25'(product_ii);
       cross_im <= 25'(product_ir) - 25'(product_ri);
       energy <= $unsigned(square_r) + $unsigned(square_i);

@@ -27,6 +27,7 @@ module gfec_spi_target (
   );
 
   // spi_cs_n high clears the bit counter and the MISO enable alone, and never in test_mode.
+  // Nothing here can tell a frame cut by rst_n from a new one, so the host must keep spi_cs_n high while rst_n rises.
   assign frame_rst_n = rst_n & (~spi_cs_n | test_mode);
 
   // BIT COUNTER
@@ -90,8 +91,6 @@ module gfec_spi_target (
   // CORE SIDE HANDSHAKE
   logic        request_sync;
   logic        request_last;
-  logic        select_idle;
-  logic        armed;
   logic [15:0] read_data;
 
   gfec_sync #(.RESET_VALUE(1'b0)) u_request_sync (
@@ -101,28 +100,16 @@ module gfec_spi_target (
     .q     (request_sync)
   );
 
-  gfec_sync #(.RESET_VALUE(1'b0)) u_select_sync (
-    .clk   (core_clk),
-    .rst_n (rst_n),
-    .d     (spi_cs_n),
-    .q     (select_idle)
-  );
-
-  // A frame that was under way when rst_n rose is ignored. Requests count only after spi_cs_n has been seen high.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_last <= 1'b0;
-      armed <= 1'b0;
     end
     else begin
       request_last <= request_sync;
-      if (select_idle) begin
-        armed <= 1'b1;
-      end
     end
   end
 
-  assign host_valid = armed & (request_sync ^ request_last);
+  assign host_valid = request_sync ^ request_last;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,8 +150,8 @@ module gfec_spi_target (
     end
   end
 
-  // armed rises only while spi_cs_n is high and miso_drive is low, so the gate cannot glitch the pad enable.
-  assign spi_miso_en = miso_drive & armed;
+  // The pad enable comes from spi_clk flops alone, because a core_clk term here could not be timed against spi_sck.
+  assign spi_miso_en = miso_drive;
   assign spi_miso = miso_shift[15];
 
   // TURNAROUND TIMING

@@ -42,7 +42,7 @@ module gfec_tap_update #(
       adapt_taken <= 1'b0;
       mu_train_taken <= '0;
       mu_data_taken <= '0;
-    end else if (phase == 6'd0) begin
+    end else if (phase == LAST_PHASE) begin
       adapt_taken <= adapt_en;
       mu_train_taken <= mu_train;
       mu_data_taken <= mu_data;

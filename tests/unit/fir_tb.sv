@@ -263,6 +263,14 @@ module fir_tb;
     return (n >= 300 && n < 760);
   endfunction
 
+  function automatic int mu_train_at(input int n);
+    return ((n / 64) % 2 == 0) ? 1 : 2;
+  endfunction
+
+  function automatic int mu_data_at(input int n);
+    return ((n / 80) % 2 == 0) ? 3 : 4;
+  endfunction
+
   function automatic bit clear_at(input int n);
     return (n == 420);
   endfunction
@@ -333,10 +341,6 @@ module fir_tb;
     zero_fill();
     rst_dp_n <= 1'b1;
     filled = 1'b1;
-    mu_train <= 4'd1;
-    mu_data <= 4'd3;
-    mu_train_model = 1;
-    mu_data_model = 3;
   end
 
   // DRIVERS AND CHECKS, PER PHASE
@@ -351,13 +355,28 @@ module fir_tb;
     if (filled) begin
 
       if (period >= 0 && period < SAMPLES) begin
-        // register values are taken at s = 0
-        if (phase == 6'd55) begin
-          adapt_model = adapt_at(period);
+        // REGISTER VALUES
+        // The values of a period are set in the cycle before its s = 0. A
+        // wrong value held for the s = 0 cycle alone must not be taken.
+        if (phase == 6'd54) begin
+          adapt_en <= adapt_at(period + 1);
+          mu_train <= 4'(mu_train_at(period + 1));
+          mu_data <= 4'(mu_data_at(period + 1));
         end
 
-        if (phase == 6'd30) begin
-          adapt_en <= adapt_at(period + 1);
+        if (phase == 6'd55) begin
+          adapt_model = adapt_at(period);
+          mu_train_model = mu_train_at(period);
+          mu_data_model = mu_data_at(period);
+          adapt_en <= !adapt_at(period);
+          mu_train <= 4'd0;
+          mu_data <= 4'd0;
+        end
+
+        if (phase == 6'd0) begin
+          adapt_en <= adapt_at(period);
+          mu_train <= 4'(mu_train_at(period));
+          mu_data <= 4'(mu_data_at(period));
         end
 
         if (phase == 6'd55 && clear_at(period + 1)) begin

@@ -304,7 +304,7 @@ module spi_regs_tb;
     model[7'h00] = 16'h6FEC;
     model[7'h01] = 16'h0007;
     model[7'h06] = 16'h1000;
-    model[7'h07] = 16'h0100;
+    model[7'h07] = 16'h0400;
     model[7'h08] = 16'h00A6;
     model[7'h09] = 16'd16;
     model[7'h0B] = 16'd2;
@@ -371,15 +371,51 @@ module spi_regs_tb;
     collide_pulse = collide && host_valid && host_write && host_address == 7'h04;
   end
 
-  // Reset of minimum length twelve SCK periods into a frame
-  event cut_frame;
+  // Frame cut by a reset of minimum length after a given number of SCK edges.
+  // The host raises spi_cs_n inside the reset and waits 50 ns after rst_n rises.
+  task automatic cut_by_reset(input logic read, input int edges, input logic [6:0] address, input logic [15:0] data);
+    logic [24:0] bits;
+    int          requests_before;
+    realtime     raise_at;
 
-  always @(cut_frame) begin
-    #(12.0 * 2.0 * SCK_HALF + 5.0);
+    bits = read ? {1'b1, address, 1'b0, 16'h0000} : {1'b0, address, data, 1'b0};
+    requests_before = request_count;
+    random_phase();
+    spi_cs_n = 1'b0;
+    spi_mosi = bits[24];
+    #SCK_HALF;
+    for (int i = 0; i < edges; i++) begin
+      spi_sck = 1'b1;
+      if (i == 7) begin
+        address_edge_time = $realtime;
+      end
+      #SCK_HALF;
+      spi_sck = 1'b0;
+      spi_mosi = bits[23 - i];
+      #SCK_HALF;
+    end
+
+    #($urandom_range(0, 2000) / 100.0);
     rst_pin_n = 1'b0;
-    #(4.0 * CORE_PERIOD);
+    #0.1;
+    if (spi_miso_en) begin
+      fail($sformatf("spi_miso_en still high after rst_n fell, %0d edges into a frame", edges));
+    end
+    raise_at = $urandom_range(0, 3400) / 100.0;
+    #raise_at;
+    spi_cs_n = 1'b1;
+    #(4.0 * CORE_PERIOD - raise_at);
     rst_pin_n = 1'b1;
-  end
+    model_reset();
+    #50.0;
+
+    if (!read && edges < 24 && request_count != requests_before) begin
+      fail($sformatf("request from a write cut after %0d edges", edges));
+    end
+    if (read && edges < 8 && request_count != requests_before) begin
+      fail($sformatf("request from a read cut after %0d edges", edges));
+    end
+  endtask
 
   // STIMULUS
   logic [15:0] value_list [10] = '{16'd0, 16'd1, 16'd2, 16'd3, 16'd510, 16'd511, 16'd512, 16'd513, 16'h0400, 16'hFFFF};
@@ -538,39 +574,21 @@ module spi_regs_tb;
     #50.0;
     check_all("after reset");
 
-    // Reset of minimum length in mid-frame, and the frame continued afterwards
-    spi_write(7'h06, 16'h2222);
-    model[7'h06] = 16'h2222;
-    -> cut_frame;
-    spi_frame(1'b0, 7'h07, 16'h5555, 24, value);
-    model_reset();
-    #50.0;
-    check_equal(gain_start, 16'h0100, "gain_start after a frame cut by reset");
-
-    // Frame begun before a reset and sent whole after it
-    requests_before = request_count;
-    spi_cs_n = 1'b0;
-    #SCK_HALF;
-    @(negedge core_clk);
-    rst_pin_n = 1'b0;
-    #(4.0 * CORE_PERIOD);
-    rst_pin_n = 1'b1;
-    #2.0;
-    begin : continued_frame
-      logic [23:0] bits;
-      bits = {1'b0, 7'h06, 16'h7777};
-      for (int i = 0; i < 24; i++) begin
-        spi_mosi = bits[23 - i];
-        #SCK_HALF;
-        spi_sck = 1'b1;
-        #SCK_HALF;
-        spi_sck = 1'b0;
-      end
+    // Resets of minimum length at every edge of a write and a read, each
+    // followed by an access 50 ns after the release
+    for (int edges = 0; edges <= 24; edges++) begin
+      spi_write(7'h07, 16'h2222);
+      cut_by_reset(1'b0, edges, 7'h07, 16'h5555);
+      check_equal(gain_start, 16'h0400, $sformatf("gain_start after a write cut at edge %0d", edges));
+      spi_write(7'h06, 16'(16'h3000 + edges));
+      model[7'h06] = 16'(16'h3000 + edges);
+      check_read(7'h06, model[7'h06], $sformatf("first access after a write cut at edge %0d", edges));
     end
-    spi_cs_n = 1'b1;
-    #50.0;
-    check_equal(16'(request_count - requests_before), 16'd0, "requests from a frame across a reset");
-    check_equal(gain, 16'h1000, "gain after a frame across a reset");
+    for (int edges = 0; edges <= 25; edges++) begin
+      cut_by_reset(1'b1, edges, 7'h00, 16'h0000);
+      check_read(7'h06, model[7'h06], $sformatf("first access after a read cut at edge %0d", edges));
+    end
+    check_outputs();
 
     // First access 50 ns after the end of reset
     @(negedge core_clk);
