@@ -71,8 +71,8 @@ reason = "An outside pin, asynchronous to every clock."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["spi_cs_n", "u_core.u_spi_target.request_toggle*"]
-reason = "The SPI select and the request toggle of each received frame, each into its own gfec_sync on core_clk."
+from = ["u_core.u_spi_target.request_toggle*"]
+reason = "The request toggle of each received frame, into its own gfec_sync on core_clk."
 
 [[crossing]]
 scheme = "qualified"
