@@ -1,0 +1,388 @@
+  // SAMPLE STREAM
+  localparam int STREAM_MAX = 65536;
+  localparam int PATH_MAX = 16;
+
+  typedef enum {SOURCE_CASE, SOURCE_RANDOM, SOURCE_ZERO} source_t;
+  typedef enum {COMPARE_NONE, COMPARE_CASE, COMPARE_REFERENCE} compare_t;
+
+  int       stream_p0 = -1000000;    // period that captures sample 0
+  int       stream_length = 0;       // samples driven from the stream, garbage after
+  source_t  stream_source = SOURCE_ZERO;
+  int       stream_amplitude = 700;
+  compare_t compare_mode = COMPARE_NONE;
+  int       compare_first = 0;
+  int       compare_last = -1;
+  bit       check_zero_before_live = 1'b0;
+  bit       expect_zero_output = 1'b0;
+  longint unsigned zero_until_cycle = 0;
+
+  int s_re [STREAM_MAX];
+  int s_im [STREAM_MAX];
+  int x_re [STREAM_MAX];
+  int x_im [STREAM_MAX];
+  int y_re [STREAM_MAX];
+  int y_im [STREAM_MAX];
+  logic [31:0] expect_pair [STREAM_MAX];
+  int       y_last = -1;             // last sample received at the DAC
+
+  int path_count = 0;
+  int path_delay [PATH_MAX];
+  int path_h_re [PATH_MAX];
+  int path_h_im [PATH_MAX];
+
+  // Reference for zero taps, used while yhat must be zero.
+  bit     reference_dcr = 1'b0;
+  int     reference_gain = UNITY_GAIN;
+  int     reference_gain_next = UNITY_GAIN;
+  int     reference_gain_from = STREAM_MAX;   // first sample at reference_gain_next
+  longint reference_acc_re = 0;
+  longint reference_acc_im = 0;
+  int     reference_next = 0;
+
+  // Pair statistics
+  int     pair_count = 0;
+  int     pair_mismatches = 0;
+  longint unsigned pair_first_cycle = 0;
+  longint unsigned pair_last_cycle = 0;
+  int     saturated_words = 0;
+
+  task automatic stream_start(input int p0, input int length, input source_t source);
+    stream_p0 = p0;
+    stream_length = length;
+    stream_source = source;
+    y_last = -1;
+    reference_next = 0;
+    reference_acc_re = 0;
+    reference_acc_im = 0;
+    pair_count = 0;
+    pair_mismatches = 0;
+    saturated_words = 0;
+    for (int n = 0; n < STREAM_MAX; n++) begin
+      y_re[n] = 0;
+      y_im[n] = 0;
+    end
+  endtask
+
+  // MUTE PIN HISTORY
+  real mute_change_ns [$];
+  bit  mute_change_level [$];
+
+  task automatic set_mute(input bit level);
+    if (mute == level)
+      return;
+    mute = level;
+    mute_change_ns.push_back($realtime);
+    mute_change_level.push_back(level);
+  endtask
+
+  function automatic bit mute_at(input real when_ns);
+    bit level = 1'b0;
+    foreach (mute_change_ns[i])
+      if (mute_change_ns[i] <= when_ns)
+        level = mute_change_level[i];
+    return level;
+  endfunction
+
+  // Returns 0 for a live word, 1 for a muted word, 2 where either is allowed.
+  function automatic int mute_rule(input real load_ns);
+    bit early;
+    bit late;
+    early = mute_at(load_ns - 4.0 * period_ns);
+    late = mute_at(load_ns);
+    if (early != late)
+      return 2;
+    foreach (mute_change_ns[i])
+      if (mute_change_ns[i] > load_ns - 4.0 * period_ns && mute_change_ns[i] <= load_ns)
+        return 2;
+    return early ? 1 : 0;
+  endfunction
+
+  // ECHO CHANNEL
+  function automatic int y_at(input int n, input bit imaginary);
+    if (n < 0 || n > y_last)
+      return 0;
+    return imaginary ? y_im[n] : y_re[n];
+  endfunction
+
+  task automatic make_sample(input int n);
+    longint echo_re;
+    longint echo_im;
+    int yr;
+    int yi;
+
+    case (stream_source)
+      SOURCE_RANDOM: begin
+        s_re[n] = rand_range(-stream_amplitude, stream_amplitude);
+        s_im[n] = rand_range(-stream_amplitude, stream_amplitude);
+      end
+      SOURCE_ZERO: begin
+        s_re[n] = 0;
+        s_im[n] = 0;
+      end
+      default: ;
+    endcase
+
+    echo_re = 0;
+    echo_im = 0;
+    for (int j = 0; j < path_count; j++) begin
+      yr = y_at(n - path_delay[j], 1'b0);
+      yi = y_at(n - path_delay[j], 1'b1);
+      echo_re += longint'(path_h_re[j]) * yr - longint'(path_h_im[j]) * yi;
+      echo_im += longint'(path_h_re[j]) * yi + longint'(path_h_im[j]) * yr;
+    end
+    x_re[n] = int'(sat(longint'(s_re[n]) + ((echo_re + 8192) >>> 14), 12));
+    x_im[n] = int'(sat(longint'(s_im[n]) + ((echo_im + 8192) >>> 14), 12));
+  endtask
+
+  // WORD TIMER VIEW
+  // The bench keeps its own count of s, found from the first adc_clk rise after reset
+  // and then free running, so that a wrong forwarded clock shows as a mismatch.
+  int     phase = 0;
+  bit     phase_valid = 1'b0;
+  bit     period_started = 1'b0;
+  int     period = 0;
+  real    period_start_ns = 0.0;
+  bit     pins_checked = 1'b0;       // converter pins must follow the word timer
+  bit     dac_relaxed = 1'b0;        // a restart may change dac_data away from its loads
+  int     relaxed_until = 0;
+  bit     wave_ok = 1'b1;
+  string  wave_error = "";
+
+  logic        prev_adc_clk = 1'b0;
+  logic        prev_adc_iq = 1'b0;
+  logic        prev_dac_clk = 1'b0;
+  logic        prev_dac_iq = 1'b0;
+  logic [11:0] prev_dac_data = '0;
+
+  // ADC model
+  bit     adc_manual = 1'b0;         // the test drives adc_data itself
+  bit     adc_narrow = 1'b0;         // valid only from half a cycle before to half after capture
+  int     adc_open = 12;             // data valid from this s plus half a cycle
+  int     adc_close = 20;
+  int     adc_word = 0;
+  int     adc_sample = 0;
+  bit     adc_sample_valid = 1'b0;
+
+  // DAC model
+  logic [11:0] dac_word_i = '0;
+  bit          dac_have_i = 1'b0;
+
+  function automatic logic [11:0] garbage();
+    return 12'(rand32());
+  endfunction
+
+  always @(negedge core_clk) begin
+    int n;
+    bit launch_i;
+    bit adc_rise;
+    bit dac_rise;
+
+    adc_rise = adc_clk && !prev_adc_clk;
+    dac_rise = dac_clk && !prev_dac_clk;
+
+    // PHASE TRACKING
+    if (!rst_n) begin
+      phase_valid = 1'b0;
+      period_started = 1'b0;
+      period = 0;
+      dac_have_i = 1'b0;
+    end else if (!phase_valid) begin
+      if (adc_rise) begin
+        phase = adc_iq ? 0 : 28;
+        phase_valid = 1'b1;
+        period_started = 1'b1;
+        period = 0;
+        period_start_ns = $realtime - period_ns / 2.0 - (phase == 28 ? 28.0 * period_ns : 0.0);
+      end
+    end else begin
+      phase = (phase == PERIOD_CYCLES - 1) ? 0 : phase + 1;
+      if (phase == 0) begin
+        period++;
+        period_start_ns = $realtime - period_ns / 2.0;
+      end
+    end
+
+    if (dac_relaxed && phase_valid && period >= relaxed_until)
+      dac_relaxed = 1'b0;
+
+    // WAVEFORM OF THE FORWARDED CLOCKS
+    if (phase_valid && pins_checked) begin
+      bit want_clk;
+      bit want_iq;
+      want_clk = (phase % 28) < 14;
+      want_iq = (phase >= 29) || (phase == 0);
+      if (wave_ok && (adc_clk !== want_clk || dac_clk !== want_clk || adc_iq !== want_iq || dac_iq !== want_iq)) begin
+        wave_ok = 1'b0;
+        wave_error = $sformatf("at s = %0d adc_clk %b dac_clk %b adc_iq %b dac_iq %b, expected clocks %b and iq %b",
+                               phase, adc_clk, dac_clk, adc_iq, dac_iq, want_clk, want_iq);
+      end
+      if (phase == PERIOD_CYCLES - 1) begin
+        check(wave_ok, wave_error);
+        wave_ok = 1'b1;
+      end
+
+      if (dac_data !== prev_dac_data) begin
+        if (!dac_relaxed)
+          check(phase == 1 || phase == 29,
+                $sformatf("dac_data changed from %03h to %03h at s = %0d, loads are at s = 1 and 29",
+                          prev_dac_data, dac_data, phase));
+        else
+          check((phase >= 1 && phase <= 15) || (phase >= 29 && phase <= 43),
+                $sformatf("dac_data changed from %03h to %03h at s = %0d, within the DAC setup window",
+                          prev_dac_data, dac_data, phase));
+      end
+    end
+
+    // ADC MODEL
+    if (adc_manual) begin
+    end else if (phase_valid) begin
+      if (adc_rise) begin
+        launch_i = prev_adc_iq;
+        if (launch_i) begin
+          n = period - stream_p0;
+          adc_sample = n;
+          adc_sample_valid = (n >= 0) && (n < stream_length) && (n < STREAM_MAX);
+          if (adc_sample_valid)
+            make_sample(n);
+        end
+        if (adc_sample_valid)
+          adc_word = launch_i ? x_re[adc_sample] : x_im[adc_sample];
+        else
+          adc_word = int'(garbage());
+        adc_data = garbage();
+      end
+      if (phase == adc_open || phase == adc_open + 28)
+        adc_data = 12'(adc_word);
+      if (adc_narrow && (phase == adc_close || phase == adc_close + 28))
+        adc_data = garbage();
+    end else begin
+      adc_data = garbage();
+    end
+
+    // DAC MODEL
+    if (phase_valid && dac_rise) begin
+      if (prev_dac_iq) begin
+        dac_word_i = prev_dac_data;
+        dac_have_i = 1'b1;
+      end else if (dac_have_i) begin
+        dac_have_i = 1'b0;
+        take_pair(period - 1 - stream_p0, dac_word_i, prev_dac_data,
+                  period_start_ns - 27.0 * period_ns, period_start_ns + period_ns);
+      end
+    end
+
+    // DAC WHILE IN RESET
+    if (!rst_n && pins_checked)
+      if (dac_data !== 12'h000) begin
+        check(1'b0, $sformatf("dac_data %03h while rst_n is low", dac_data));
+      end
+
+    prev_adc_clk = adc_clk;
+    prev_adc_iq = adc_iq;
+    prev_dac_clk = dac_clk;
+    prev_dac_iq = dac_iq;
+    prev_dac_data = dac_data;
+  end
+
+  // DAC WORD PAIRS
+  function automatic int dc_removed(input int word, inout longint acc);
+    longint dc;
+    int x;
+    dc = acc >>> 12;
+    x = reference_dcr ? int'(sat(longint'(word) - dc, 12)) : word;
+    acc = acc + (((longint'(word) <<< 12) - acc) >>> 10);
+    return x;
+  endfunction
+
+  function automatic bit word_allowed(input int got, input int live_value, input int rule);
+    case (rule)
+      0: return got == live_value;
+      1: return got == 0;
+      default: return got == 0 || got == live_value;
+    endcase
+  endfunction
+
+  task automatic take_pair(input int n, input logic [11:0] word_i, input logic [11:0] word_q,
+                           input real load_i_ns, input real load_q_ns);
+    int got_re;
+    int got_im;
+    got_re = sext12(word_i);
+    got_im = sext12(word_q);
+
+    if (n >= 0 && n < STREAM_MAX) begin
+      y_re[n] = got_re;
+      y_im[n] = got_im;
+      y_last = n;
+      if (pair_count == 0)
+        pair_first_cycle = core_cycle;
+      pair_last_cycle = core_cycle;
+      pair_count++;
+      if (got_re == 2047 || got_re == -2048)
+        saturated_words++;
+      if (got_im == 2047 || got_im == -2048)
+        saturated_words++;
+    end
+
+    if (expect_zero_output && core_cycle < zero_until_cycle)
+      check(word_i == 0 && word_q == 0,
+            $sformatf("sample %0d while the datapath is down: DAC words I %03h Q %03h, expected zero", n, word_i, word_q));
+
+    if (check_zero_before_live && n >= -LIVE_PERIOD && n < 0)
+      check(word_i == 0 && word_q == 0,
+            $sformatf("sample %0d before the datapath is live: DAC words I %03h Q %03h, expected zero", n, word_i, word_q));
+
+    if (n < compare_first || n > compare_last || n < 0)
+      return;
+
+    case (compare_mode)
+      COMPARE_CASE: begin
+        logic [31:0] got;
+        got = {4'h0, word_q, 4'h0, word_i};
+        check(got == expect_pair[n],
+              $sformatf("sample %0d: DAC I %03h Q %03h, model I %03h Q %03h",
+                        n, word_i, word_q, expect_pair[n][11:0], expect_pair[n][27:16]));
+        if (got != expect_pair[n])
+          pair_mismatches++;
+      end
+      COMPARE_REFERENCE: begin
+        int xr;
+        int xi;
+        int rule_i;
+        int rule_q;
+        bit ok_now;
+        if (n != reference_next) begin
+          check(1'b0, $sformatf("sample %0d reached the DAC, expected sample %0d", n, reference_next));
+          reference_next = n;
+        end
+        reference_next++;
+        xr = dc_removed(x_re[n], reference_acc_re);
+        xi = dc_removed(x_im[n], reference_acc_im);
+        rule_i = mute_rule(load_i_ns);
+        rule_q = mute_rule(load_q_ns);
+        if (n >= reference_gain_from)
+          reference_gain = reference_gain_next;
+        ok_now = word_allowed(got_re, output_word(xr, reference_gain), rule_i)
+              && word_allowed(got_im, output_word(xi, reference_gain), rule_q);
+        check(ok_now,
+              $sformatf("sample %0d: DAC I %0d Q %0d for x I %0d Q %0d at gain %04h (mute rule I %0d Q %0d)",
+                        n, got_re, got_im, xr, xi, reference_gain, rule_i, rule_q));
+        if (!ok_now)
+          pair_mismatches++;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Waits for the DAC pair of sample n.
+  task automatic wait_sample(input int n);
+    longint unsigned limit;
+    limit = core_cycle + longint'(n - (period - stream_p0) + 4) * PERIOD_CYCLES + 4 * PERIOD_CYCLES;
+    while (y_last < n && core_cycle < limit)
+      @(negedge core_clk);
+    check(y_last >= n, $sformatf("sample %0d never reached the DAC, last was %0d", n, y_last));
+  endtask
+
+  task automatic wait_periods(input int count);
+    repeat (count * PERIOD_CYCLES)
+      @(posedge core_clk);
+  endtask

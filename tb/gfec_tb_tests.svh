@@ -1,0 +1,983 @@
+  // PIN SET-UP
+  task automatic pins_idle();
+    rst_n = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_sck = 1'b0;
+    spi_mosi = 1'b0;
+    mute = 1'b0;
+    jtag_trst_n = 1'b0;
+    jtag_tms = 1'b1;
+    jtag_tdi = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    float_level = 1'b0;
+    adc_data = garbage();
+  endtask
+
+  // RESET SEQUENCES
+  // Registers after rst_n, RO ones marked with a zero mask where they depend on traffic.
+  task automatic expect_reset_values(input string what);
+    spi_expect(REG_ID, ID_VALUE, 16'hFFFF, what);
+    spi_expect(REG_CTRL, 16'h0007, 16'hFFFF, what);
+    spi_expect(REG_CMD, 16'h0000, 16'hFFFF, what);
+    spi_expect(REG_IRQ_STATUS, 16'h0000, 16'hFFFF, what);
+    spi_expect(REG_IRQ_MASK, 16'h0000, 16'hFFFF, what);
+    spi_expect(REG_GAIN, 16'h1000, 16'hFFFF, what);
+    spi_expect(REG_GAIN_START, GAIN_START_RESET, 16'hFFFF, what);
+    spi_expect(REG_MU, 16'h00A6, 16'hFFFF, what);
+    spi_expect(REG_D_REG, 16'd16, 16'hFFFF, what);
+    spi_expect(REG_D_CUR, 16'd16, 16'hFFFF, what);
+    spi_expect(REG_EST_LAG_MIN, 16'd2, 16'hFFFF, what);
+    spi_expect(REG_EST_LAG_MAX, 16'd511, 16'hFFFF, what);
+    spi_expect(REG_EST_GUARD, 16'd16, 16'hFFFF, what);
+    spi_expect(REG_EST_HOLD, 16'd8, 16'hFFFF, what);
+    spi_expect(REG_EST_PEAK, 16'd0, 16'hFFFF, what);
+    spi_expect(REG_FRAME_LEN, 16'd24576, 16'hFFFF, what);
+    spi_expect(REG_NULL_LEN, 16'd2656, 16'hFFFF, what);
+    spi_expect(REG_SYMBOL_LEN, 16'd2552, 16'hFFFF, what);
+    spi_expect(REG_NULL_SHIFT, 16'd3, 16'hFFFF, what);
+  endtask
+
+  // Starts the stream that follows a core reset: sample 0 is captured in period 10 after the
+  // release, with the reset registers, so the first FREEZE samples are x through DC removal at
+  // GAIN_START.
+  task automatic stream_after_reset(input int compared);
+    path_count = 0;
+    stream_amplitude = 600;
+    stream_start(LIVE_PERIOD, STREAM_MAX - 1, SOURCE_RANDOM);
+    reference_dcr = 1'b1;
+    reference_gain = GAIN_START_RESET;
+    reference_gain_from = STREAM_MAX;
+    compare_mode = COMPARE_REFERENCE;
+    compare_first = 0;
+    compare_last = compared - 1;
+    check_zero_before_live = 1'b1;
+  endtask
+
+  task automatic power_up(input int compared = 0);
+    pins_idle();
+    pins_checked = 1'b0;
+    #(300.0);
+    jtag_trst_n = 1'b1;
+    @(negedge core_clk);
+    #(1.3);
+    rst_n = 1'b1;
+    stream_after_reset(compared);
+    pins_checked = 1'b1;
+    jtag_reset_tms();
+  endtask
+
+  task automatic core_reset(input real length_ns, input int compared = 0);
+    pins_checked = 1'b1;
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+    stream_after_reset(compared);
+  endtask
+
+  // Restarts the datapath and starts a stream at its sample 0.
+  task automatic restart_stream(input int length, input source_t source);
+    int edge_period;
+    int command_period;
+    spi_write_aligned(REG_CMD, CMD_RESTART, edge_period);
+    command_period = edge_period + 1;
+    stream_start(command_period + LIVE_PERIOD, length, source);
+    check_zero_before_live = 1'b1;
+    relaxed_until = command_period + 2;
+    dac_relaxed = 1'b1;
+  endtask
+
+  // Zero-tap set-up in which every DAC word is the ADC word scaled by GAIN_START.
+  task automatic set_passthrough(input int gain);
+    spi_write(REG_CTRL, 16'h0000);
+    spi_write(REG_GAIN_START, 16'(gain));
+    path_count = 0;
+    reference_dcr = 1'b0;
+    reference_gain = gain;
+    reference_gain_from = STREAM_MAX;
+  endtask
+
+  task automatic start_passthrough(input int gain, input int compared);
+    compare_mode = COMPARE_NONE;
+    set_passthrough(gain);
+    stream_amplitude = 700;
+    restart_stream(STREAM_MAX - 1, SOURCE_RANDOM);
+    compare_mode = COMPARE_REFERENCE;
+    compare_first = 0;
+    compare_last = compared - 1;
+    wait_sample(1);
+  endtask
+
+  function automatic int current_sample();
+    return period - stream_p0;
+  endfunction
+
+  // Lets the reference comparison skip an interval in which the DAC is not compared.
+  task automatic resume_reference(input int from_sample);
+    compare_first = from_sample;
+    reference_next = from_sample;
+  endtask
+
+  // CASE FILES
+  localparam int CASE_WORDS = 262144;
+  localparam logic [31:0] CASE_TAG = 32'h6FEC0001;
+
+  logic [31:0] case_words [CASE_WORDS];
+  int          case_samples = 0;
+  int          case_first = 0;
+  int          case_write_count = 0;
+  logic [6:0]  case_write_address [64];
+  logic [15:0] case_write_data [64];
+
+  function automatic int signed16(input logic [31:0] word);
+    return int'($signed(word[15:0]));
+  endfunction
+
+  task automatic load_case(input string name, output bit loaded);
+    string file;
+    int handle;
+    int offset;
+    int paths;
+
+    loaded = 1'b0;
+    file = {case_dir, "/", name, ".hex"};
+    handle = $fopen(file, "r");
+    check(handle != 0, $sformatf("case file %s cannot be opened", file));
+    if (handle == 0)
+      return;
+    $fclose(handle);
+
+    for (int i = 0; i < CASE_WORDS; i++)
+      case_words[i] = 32'hDEAD_BEEF;
+    $readmemh(file, case_words);
+
+    check(case_words[0] == CASE_TAG, $sformatf("case %s starts with %08h, expected the tag %08h", name, case_words[0], CASE_TAG));
+    case_samples = int'(case_words[1]);
+    case_write_count = int'(case_words[2]);
+    paths = int'(case_words[3]);
+    case_first = int'(case_words[4]);
+    check(case_samples > 0 && case_samples < STREAM_MAX - 16,
+          $sformatf("case %s has %0d samples, the bench holds %0d", name, case_samples, STREAM_MAX - 16));
+    check(case_write_count <= 64 && paths <= PATH_MAX,
+          $sformatf("case %s has %0d writes and %0d paths", name, case_write_count, paths));
+    if (errors > 0)
+      return;
+
+    offset = 8;
+    for (int i = 0; i < case_write_count; i++) begin
+      case_write_address[i] = case_words[offset + i][22:16];
+      case_write_data[i] = case_words[offset + i][15:0];
+    end
+    offset += case_write_count;
+
+    path_count = paths;
+    for (int j = 0; j < paths; j++) begin
+      path_delay[j] = int'(case_words[offset + 3 * j]);
+      path_h_re[j] = signed16(case_words[offset + 3 * j + 1]);
+      path_h_im[j] = signed16(case_words[offset + 3 * j + 2]);
+      check(path_delay[j] >= 2, $sformatf("case %s path %0d has delay %0d", name, j, path_delay[j]));
+    end
+    offset += 3 * paths;
+
+    for (int n = 0; n < case_samples; n++) begin
+      s_re[n] = sext12(case_words[offset + n][11:0]);
+      s_im[n] = sext12(case_words[offset + n][27:16]);
+      expect_pair[n] = case_words[offset + case_samples + n];
+    end
+    check(case_words[offset + 2 * case_samples - 1] != 32'hDEAD_BEEF,
+          $sformatf("case %s ends before its %0d expected samples", name, case_samples));
+    $display("case %s: %0d samples from %0d, %0d register writes, %0d paths",
+             name, case_samples, case_first, case_write_count, paths);
+    loaded = 1'b1;
+  endtask
+
+  // Resets the chip, applies the case's writes, restarts and compares every DAC word pair.
+  task automatic run_case(input string name, output bit loaded);
+    int last;
+
+    core_reset(8.0 * period_ns);
+    stream_length = 0;
+    compare_mode = COMPARE_NONE;
+    load_case(name, loaded);
+    if (!loaded)
+      return;
+
+    check_zero_before_live = 1'b0;
+    wait (phase_valid);
+    for (int i = 0; i < case_write_count; i++)
+      spi_write(case_write_address[i], case_write_data[i]);
+
+    last = case_samples - 1;
+    if (sample_limit > 0 && sample_limit < case_samples)
+      last = sample_limit - 1;
+    compare_mode = COMPARE_NONE;
+    restart_stream(case_samples, SOURCE_CASE);
+    compare_mode = COMPARE_CASE;
+    compare_first = case_first;
+    compare_last = last;
+  endtask
+
+  task automatic finish_case(input string name);
+    wait_sample(compare_last);
+    $display("case %s: %0d pairs compared, %0d differ from the model, %0d saturated words",
+             name, compare_last - compare_first + 1, pair_mismatches, saturated_words);
+    compare_mode = COMPARE_NONE;
+  endtask
+
+  // STATUS POLLING
+  bit  poll_on = 1'b0;
+  real train_start_ns = -1.0;
+  real train_end_ns = -1.0;
+  int  d_history [$];
+
+  task automatic poll_status(input int every_samples);
+    logic [15:0] status;
+    logic [15:0] delay;
+    bit in_train;
+    in_train = 1'b0;
+    while (poll_on) begin
+      spi_read(REG_STATUS, status);
+      if (status[ST_LOCK] && status[ST_TRAIN]) begin
+        if (train_start_ns < 0.0)
+          train_start_ns = $realtime;
+        if (train_end_ns < 0.0)
+          in_train = 1'b1;
+      end else if (in_train) begin
+        in_train = 1'b0;
+        train_end_ns = $realtime;
+      end
+      spi_read(REG_D_CUR, delay);
+      if (d_history.size() == 0 || d_history[$] != int'(delay))
+        d_history.push_back(int'(delay));
+      wait_periods(every_samples);
+    end
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    bit loaded;
+    longint unsigned cycles;
+    int pairs;
+
+    power_up();
+    run_case("workload", loaded);
+    if (!loaded)
+      return;
+    poll_on = 1'b1;
+    fork
+      poll_status(4);
+    join_none
+    finish_case("workload");
+    poll_on = 1'b0;
+    wait (!spi_busy);
+
+    pairs = pair_count;
+    cycles = pair_last_cycle - pair_first_cycle;
+    check(pairs > 1, "no DAC word pairs in the workload");
+    if (pairs > 1) begin
+      figure("cycles_per_sample", (cycles + (pairs - 1) / 2) / (pairs - 1));
+      check(cycles == longint'(pairs - 1) * PERIOD_CYCLES,
+            $sformatf("%0d DAC word pairs took %0d core cycles, expected %0d a pair", pairs, cycles, PERIOD_CYCLES));
+    end
+    check(train_start_ns > 0.0 && train_end_ns > train_start_ns,
+          $sformatf("no training window seen while locked (start %0.0f ns, end %0.0f ns)", train_start_ns, train_end_ns));
+    if (train_end_ns > train_start_ns) begin
+      figure("train_start_ns", longint'(train_start_ns));
+      figure("train_end_ns", longint'(train_end_ns));
+    end
+  endtask
+
+  // LATENCY, GAIN AND MUTE
+  task automatic mute_at_offset(input bit level, input int load_phase, input int lead);
+    int target;
+    target = (load_phase - lead - 1 + PERIOD_CYCLES) % PERIOD_CYCLES;
+    @(negedge core_clk);
+    while (phase != target)
+      @(negedge core_clk);
+    set_mute(level);
+  endtask
+
+  task automatic test_latency();
+    int n;
+    int delays [3] = '{D_MIN, D_MAX, 137};
+    int gains [3] = '{16'h0800, 16'h1800, 16'h1000};
+    logic [15:0] status;
+
+    adc_narrow = 1'b1;
+    adc_open = 19;
+    adc_close = 20;
+    power_up(200);
+    wait_sample(199);
+
+    start_passthrough(UNITY_GAIN, STREAM_MAX - 1);
+    foreach (delays[i]) begin
+      spi_write(REG_D_REG, 16'(delays[i]));
+      spi_expect(REG_D_CUR, 16'(delays[i]), 16'hFFFF, "after a D_REG write");
+      wait_sample(current_sample() + 40);
+    end
+
+    // gain steps, each used from the first period that starts after the write lands
+    foreach (gains[i]) begin
+      int edge_period;
+      spi_write_aligned(REG_GAIN_START, 16'(gains[i]), edge_period);
+      reference_gain_next = gains[i];
+      reference_gain_from = edge_period + 1 - stream_p0;
+      wait_sample(reference_gain_from + 4);
+    end
+
+    // mute against both loads, from 8 cycles ahead to the load cycle itself
+    for (int lead = 0; lead <= 8; lead++) begin
+      mute_at_offset(1'b1, (lead % 2) ? 29 : 1, lead);
+      wait_sample(current_sample() + 3);
+      spi_expect(REG_STATUS, 16'h0001 << ST_MUTED, 16'h0001 << ST_MUTED, "with mute high");
+      mute_at_offset(1'b0, (lead % 2) ? 1 : 29, lead);
+      wait_sample(current_sample() + 3);
+    end
+    spi_expect(REG_STATUS, 16'h0001 << ST_LIVE, (16'h0001 << ST_MUTED) | (16'h0001 << ST_LIVE), "with mute low");
+    n = current_sample();
+    wait_sample(n + 4);
+    $display("latency: %0d pairs compared with ADC data valid only around s = 20 and 48", pair_count);
+  endtask
+
+  // MODEL CASES
+  task automatic test_case_run(input string name);
+    bit loaded;
+    power_up();
+    run_case(name, loaded);
+    if (loaded)
+      finish_case(name);
+  endtask
+
+  task automatic test_estimator();
+    bit loaded;
+    logic [15:0] status;
+    logic [15:0] peak;
+    logic [15:0] delay;
+    logic [15:0] guard;
+    power_up();
+    run_case("estimator", loaded);
+    if (!loaded)
+      return;
+    finish_case("estimator");
+    spi_read(REG_STATUS, status);
+    spi_read(REG_EST_PEAK, peak);
+    spi_read(REG_D_CUR, delay);
+    spi_read(REG_EST_GUARD, guard);
+    $display("estimator: peak %0d, D in use %0d, guard %0d, status %04h", peak, delay, guard, status);
+    check(status[ST_D_ACCEPTED], "no delay accepted by the estimator");
+    check(int'(delay) == ((int'(peak) - int'(guard) > D_MIN) ? int'(peak) - int'(guard) : D_MIN),
+          $sformatf("D_CUR %0d is not max(2, EST_PEAK %0d - EST_GUARD %0d)", delay, peak, guard));
+  endtask
+
+  task automatic test_dchange();
+    bit loaded;
+    logic [15:0] flags;
+    power_up();
+    run_case("dchange", loaded);
+    if (!loaded)
+      return;
+    poll_on = 1'b1;
+    fork
+      poll_status(64);
+    join_none
+    finish_case("dchange");
+    poll_on = 1'b0;
+    wait (!spi_busy);
+    spi_read(REG_IRQ_STATUS, flags);
+    check(flags[IRQ_D_CHANGED], $sformatf("IRQ_STATUS %04h has no D change", flags));
+    check(d_history.size() >= 2, $sformatf("D_CUR took %0d values during the case", d_history.size()));
+    foreach (d_history[i])
+      $display("dchange: D_CUR value %0d: %0d", i, d_history[i]);
+  endtask
+
+  task automatic test_saturation();
+    bit loaded;
+    logic [15:0] flags;
+    power_up();
+    run_case("saturation", loaded);
+    if (!loaded)
+      return;
+    finish_case("saturation");
+    check(saturated_words > 0, "the saturation case gave no full-scale DAC word");
+
+    // interrupt flag, mask and write-one-to-clear
+    spi_read(REG_IRQ_STATUS, flags);
+    check(flags[IRQ_SATURATED], $sformatf("IRQ_STATUS %04h has no saturation", flags));
+    check(irq === 1'b0, "irq high with IRQ_MASK clear");
+    spi_write(REG_IRQ_MASK, 16'h0001 << IRQ_SATURATED);
+    wait_periods(1);
+    check(irq === 1'b1, "irq low with saturation flagged and unmasked");
+    start_passthrough(16'h0100, STREAM_MAX - 1);
+    wait_sample(20);
+    spi_write(REG_IRQ_STATUS, 16'h0001 << IRQ_SATURATED);
+    spi_expect(REG_IRQ_STATUS, 16'h0000, 16'h0001 << IRQ_SATURATED, "after write-one-to-clear");
+    wait_periods(1);
+    check(irq === 1'b0, "irq still high after the flag was cleared");
+  endtask
+
+  // RESETS
+  // spi_cs_n must stay high this long after rst_n rises before a frame is accepted
+  localparam real SPI_AFTER_RESET_NS = 50.0;
+
+  task automatic write_and_verify(input logic [6:0] address, input logic [15:0] data, input string what);
+    spi_write(address, data, 2.0);
+    spi_expect(address, data, 16'hFFFF, what);
+  endtask
+
+  task automatic test_resets();
+    logic [255:0] scan_out;
+    logic [15:0] data;
+    int n;
+    bit tdo;
+
+    power_up(100);
+
+    // random start, then all resets together at their minimum lengths
+    wait_sample(99);
+    compare_mode = COMPARE_NONE;
+    for (int i = 0; i < 6; i++)
+      spi_write(7'(rand_range(1, 19)), 16'(rand32()));
+    spi_write(REG_CTRL, 16'(rand32() & 16'h0007));
+    for (int i = 0; i < rand_range(3, 20); i++)
+      jtag_step(rand32() % 2, rand32() % 2, tdo);
+    wait_periods(rand_range(1, 5));
+    repeat (rand_range(0, 55))
+      @(posedge core_clk);
+    #(real'(rand_range(0, 870)) / 100.0);
+    fork
+      core_reset(4.0 * period_ns, 120);
+      begin
+        jtag_trst_n = 1'b0;
+        #(2.0 * 2.0 * JTAG_HALF_NS);
+        jtag_trst_n = 1'b1;
+      end
+    join
+    #(SPI_AFTER_RESET_NS);
+    expect_reset_values("after all resets together");
+    jtag_idle(1);
+    jtag_dr('0, 32, scan_out);
+    check(scan_out[31:0] == IDCODE_VALUE,
+          $sformatf("TAP selects %08h after jtag_trst_n, expected IDCODE %08h", scan_out[31:0], IDCODE_VALUE));
+    wait_sample(119);
+
+    // rst_n alone in mid-traffic, with an SPI frame and a TAP scan cut by it
+    start_passthrough(UNITY_GAIN, STREAM_MAX - 1);
+    wait_sample(30);
+    jtag_instruction(IR_BYPASS);
+    fork
+      spi_write(REG_GAIN, 16'h1234);
+      begin
+        #(600.0);
+        core_reset(4.0 * period_ns, 60);
+      end
+      begin
+        logic [255:0] pattern;
+        pattern = {rand32(), rand32(), rand32(), rand32()};
+        jtag_dr(pattern, 100, scan_out);
+        check(scan_out[99:1] == pattern[98:0] && scan_out[0] == 1'b0,
+              "BYPASS scan disturbed by rst_n");
+      end
+    join
+    #(SPI_AFTER_RESET_NS);
+    spi_expect(REG_GAIN, 16'h1000, 16'hFFFF, "after rst_n cut a write");
+    write_and_verify(REG_GAIN, 16'h2345, "first write after rst_n");
+    wait_sample(59);
+
+    // rst_n in each cycle of the SPI-to-core handshake
+    for (int k = 0; k < 10; k++) begin
+      real offset;
+      offset = real'(k) * period_ns + real'(rand_range(0, 800)) / 100.0;
+      fork
+        spi_write(REG_GAIN, 16'h4000 + 16'(k), 2.0);
+        begin
+          wait (spi_cs_n == 1'b0);
+          #(SPI_LEAD_NS + 23.0 * 2.0 * SPI_HALF_NS + offset);
+          core_reset(4.0 * period_ns);
+        end
+      join
+      #(SPI_AFTER_RESET_NS);
+      spi_expect(REG_GAIN, 16'h1000, 16'hFFFF, $sformatf("after rst_n %0.1f ns past the last SCK edge", offset));
+      write_and_verify(REG_GAIN_START, 16'h0200 + 16'(k), "first write after rst_n in the handshake");
+      write_and_verify(REG_GAIN_START, 16'h0300 + 16'(k), "second write after rst_n in the handshake");
+    end
+
+    // spi_cs_n alone: frames cut at every length, then a frame right after the minimum high time
+    start_passthrough(UNITY_GAIN, STREAM_MAX - 1);
+    spi_write(REG_EST_GUARD, 16'h0055);
+    for (int edges = 1; edges < 24; edges++) begin
+      logic [15:0] unused;
+      spi_frame(1'b0, REG_EST_GUARD, 16'h00AA, unused, edges);
+      spi_expect(REG_EST_GUARD, 16'h0055, 16'hFFFF, $sformatf("after a write cut at %0d edges", edges));
+    end
+    for (int edges = 1; edges < 25; edges += 5) begin
+      logic [15:0] unused;
+      spi_frame(1'b1, REG_ID, 16'h0000, unused, edges);
+      spi_expect(REG_ID, ID_VALUE, 16'hFFFF, $sformatf("after a read cut at %0d edges", edges));
+    end
+
+    // spi_cs_n raised right after the last edge, at several distances from the core clock
+    for (int k = 0; k < 8; k++) begin
+      spi_write(REG_EST_HOLD, 16'(k + 1), 1.0 + real'(k) * 1.1);
+      spi_expect(REG_EST_HOLD, 16'(k + 1), 16'hFFFF, "with spi_cs_n raised right after the last edge");
+    end
+
+    // jtag_trst_n and Test-Logic-Reset alone in mid-scan, with SPI and the datapath running
+    jtag_instruction(IR_BYPASS);
+    fork
+      begin
+        repeat (20)
+          jtag_step(1'b0, 1'b1, tdo);
+        jtag_trst_n = 1'b0;
+        #(2.0 * 2.0 * JTAG_HALF_NS);
+        jtag_trst_n = 1'b1;
+        jtag_step(1'b0, 1'b0, tdo);
+        jtag_dr('0, 32, scan_out);
+        check(scan_out[31:0] == IDCODE_VALUE,
+              $sformatf("first scan after jtag_trst_n gave %08h", scan_out[31:0]));
+      end
+      write_and_verify(REG_GAIN_START, 16'h1000, "during jtag_trst_n");
+    join
+    jtag_instruction(IR_BYPASS);
+    fork
+      begin
+        jtag_step(1'b1, 1'b0, tdo);
+        jtag_step(1'b0, 1'b0, tdo);
+        jtag_step(1'b0, 1'b0, tdo);
+        repeat (7)
+          jtag_step(1'b0, 1'b1, tdo);
+        jtag_reset_tms();
+        jtag_dr('0, 32, scan_out);
+        check(scan_out[31:0] == IDCODE_VALUE,
+              $sformatf("first scan after Test-Logic-Reset gave %08h", scan_out[31:0]));
+      end
+      write_and_verify(REG_EST_GUARD, 16'h0021, "during Test-Logic-Reset");
+    join
+    n = current_sample();
+    wait_sample(n + 20);
+
+    // SPI frames while rst_n is low are ignored and MISO floats
+    rst_n = 1'b0;
+    spi_check_miso = 1'b0;
+    fork
+      spi_frame(1'b1, REG_ID, 16'h0000, data);
+      begin
+        int level;
+        #(SPI_LEAD_NS + 12.0 * 2.0 * SPI_HALF_NS);
+        spi_probe_miso(level);
+        check(level == 2, $sformatf("MISO driven to %0d in a read during rst_n", level));
+      end
+    join
+    spi_check_miso = 1'b1;
+    spi_write(REG_EST_GUARD, 16'h0077);
+    #(SPI_AFTER_RESET_NS);
+    rst_n = 1'b1;
+    stream_after_reset(40);
+    #(SPI_AFTER_RESET_NS);
+    spi_expect(REG_EST_GUARD, 16'd16, 16'hFFFF, "after a write during rst_n");
+    wait_sample(39);
+  endtask
+
+  // SPI
+  task automatic test_spi();
+    logic [15:0] data;
+    logic [15:0] value;
+    int writable [10] = '{REG_GAIN, REG_GAIN_START, REG_MU, REG_EST_GUARD, REG_EST_HOLD,
+                          REG_FRAME_LEN, REG_NULL_LEN, REG_SYMBOL_LEN, REG_NULL_SHIFT, REG_IRQ_MASK};
+    logic [15:0] widths [10] = '{16'hFFFF, 16'hFFFF, 16'h00FF, 16'h00FF, 16'h00FF,
+                                 16'hFFFF, 16'h0FFF, 16'h0FFF, 16'h0007, 16'h000F};
+
+    power_up(60);
+    #(4.0 * period_ns);
+    expect_reset_values("after power-up");
+    wait_sample(59);
+
+    // read back random values, the frames back to back at 20 MHz
+    for (int round = 0; round < 3; round++)
+      foreach (writable[i]) begin
+        value = 16'(rand32()) & widths[i];
+        spi_write(7'(writable[i]), value, (round == 0) ? 2.0 : SPI_HALF_NS);
+        spi_expect(7'(writable[i]), value, 16'hFFFF, "read back");
+      end
+
+    // clamping of delays and lags
+    spi_write(REG_D_REG, 16'd0);
+    spi_expect(REG_D_REG, 16'd2, 16'hFFFF, "after writing 0");
+    spi_write(REG_D_REG, 16'd1);
+    spi_expect(REG_D_REG, 16'd2, 16'hFFFF, "after writing 1");
+    spi_write(REG_D_REG, 16'd513);
+    spi_expect(REG_D_REG, 16'd512, 16'hFFFF, "after writing 513");
+    spi_write(REG_D_REG, 16'h03FF);
+    spi_expect(REG_D_REG, 16'd512, 16'hFFFF, "after writing 1023");
+    spi_write(REG_D_REG, 16'd512);
+    spi_expect(REG_D_REG, 16'd512, 16'hFFFF, "after writing 512");
+    spi_write(REG_EST_LAG_MIN, 16'd0);
+    spi_expect(REG_EST_LAG_MIN, 16'd2, 16'hFFFF, "after writing 0");
+    spi_write(REG_EST_LAG_MAX, 16'h01FF);
+    spi_expect(REG_EST_LAG_MAX, 16'd511, 16'hFFFF, "after writing 511");
+
+    // read-only registers and unused addresses
+    spi_write(REG_ID, 16'h1234);
+    spi_expect(REG_ID, ID_VALUE, 16'hFFFF, "after a write");
+    spi_write(REG_CMD, 16'h0000);
+    spi_expect(REG_CMD, 16'h0000);
+    for (int address = 16'h14; address < 16'h80; address += 13) begin
+      spi_write(7'(address), 16'hFFFF);
+      spi_expect(7'(address), 16'h0000, 16'hFFFF, "unused address");
+    end
+  endtask
+
+  // MUTE WITH ADAPTATION
+  // Residual echo power over a window of samples, from y = e at unity gain.
+  function automatic real residual_db(input int first, input int last);
+    real echo;
+    real residual;
+    longint echo_re;
+    longint echo_im;
+    echo = 0.0;
+    residual = 0.0;
+    for (int n = first; n <= last; n++) begin
+      echo_re = 0;
+      echo_im = 0;
+      for (int j = 0; j < path_count; j++) begin
+        echo_re += longint'(path_h_re[j]) * y_at(n - path_delay[j], 1'b0) - longint'(path_h_im[j]) * y_at(n - path_delay[j], 1'b1);
+        echo_im += longint'(path_h_re[j]) * y_at(n - path_delay[j], 1'b1) + longint'(path_h_im[j]) * y_at(n - path_delay[j], 1'b0);
+      end
+      echo += (real'(echo_re) / 16384.0) ** 2 + (real'(echo_im) / 16384.0) ** 2;
+      residual += real'(y_re[n] - s_re[n]) ** 2 + real'(y_im[n] - s_im[n]) ** 2;
+    end
+    return 10.0 * $log10((echo + 1.0) / (residual + 1.0));
+  endfunction
+
+  task automatic test_mute();
+    int n;
+    real before_db;
+    real unmuted_db;
+
+    power_up();
+    wait (phase_valid);
+    spi_write(REG_CTRL, 16'h0001 << CTRL_ADAPT);
+    spi_write(REG_GAIN_START, 16'(UNITY_GAIN));
+    spi_write(REG_MU, 16'h0077);
+    spi_write(REG_D_REG, 16'd10);
+    path_count = 1;
+    path_delay[0] = 14;
+    path_h_re[0] = 8192;
+    path_h_im[0] = -4096;
+    compare_mode = COMPARE_NONE;
+    stream_amplitude = 700;
+    restart_stream(STREAM_MAX - 1, SOURCE_RANDOM);
+
+    wait_sample(8000);
+    before_db = residual_db(7000, 8000);
+    $display("mute: echo return loss enhancement %0.1f dB before mute", before_db);
+    check(before_db > 5.0, $sformatf("only %0.1f dB of cancellation before mute", before_db));
+
+    // Mute for longer than the window, so that without the freeze the taps would move.
+    n = current_sample();
+    set_mute(1'b1);
+    wait_sample(n + 1000);
+    for (int i = n + 2; i < n + 1000; i++)
+      if (y_re[i] != 0 || y_im[i] != 0) begin
+        check(1'b0, $sformatf("sample %0d sent as %0d %0d while muted", i, y_re[i], y_im[i]));
+        break;
+      end
+    n = current_sample();
+    set_mute(1'b0);
+    wait_sample(n + 1000);
+    unmuted_db = residual_db(n + 2, n + 1000);
+    $display("mute: %0.1f dB in the 1000 samples after mute", unmuted_db);
+    check(unmuted_db > before_db - 1.5,
+          $sformatf("cancellation fell from %0.1f to %0.1f dB across the mute", before_db, unmuted_db));
+  endtask
+
+  // REVIEW CASES
+  task automatic test_review();
+    bit loaded;
+    logic [15:0] status;
+    bit alternates;
+
+    power_up();
+    run_case("startup", loaded);
+    if (loaded) begin
+      finish_case("startup");
+      spi_read(REG_STATUS, status);
+      check(status[ST_LOCK], $sformatf("startup ends unlocked, status %04h", status));
+      check(status[ST_FULL_GAIN], $sformatf("startup never reached full gain, status %04h", status));
+    end
+
+    run_case("early_path", loaded);
+    if (loaded) begin
+      d_history.delete();
+      poll_on = 1'b1;
+      fork
+        poll_status(128);
+      join_none
+      finish_case("early_path");
+      poll_on = 1'b0;
+      wait (!spi_busy);
+      alternates = 1'b0;
+      for (int i = 2; i < d_history.size(); i++)
+        if (d_history[i] == d_history[i - 2])
+          alternates = 1'b1;
+      check(!alternates, $sformatf("D_CUR alternates over %0d changes", d_history.size()));
+      foreach (d_history[i])
+        $display("early_path: D_CUR value %0d: %0d", i, d_history[i]);
+    end
+  endtask
+
+  // MEMORY BIST
+  task automatic mbist_status(output logic [MBIST_STATUS_LENGTH-1:0] status);
+    logic [255:0] scan_out;
+    jtag_dr('0, MBIST_STATUS_LENGTH, scan_out);
+    status = scan_out[MBIST_STATUS_LENGTH-1:0];
+  endtask
+
+  task automatic test_mbist();
+    logic [MBIST_STATUS_LENGTH-1:0] status;
+    logic [255:0] scan_out;
+    logic [15:0] data;
+    bit busy_seen;
+    int polls;
+    int cycles;
+    longint unsigned start_cycle;
+
+    power_up();
+    start_passthrough(UNITY_GAIN, STREAM_MAX - 1);
+    wait_sample(20);
+
+    jtag_instruction(IR_MBIST_STATUS);
+    mbist_status(status);
+    check(status == '0, $sformatf("MBIST_STATUS %07h after reset, expected zero", status));
+
+    // start through MBIST_CTRL
+    jtag_instruction(IR_MBIST_CTRL);
+    jtag_dr(256'h1, MBIST_CTRL_LENGTH, scan_out);
+    start_cycle = core_cycle;
+    compare_mode = COMPARE_NONE;
+    jtag_instruction(IR_MBIST_STATUS);
+
+    busy_seen = 1'b0;
+    polls = 0;
+    do begin
+      mbist_status(status);
+      polls++;
+      if (status[1] && !busy_seen) begin
+        busy_seen = 1'b1;
+        wait_sample(current_sample() + 2);
+        zero_until_cycle = start_cycle + 20480;
+        expect_zero_output = 1'b1;
+        spi_expect(REG_ID, ID_VALUE, 16'hFFFF, "during BIST");
+        spi_expect(REG_STATUS, 16'h0000, 16'h0001 << ST_LIVE, "during BIST");
+      end
+    end while (!status[0] && polls < 400);
+    expect_zero_output = 1'b0;
+
+    check(status[0], $sformatf("BIST not done after %0d polls, status %07h", polls, status));
+    check(busy_seen, "BUSY never seen during the BIST run");
+    check(!status[1], $sformatf("BUSY still set with DONE, status %07h", status));
+    for (int i = 0; i < MBIST_MACROS; i++)
+      check(status[2 + i], $sformatf("macro %0d fails BIST, status %07h", i, status));
+    cycles = int'(status[26:11]);
+    figure("mbist_cycles", cycles);
+    check(cycles > 20480 && cycles < MBIST_LIMIT,
+          $sformatf("BIST took %0d cycles, March C- needs more than 20480 and the limit is %0d", cycles, MBIST_LIMIT));
+    check(core_cycle - start_cycle > longint'(cycles),
+          $sformatf("BIST reported %0d cycles within %0d cycles of its start", cycles, core_cycle - start_cycle));
+
+    // datapath back after the run, registers kept
+    polls = 0;
+    do begin
+      spi_read(REG_STATUS, data);
+      polls++;
+    end while (!data[ST_LIVE] && polls < 20);
+    check(data[ST_LIVE], "datapath not live after BIST");
+    spi_expect(REG_CTRL, 16'h0000, 16'hFFFF, "after BIST");
+    resume_reference(current_sample() + 2);
+    compare_mode = COMPARE_REFERENCE;
+    wait_sample(current_sample() + 40);
+  endtask
+
+  // BOUNDARY SCAN
+  localparam int OUTPUTS = 18;
+  localparam int BSR_SCAN_EN   = 0;
+  localparam int BSR_TEST_MODE = 1;
+  localparam int BSR_ADC_DATA  = 2;
+  localparam int BSR_RST_N     = 19;
+  localparam int BSR_SPI_SCK   = 20;
+  localparam int BSR_SPI_CS_N  = 21;
+  localparam int BSR_SPI_MOSI  = 22;
+  localparam int BSR_MUTE      = 27;
+
+  // Outputs in the order adc_clk, adc_iq, spi_miso, irq, dac_clk, dac_iq, dac_data[0] to [11]
+  function automatic int output_cell(input int k);
+    int cells [6] = '{14, 16, 23, 25, 28, 30};
+    if (k < 6)
+      return cells[k];
+    return 32 + 2 * (k - 6);
+  endfunction
+
+  function automatic string output_name(input int k);
+    string names [6] = '{"adc_clk", "adc_iq", "spi_miso", "irq", "dac_clk", "dac_iq"};
+    if (k < 6)
+      return names[k];
+    return $sformatf("dac_data[%0d]", k - 6);
+  endfunction
+
+  function automatic logic [OUTPUTS-1:0] output_pins();
+    return {dac_data, dac_iq, dac_clk, irq, spi_miso, adc_iq, adc_clk};
+  endfunction
+
+  // Each output as 0, 1, or 2 when it follows float_level.
+  task automatic probe_outputs(output int level [OUTPUTS]);
+    logic [OUTPUTS-1:0] low;
+    logic [OUTPUTS-1:0] high;
+    float_level = 1'b0;
+    #1.0;
+    low = output_pins();
+    float_level = 1'b1;
+    #1.0;
+    high = output_pins();
+    float_level = 1'b0;
+    for (int k = 0; k < OUTPUTS; k++)
+      level[k] = (low[k] == high[k]) ? int'(low[k]) : 2;
+  endtask
+
+  task automatic drive_inputs(input logic [11:0] adc, input bit mute_level, input bit mosi);
+    adc_data = adc;
+    set_mute(mute_level);
+    spi_mosi = mosi;
+  endtask
+
+  task automatic check_input_capture(input logic [255:0] captured, input string what);
+    check(captured[BSR_ADC_DATA +: 12] == adc_data,
+          $sformatf("%s: adc_data cells captured %03h, pins %03h", what, captured[BSR_ADC_DATA +: 12], adc_data));
+    check(captured[BSR_MUTE] == mute && captured[BSR_SPI_MOSI] == spi_mosi && captured[BSR_SPI_CS_N] == spi_cs_n
+          && captured[BSR_SPI_SCK] == spi_sck && captured[BSR_RST_N] == rst_n
+          && captured[BSR_SCAN_EN] == scan_en && captured[BSR_TEST_MODE] == test_mode,
+          $sformatf("%s: input cells captured mute %b mosi %b cs_n %b sck %b rst_n %b scan_en %b test_mode %b",
+                    what, captured[BSR_MUTE], captured[BSR_SPI_MOSI], captured[BSR_SPI_CS_N], captured[BSR_SPI_SCK],
+                    captured[BSR_RST_N], captured[BSR_SCAN_EN], captured[BSR_TEST_MODE]));
+  endtask
+
+  task automatic check_outputs_follow(input logic [255:0] pattern, input string what);
+    int level [OUTPUTS];
+    probe_outputs(level);
+    for (int k = 0; k < OUTPUTS; k++) begin
+      int want;
+      want = pattern[output_cell(k) + 1] ? int'(pattern[output_cell(k)]) : 2;
+      check(level[k] == want, $sformatf("%s: %s at %0d, boundary cells give %0d", what, output_name(k), level[k], want));
+    end
+  endtask
+
+  task automatic test_boundary();
+    logic [255:0] scan_out;
+    logic [255:0] pattern;
+    logic [255:0] previous;
+    logic [3:0] captured;
+    int level [OUTPUTS];
+    logic [3:0] unused_codes [3] = '{4'b0101, 4'b1010, 4'b0111};
+    bit tdo_level;
+
+    power_up();
+    start_passthrough(UNITY_GAIN, STREAM_MAX - 1);
+
+    // IDCODE after reset and by instruction
+    jtag_dr('0, 32, scan_out);
+    check(scan_out[31:0] == IDCODE_VALUE, $sformatf("IDCODE after reset %08h, expected %08h", scan_out[31:0], IDCODE_VALUE));
+    jtag_instruction(IR_IDCODE);
+    jtag_dr('0, 32, scan_out);
+    check(scan_out[31:0] == IDCODE_VALUE, $sformatf("IDCODE instruction gives %08h, expected %08h", scan_out[31:0], IDCODE_VALUE));
+
+    // TDO floats outside the shift states
+    float_level = 1'b1;
+    #1.0;
+    tdo_level = jtag_tdo;
+    float_level = 1'b0;
+    #1.0;
+    check(tdo_level == 1'b1 && jtag_tdo == 1'b0, "jtag_tdo driven in Run-Test/Idle");
+
+    // BYPASS and the unused opcodes
+    jtag_instruction(IR_BYPASS);
+    pattern = {rand32(), rand32()};
+    jtag_dr(pattern, 64, scan_out);
+    check(scan_out[0] == 1'b0 && scan_out[63:1] == pattern[62:0], $sformatf("BYPASS shifts %016h for %016h", scan_out[63:0], pattern[63:0]));
+    foreach (unused_codes[i]) begin
+      jtag_instruction(unused_codes[i]);
+      jtag_dr(pattern, 64, scan_out);
+      check(scan_out[0] == 1'b0 && scan_out[63:1] == pattern[62:0],
+            $sformatf("opcode %b does not act as BYPASS: %016h for %016h", unused_codes[i], scan_out[63:0], pattern[63:0]));
+    end
+
+    // SAMPLE while the pins follow the core, with PRELOAD of the first EXTEST pattern
+    wait_sample(current_sample() + 4);
+    jtag_instruction(IR_SAMPLE);
+    pattern = {rand32(), rand32()};
+    jtag_dr(pattern, BSR_LENGTH, scan_out);
+    for (int k = 0; k < OUTPUTS; k++)
+      if (k != 2)
+        check(scan_out[output_cell(k) + 1] == 1'b1, $sformatf("SAMPLE: %s enable cell captured 0", output_name(k)));
+    check(scan_out[output_cell(2) + 1] == 1'b0, "SAMPLE: spi_miso enable captured 1 with no read under way");
+    check(scan_out[BSR_RST_N] == 1'b1 && scan_out[BSR_SCAN_EN] == 1'b0 && scan_out[BSR_TEST_MODE] == 1'b0
+          && scan_out[BSR_SPI_CS_N] == 1'b1 && scan_out[BSR_MUTE] == 1'b0,
+          $sformatf("SAMPLE: static inputs captured as %014h", scan_out[55:0]));
+    wait_sample(current_sample() + 4);
+
+    // EXTEST: outputs from the boundary register, inputs captured at the pins
+    compare_mode = COMPARE_NONE;
+    pins_checked = 1'b0;
+    adc_manual = 1'b1;
+    drive_inputs(12'(rand32()), 1'b1, 1'b1);
+    jtag_instruction(IR_EXTEST);
+    check_outputs_follow(pattern, "EXTEST first pattern");
+    for (int round = 0; round < 4; round++) begin
+      previous = pattern;
+      case (round)
+        0: pattern = '1;
+        1: pattern = '0;
+        default: pattern = {rand32(), rand32()};
+      endcase
+      jtag_dr(pattern, BSR_LENGTH, scan_out);
+      check_input_capture(scan_out, $sformatf("EXTEST round %0d", round));
+      check_outputs_follow(pattern, $sformatf("EXTEST round %0d", round));
+      drive_inputs(12'(rand32()), rand32() % 2, rand32() % 2);
+    end
+    drive_inputs(12'h000, 1'b0, 1'b0);
+
+    // CLAMP holds the pins and selects BYPASS
+    jtag_instruction(IR_CLAMP);
+    check_outputs_follow(pattern, "CLAMP");
+    previous = {rand32(), rand32()};
+    jtag_dr(previous, 64, scan_out);
+    check(scan_out[0] == 1'b0 && scan_out[63:1] == previous[62:0], "CLAMP does not select BYPASS");
+    check_outputs_follow(pattern, "CLAMP after a scan");
+
+    // HIGHZ floats every output
+    jtag_instruction(IR_HIGHZ);
+    probe_outputs(level);
+    for (int k = 0; k < OUTPUTS; k++)
+      check(level[k] == 2, $sformatf("HIGHZ: %s driven to %0d", output_name(k), level[k]));
+    jtag_dr(previous, 64, scan_out);
+    check(scan_out[0] == 1'b0 && scan_out[63:1] == previous[62:0], "HIGHZ does not select BYPASS");
+
+    // pins follow the core again
+    jtag_instruction(IR_BYPASS);
+    adc_manual = 1'b0;
+    pins_checked = 1'b1;
+    wait_sample(current_sample() + 6);
+    resume_reference(current_sample() + 2);
+    compare_mode = COMPARE_REFERENCE;
+    wait_sample(current_sample() + 30);
+
+    // Test-Logic-Reset ends EXTEST
+    compare_mode = COMPARE_NONE;
+    pins_checked = 1'b0;
+    jtag_instruction(IR_EXTEST);
+    jtag_reset_tms();
+    pins_checked = 1'b1;
+    wait_sample(current_sample() + 6);
+    resume_reference(current_sample() + 2);
+    compare_mode = COMPARE_REFERENCE;
+    wait_sample(current_sample() + 10);
+    jtag_dr('0, 32, scan_out);
+    check(scan_out[31:0] == IDCODE_VALUE, $sformatf("Test-Logic-Reset leaves %08h selected", scan_out[31:0]));
+  endtask
