@@ -24,8 +24,9 @@ class FrameShape:
 MODE_I = FrameShape(2048, 1536, 504, 2656, 76)
 
 # A 256-point symbol keeps the cyclic-prefix lag outside the tap span for
-# D up to 32, and the long null gives the estimator 512 samples a frame.
-SHORT = FrameShape(256, 192, 64, 640, 6)
+# D up to 32, and the long null gives the estimator 512 samples a frame. Two
+# symbols (the PRS and one data symbol) keep the frame at 1,280 samples.
+SHORT = FrameShape(256, 192, 64, 640, 2)
 
 
 def ofdm_symbol(rng, shape):

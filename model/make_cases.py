@@ -23,57 +23,64 @@ def short_frames(shape=SHORT, **registers):
     return table
 
 
-# The start-up case needs more samples at start-up gain before the first
-# locked training window, so its frames carry 18 symbols.
-LONG = FrameShape(256, 192, 64, 640, 18)
+# The first null arrives before the long-term power has settled, so these
+# cases set the dip threshold at a quarter of it (NULL_SHIFT = 2) to lock on
+# the second null.
+def quick_lock(shape=SHORT, **registers):
+    return short_frames(shape, NULL_SHIFT=2, **registers)
 
-# Sample 0 sits this far ahead of a null start, so the long-term power has
-# settled before the first null arrives.
-FIRST_NULL = 1500
+
+# The start-up case keeps six symbols a frame, so the taps adapt for about
+# 7,000 samples at start-up gain before the first qualifying training window.
+STARTUP_FRAME = FrameShape(256, 192, 64, 640, 6)
+
+# Sample 0 is the first sample of a PRS unless a case says otherwise, so the
+# first null starts this many samples in.
+FIRST_NULL = SHORT.null_len
 
 CASES = {
     "converge": dict(
-        samples=16000,
-        registers=short_frames(CTRL=0x0003, D_REG=30, MU=0x0098),
+        samples=8000,
+        registers=quick_lock(CTRL=0x0003, D_REG=30, MU=0x0076),
         paths=[path(40, -6.0, 30.0)],
     ),
     "estimator": dict(
-        samples=20000,
-        registers=short_frames(CTRL=0x0007, GAIN_START=0x1000, MU=0x0098, EST_LAG_MIN=2, EST_LAG_MAX=17),
+        samples=10400,
+        registers=quick_lock(CTRL=0x0007, GAIN_START=0x1000, MU=0x0098, EST_LAG_MIN=2, EST_LAG_MAX=17),
         paths=[path(10, -10.0, -50.0)],
-        snr_db=15.0,
     ),
+    # The echo moves after the first D is in use and before the next
+    # estimator window, so the third sweep sees only the new path.
     "dchange": dict(
-        samples=30000,
-        registers=short_frames(CTRL=0x0007, GAIN_START=0x1000, MU=0x0098, EST_LAG_MIN=26, EST_LAG_MAX=41),
+        samples=15000,
+        registers=quick_lock(CTRL=0x0007, GAIN_START=0x1000, MU=0x0098, EST_LAG_MIN=26, EST_LAG_MAX=41),
         paths=[path(30, -10.0, 60.0)],
         moved_paths=[path(40, -10.0, 60.0)],
-        move_at=17500,
-        snr_db=15.0,
+        move_at=8350,
     ),
     "saturation": dict(
-        samples=8000,
-        registers=short_frames(CTRL=0x0003, D_REG=30, GAIN=0x2000),
+        samples=6000,
+        registers=quick_lock(CTRL=0x0003, D_REG=30, GAIN=0x2000),
         paths=[path(40, -20.0, 0.0)],
         level_dbfs=-6.0,
     ),
     "workload": dict(
-        samples=8000,
-        registers=short_frames(CTRL=0x0003, D_REG=30, GAIN_START=0x1000, MU=0x0098),
+        samples=6000,
+        registers=quick_lock(CTRL=0x0003, D_REG=30, GAIN_START=0x1000, MU=0x0098),
         paths=[path(40, -6.0, 30.0), path(97, -14.0, 200.0), path(181, -20.0, 100.0), path(225, -24.0, -45.0)],
     ),
     "startup": dict(
-        samples=20000,
-        shape=LONG,
-        registers=short_frames(LONG, CTRL=0x0003, D_REG=10, GAIN=0x2000, GAIN_START=0x0C00, MU=0x0076),
+        samples=12000,
+        shape=STARTUP_FRAME,
+        first_null=1500,
+        registers=short_frames(STARTUP_FRAME, CTRL=0x0003, D_REG=10, GAIN=0x2000, GAIN_START=0x0C00, MU=0x0076),
         paths=shaped_path(20, 0.0, 45.0, 0.75, 6),
         level_dbfs=-16.0,
     ),
     "early_path": dict(
-        samples=21000,
-        registers=short_frames(CTRL=0x0007, GAIN_START=0x1000, MU=0x0098, EST_LAG_MIN=34, EST_LAG_MAX=49),
+        samples=9000,
+        registers=quick_lock(CTRL=0x0007, GAIN_START=0x1000, MU=0x0098, EST_LAG_MIN=40, EST_LAG_MAX=47),
         paths=[path(40, -18.0, 80.0), path(45, -12.0, -20.0)] + fractional_path(60.5, -20.0, 150.0),
-        snr_db=15.0,
     ),
 }
 
@@ -92,19 +99,27 @@ def run_case(name, case, trace=None):
     shape = case.get("shape", SHORT)
     s_re, s_im = direct_signal(
         samples, shape, case.get("level_dbfs", -12.0), case.get("snr_db", 20.0),
-        start=shape.frame_len - FIRST_NULL, seed=case.get("seed", sum(map(ord, name))),
+        start=shape.frame_len - case.get("first_null", FIRST_NULL), seed=case.get("seed", sum(map(ord, name))),
     )
 
     y = np.zeros((samples, 2), dtype=np.int64)
     echo_power = np.zeros(samples)
     residual_power = np.zeros(samples)
-    result = dict(name=name, samples=samples, shape=shape, lock=None, saturated=0, train_windows=[], writes=writes)
+    result = dict(
+        name=name, samples=samples, shape=shape, lock=None, saturated=0, saturated_at_full_gain=0,
+        longest_saturated_run=0, train_windows=[], writes=writes,
+    )
+    saturated_run = 0
     window_start = None
     for n in range(samples):
         adc_re, adc_im = channel.adc_word(n, int(s_re[n]), int(s_im[n]), model.y_history)
         out = model.step(adc_re, adc_im)
         y[n] = out["y_re"], out["y_im"]
         result["saturated"] += out["saturated"]
+        if model.full_gain:
+            result["saturated_at_full_gain"] += out["saturated"]
+        saturated_run = saturated_run + 1 if out["saturated"] else 0
+        result["longest_saturated_run"] = max(result["longest_saturated_run"], saturated_run)
         if out["lock"] and result["lock"] is None:
             result["lock"] = n
         if out["train"] and window_start is None:
@@ -175,6 +190,8 @@ def summary(result):
     lines.append("  lock sample    %s" % result["lock"])
     windows = ", ".join("%d-%d" % window for window in result["train_windows"][:4])
     lines.append("  train windows  %s" % (windows or "none"))
+    if result["channel"].move_at:
+        lines.append("  echo moves     at sample %d" % result["channel"].move_at)
     for n, peak, decision in model.estimator.sweeps:
         lines.append("  sweep end      sample %d peak %d %s" % (n, peak, decision))
     for n, old, new in model.d_changes:
@@ -182,7 +199,8 @@ def summary(result):
     lines.append("  D in use       %d" % model.d_cur)
     lines.append("  clear points   %s" % " ".join(str(c) for c in model.clear_points))
     lines.append("  full gain      %s" % model.full_gain_from)
-    lines.append("  saturated      %d DAC words" % result["saturated"])
+    lines.append("  saturated      %d DAC words, %d at full gain, longest run %d samples" % (
+        result["saturated"], result["saturated_at_full_gain"], result["longest_saturated_run"]))
     erle = " ".join("%.1f" % value for _, value in erle_by_frame(result))
     lines.append("  ERLE by frame  %s dB" % erle)
     return "\n".join(lines)
