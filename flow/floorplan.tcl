@@ -1,3 +1,4 @@
+source flow/checks.tcl
 set out $::env(FLOW_OUT)
 
 # LIBRARIES AND NETLIST
@@ -10,7 +11,6 @@ source flow/read_liberty.tcl
 read_verilog $out/results/1_synth.v
 link_design $::env(DESIGN_NAME)
 set_dont_use $::env(DONT_USE_CELLS)
-read_sdc flow/sdc/gfec_func.sdc
 
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
@@ -253,5 +253,6 @@ foreach {upper lower} $back_to_back {
 block_placement $line_x [expr {$line_y - $halo}] [expr {$line_x + $line_width}] $line_y
 
 cut_rows
+check_macros
 
 write_db $out/2_1_floorplan.odb

@@ -1,3 +1,4 @@
+source flow/checks.tcl
 set out $::env(FLOW_OUT)
 
 read_db $out/2_2_scan.odb
@@ -52,7 +53,6 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies
 
 write_db $out/2_3_pdn.odb

@@ -1,33 +1,32 @@
+source flow/checks.tcl
 set out $::env(FLOW_OUT)
 
-read_db $out/2_3_pdn.odb
+read_db $out/3_2_scan.odb
 source flow/read_liberty.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-read_sdc flow/sdc/gfec_func.sdc
+read_constraints flow/sdc/gfec_flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# The pads drive the board load straight from their pins, so the nets between
-# pads and ports take no buffer.
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
-    [$bterm getNet] setDoNotTouch 1
-  }
-}
-
-# GLOBAL PLACEMENT
-global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
 estimate_parasitics -placement
 
 # REPAIR
+# The chains are stitched by now, so the enable and scan nets are buffered
+# together with the functional ones.
 repair_design
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 
 # DETAILED PLACEMENT
+# The lockup latches and their ties were dropped on the flop that feeds them
+# and are legalized here with everything else.
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+
+# CHECKS
+check_macros
+check_supplies
+check_constrained 0
 
 write_db $out/3_place.odb

@@ -1,12 +1,14 @@
 set out $::env(FLOW_OUT)
-set input_db [expr {[info exists ::env(SCAN_INPUT)] ? $::env(SCAN_INPUT) : "$out/3_1_gplace.odb"}]
-set output_db [expr {[info exists ::env(SCAN_OUTPUT)] ? $::env(SCAN_OUTPUT) : "$out/3_2_scan.odb"}]
-set chain_file [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : "$out/scan_chains.txt"}]
+set input_db $out/3_1_gplace.odb
+set output_db $out/3_2_scan.odb
+set chain_file $out/scan_chains.txt
 
 read_db $input_db
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_flop $::env(SCAN_FLOP)
+# Repair may have sized a scan flop up, so every drive strength counts
+set scan_flops [regsub {_\d+$} $scan_flop {_*}]
 set chains 8
 # Columns of the serpentine inside each band, in um
 set column_width 40.0
@@ -19,6 +21,18 @@ proc driver_of {net} {
     }
   }
   return ""
+}
+
+# Placement repair may have buffered test_mode and the pad nets, so nets are
+# compared at the root of their buffers.
+proc behind_buffers {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
 }
 
 proc pad_net {block port pin} {
@@ -42,7 +56,7 @@ set clock_muxes {}
 foreach iterm [$core_clock getITerms] {
   set inst [$iterm getInst]
   if {[string match sg13g2_mux2_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A1"
-      && [[$inst findITerm S] getNet] eq $test_mode_net} {
+      && [behind_buffers [[$inst findITerm S] getNet]] eq $test_mode_net} {
     lappend clock_muxes [$inst getName]
   }
 }
@@ -116,7 +130,7 @@ puts "scan: enable net [$scan_enable getName]"
 # SCAN FLOPS
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $scan_flop} {
+  if {![string match $scan_flops [[$inst getMaster] getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -151,7 +165,7 @@ proc source_flops {net} {
       continue
     }
     set inst [$driver getInst]
-    if {[[$inst getMaster] getName] eq $::scan_flop} {
+    if {[string match $::scan_flops [[$inst getMaster] getName]]} {
       lappend found [$inst getName]
       continue
     }
@@ -189,21 +203,21 @@ foreach name $flops {
   set next ""
   foreach iterm $sinks {
     set sink [$iterm getInst]
-    if {$sink ne $inst && [[$sink getMaster] getName] eq $scan_flop && [[$iterm getMTerm] getName] eq "D"} {
+    if {$sink ne $inst && [string match $scan_flops [[$sink getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
       set next [$sink getName]
     }
   }
   if {$next eq "" || $domain_of($next) ne $domain_of($name) || $falling_of($next) != $falling_of($name)} {
     continue
   }
-  set source [driver_of [[$inst findITerm D] getNet]]
+  set source [driver_of [behind_buffers [[$inst findITerm D] getNet]]]
   if {$source eq ""} {
     continue
   }
   set source_inst [$source getInst]
   set source_master [[$source_inst getMaster] getName]
   set foreign 0
-  if {$source_master eq $scan_flop} {
+  if {[string match $scan_flops $source_master]} {
     set foreign [expr {$domain_of([$source_inst getName]) ne $domain_of($name)}]
   } elseif {[string match sg13g2_IOPad* $source_master] || [string match sg13g2_tie* $source_master]} {
     set foreign 1

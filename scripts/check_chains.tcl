@@ -1,23 +1,35 @@
-set database [expr {[info exists ::env(SCAN_DB)] ? $::env(SCAN_DB) : "build/flow/3_2_scan.odb"}]
 set chain_file [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : "build/flow/scan_chains.txt"}]
 set scan_flop sg13g2_sdfrbpq_1
+# Repair may have sized a scan flop up, so every drive strength counts
+set scan_flops [regsub {_\d+$} $scan_flop {_*}]
 set chains 8
 # A flop may lie this far west of the one before it, in um
 set tolerance 60.0
 
-set failures 0
-proc fail {message} {
-  puts "check-chains: $message"
-  incr ::failures
+# The floorplan check sources this file on the database that it has read,
+# and gives the verdict for both.
+set standalone [expr {[[ord::get_db] getChip] eq "NULL"}]
+if {$standalone} {
+  set database [expr {[info exists ::env(SCAN_DB)] ? $::env(SCAN_DB) : "build/flow/3_2_scan.odb"}]
+  set inputs [list $database $chain_file]
+  set failures {}
+  proc fail {message} {
+    puts "check-chains: $message"
+    lappend ::failures $message
+  }
+} else {
+  set inputs [list $chain_file]
 }
 
-foreach path [list $database $chain_file] {
+foreach path $inputs {
   if {![file exists $path]} {
     puts "check-chains: FAIL: $path is missing"
     exit 1
   }
 }
-read_db $database
+if {$standalone} {
+  read_db $database
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -29,6 +41,18 @@ proc driver_of {net} {
     }
   }
   return ""
+}
+
+# Repair buffers the scan and enable nets after stitching, so a scan input is
+# compared with the net at the root of its buffers.
+proc behind_buffers {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
 }
 
 proc pad_net {port pin} {
@@ -59,7 +83,7 @@ proc clock_source {net} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_mux2_* $master] && [[$inst findITerm A1] getNet] eq $::core_clock
-        && [[$inst findITerm S] getNet] eq $::test_mode_net} {
+        && [behind_buffers [[$inst findITerm S] getNet]] eq $::test_mode_net} {
       return [list [$inst getName] $inverted]
     }
     if {$master eq "sg13g2_slgcp_1"} {
@@ -90,7 +114,7 @@ proc core_register_behind {net} {
       continue
     }
     set inst [$driver getInst]
-    if {[[$inst getMaster] getName] eq $::scan_flop} {
+    if {[string match $::scan_flops [[$inst getMaster] getName]]} {
       if {[string match u_core.* [$inst getName]]} {
         lappend found [$inst getName]
       }
@@ -109,7 +133,7 @@ proc core_register_behind {net} {
 set scan_enable ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    set scan_enable [[$inst findITerm SCE] getNet]
+    set scan_enable [behind_buffers [[$inst findITerm SCE] getNet]]
   }
 }
 if {$scan_enable eq ""} {
@@ -119,7 +143,7 @@ if {$scan_enable eq ""} {
 # SCAN FLOPS
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $scan_flop} {
+  if {[string match $scan_flops [[$inst getMaster] getName]]} {
     set name [$inst getName]
     lappend flops $name
     lassign [clock_source [[$inst findITerm CLK] getNet]] domain_of($name) falling_of($name)
@@ -131,16 +155,16 @@ foreach inst [$block getInsts] {
 
 # SYNCHRONISERS
 # A first stage takes a foreign signal (another clock's flop, a pad or a tie)
-# and drives its second stage's D.
+# and drives nothing but its second stage's D, scan inputs aside.
 foreach name $flops {
   set inst [$block findInst $name]
-  set source [driver_of [[$inst findITerm D] getNet]]
+  set source [driver_of [behind_buffers [[$inst findITerm D] getNet]]]
   if {$source eq ""} {
     continue
   }
   set source_inst [$source getInst]
   set source_master [[$source_inst getMaster] getName]
-  if {$source_master eq $scan_flop} {
+  if {[string match $scan_flops $source_master]} {
     set foreign [expr {$domain_of([$source_inst getName]) ne $domain_of($name)}]
   } else {
     set foreign [expr {[string match sg13g2_IOPad* $source_master] || [string match sg13g2_tie* $source_master]}]
@@ -149,14 +173,19 @@ foreach name $flops {
     continue
   }
   set second ""
+  set loads 0
   foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
     set sink [$iterm getInst]
-    if {$sink ne $inst && [[$sink getMaster] getName] eq $scan_flop && [[$iterm getMTerm] getName] eq "D"
+    if {$sink eq $inst || [[$iterm getMTerm] getName] eq "SCD"} {
+      continue
+    }
+    incr loads
+    if {[string match $scan_flops [[$sink getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"
         && $domain_of([$sink getName]) eq $domain_of($name)} {
       set second [$sink getName]
     }
   }
-  if {$second ne ""} {
+  if {$second ne "" && $loads == 1} {
     set second_of($name) $second
     set first_of($second) $name
   }
@@ -210,7 +239,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       if {$master ne "sg13g2_dllrq_1" || ![string match *lockup* $name]} {
         fail "chain $chain: $name is no lockup latch"
       }
-      if {[[$inst findITerm D] getNet] ne $source} {
+      if {[behind_buffers [[$inst findITerm D] getNet]] ne $source} {
         fail "chain $chain: $name is not driven by the element before it"
       }
       if {$previous eq "" || [[$inst findITerm GATE_N] getNet] ne [[[$block findInst $previous] findITerm CLK] getNet]} {
@@ -226,7 +255,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 
     # Scan flop
-    if {$master ne $scan_flop} {
+    if {![string match $scan_flops $master]} {
       fail "chain $chain: $name is a $master, not a scan flop"
       break
     }
@@ -234,12 +263,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       fail "chain $chain: $name is also in chain $chain_of($name)"
     }
     set chain_of($name) $chain
-    set scan_in [[$inst findITerm SCD] getNet]
+    set scan_in [behind_buffers [[$inst findITerm SCD] getNet]]
     if {$scan_in ne $source} {
       fail "chain $chain: $name does not take the element before it on SCD"
       set source $scan_in
     }
-    if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
+    if {[behind_buffers [[$inst findITerm SCE] getNet]] ne $scan_enable} {
       fail "chain $chain: $name has SCE off the test enable"
     }
     set free [expr {$falling_of($name) && ($previous eq "" || !$falling_of($previous))}]
@@ -332,8 +361,12 @@ foreach name [array names second_of] {
   }
 }
 
-if {$failures > 0} {
-  puts "check-chains: FAIL: $failures problems in $chain_file on $database"
+if {!$standalone} {
+  puts "check-chains: shift cycles $lengths"
+  return
+}
+if {[llength $failures] > 0} {
+  puts "check-chains: FAIL: [llength $failures] problems in $chain_file on $database"
   exit 1
 }
 puts "check-chains: PASS: shift cycles $lengths, chains ordered west to east within $tolerance um"

@@ -314,9 +314,14 @@ foreach net [$block getNets] {
   }
 }
 
-# VERDICT
-puts [format "utilization %.1f%%, %d scan flops, %d cells, core %.2f x %.2f um" \
+set summary [format "utilization %.1f%%, %d scan flops, %d cells, core %.2f x %.2f um" \
   $utilization $flops [llength $cells] $core_width $core_height]
+
+# SCAN CHAINS
+source scripts/check_chains.tcl
+
+# VERDICT
+puts $summary
 if {[llength $failures]} {
   puts "FLOORPLAN CHECK FAILED: [llength $failures] faults"
   exit 1

@@ -19,9 +19,15 @@ set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# Functional mode holds both scan controls low.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds both scan controls low. The flow's own constraints
+# set test_pins_free and time the shift paths beside the functional ones.
+if {![info exists test_pins_free]} {
+  # test_mode low: the SPI and TCK clock muxes pass their own pins.
+  set_case_analysis 0 [get_ports test_mode]
+
+  # scan_en acts only while test_mode is high.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # CONVERTER BUSES
 set adc_outside [at_mean_arrival adc_clk]
@@ -66,8 +72,10 @@ set_output_delay {*}$tck_outside -clock_fall -min 0.0 [get_ports jtag_tdo]
 # BOUNDARY REGISTER
 # In service the TAP never holds EXTEST, CLAMP or HIGHZ, so the update cells
 # do not reach the pins, and SAMPLE takes the converter and SPI inputs as they
-# come. No bound of one core period can hold on those inputs, because their
-# own budgets take 20 to 110 ns of it. The jtag mode times both against TCK.
+# come. A set_max_delay from these pins counts their input delay (110 ns on
+# adc_data, 20 ns on spi_cs_n and spi_mosi) in the arrival, so no bound within
+# one core period can hold, and a bound from the pad's core-side pin does not
+# count as the crossing's. The jtag mode times both against TCK.
 set_false_path -from [get_clocks jtag_tck] -to [get_ports {adc_iq dac_data* dac_iq spi_miso}]
 set_false_path -from [get_ports {adc_data* spi_cs_n spi_mosi}] -to [get_clocks jtag_tck]
 

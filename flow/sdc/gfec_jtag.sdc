@@ -30,6 +30,7 @@ set_output_delay {*}$tap -clock_fall -min 0.0 [all_outputs]
 
 # PINS INTO THE CORE
 # Under EXTEST the board drives these pins from its own boundary register, so nothing that the core or the SPI logic captures from them is defined. The same paths are timed against their own clocks in func.
+# No bound can replace the cut: a set_max_delay from a pin counts its 45 ns input delay after the falling TCK edge in the arrival, far beyond the one core period that bounds every crossing.
 set_false_path -from [get_ports {adc_data[*] rst_n spi_cs_n spi_mosi mute}] -to [get_clocks {core_clk spi_sck}]
 
 # CROSSINGS
