@@ -79,7 +79,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=converge +samples=6400",
+      "+test=estimator",
+      "+test=dchange +samples=14200",
+      "+test=saturation +samples=4500",
+      "+test=resets",
+      "+test=spi",
+      "+test=mbist",
+      "+test=boundary",
+      "+test=review +samples=7350",
+      "+test=mute"
     ]
   },
   "spec": "doc/spec.rst",

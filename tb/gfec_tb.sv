@@ -125,13 +125,6 @@ module gfec_tb;
     return int'({{20{word[11]}}, word});
   endfunction
 
-  // Output word for a sample with yhat = 0, as during the freeze or with zero taps.
-  function automatic int output_word(input int x, input int gain);
-    longint residual;
-    residual = sat(rnd(longint'(x) <<< 8, 4), 16);
-    return int'(sat(rnd(residual * gain, 16), 12));
-  endfunction
-
   // CLOCKS
   initial begin
     core_clk = 1'b0;
@@ -161,7 +154,7 @@ module gfec_tb;
   `include "gfec_tb_tests.svh"
 
   // WATCHDOG
-  real watchdog_us = 60000.0;
+  real watchdog_us = 12000.0;
 
   initial begin
     void'($value$plusargs("watchdog_us=%f", watchdog_us));

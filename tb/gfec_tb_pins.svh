@@ -25,10 +25,13 @@
   logic [31:0] expect_pair [STREAM_MAX];
   int       y_last = -1;             // last sample received at the DAC
 
-  int path_count = 0;
+  int path_count = 0;                // paths of the first set
+  int path_total = 0;                // both sets, the second set after the first
+  int path_switch = 0;               // first sample on the second set, 0 for none
   int path_delay [PATH_MAX];
   int path_h_re [PATH_MAX];
   int path_h_im [PATH_MAX];
+  int echo_sign = 1;                 // 0 takes the echo out, as if s held minus the echo
 
   // Reference for zero taps, used while yhat must be zero.
   bit     reference_dcr = 1'b0;
@@ -104,11 +107,34 @@
     return imaginary ? y_im[n] : y_re[n];
   endfunction
 
+  // Paths that carry sample n: the first set, or the second from path_switch on.
+  function automatic int first_path(input int n);
+    return (path_switch > 0 && n >= path_switch) ? path_count : 0;
+  endfunction
+
+  function automatic int last_path(input int n);
+    return (path_switch > 0 && n >= path_switch) ? path_total : path_count;
+  endfunction
+
+  function automatic longint echo_part(input int n, input bit imaginary);
+    longint sum;
+    int yr;
+    int yi;
+    sum = 0;
+    for (int j = first_path(n); j < last_path(n); j++) begin
+      yr = y_at(n - path_delay[j], 1'b0);
+      yi = y_at(n - path_delay[j], 1'b1);
+      if (imaginary)
+        sum += longint'(path_h_re[j]) * yi + longint'(path_h_im[j]) * yr;
+      else
+        sum += longint'(path_h_re[j]) * yr - longint'(path_h_im[j]) * yi;
+    end
+    return sum;
+  endfunction
+
   task automatic make_sample(input int n);
     longint echo_re;
     longint echo_im;
-    int yr;
-    int yi;
 
     case (stream_source)
       SOURCE_RANDOM: begin
@@ -122,14 +148,8 @@
       default: ;
     endcase
 
-    echo_re = 0;
-    echo_im = 0;
-    for (int j = 0; j < path_count; j++) begin
-      yr = y_at(n - path_delay[j], 1'b0);
-      yi = y_at(n - path_delay[j], 1'b1);
-      echo_re += longint'(path_h_re[j]) * yr - longint'(path_h_im[j]) * yi;
-      echo_im += longint'(path_h_re[j]) * yi + longint'(path_h_im[j]) * yr;
-    end
+    echo_re = echo_sign * echo_part(n, 1'b0);
+    echo_im = echo_sign * echo_part(n, 1'b1);
     x_re[n] = int'(sat(longint'(s_re[n]) + ((echo_re + 8192) >>> 14), 12));
     x_im[n] = int'(sat(longint'(s_im[n]) + ((echo_im + 8192) >>> 14), 12));
   endtask
@@ -294,6 +314,84 @@
     return x;
   endfunction
 
+  // TAP REFERENCE
+  // Without lock every sample is in the data window and the gain stays at GAIN_START, so
+  // the FIR, the update schedule and the output stage alone give every DAC word. Sample 0
+  // of the stream is the clear point.
+  localparam int LANES = 3;
+  localparam int LANE_TAPS = 56;
+  localparam int TAPS = LANES * LANE_TAPS;
+
+  bit     reference_taps = 1'b0;
+  int     reference_delay = 16;
+  int     reference_step = 6;
+  longint tap_re [TAPS];
+  longint tap_im [TAPS];
+  int     residual_re [STREAM_MAX];
+  int     residual_im [STREAM_MAX];
+  bit     sample_muted [STREAM_MAX];
+
+  task automatic reference_clear();
+    for (int j = 0; j < TAPS; j++) begin
+      tap_re[j] = 0;
+      tap_im[j] = 0;
+    end
+  endtask
+
+  function automatic longint reference_yhat(input int n, input bit imaginary);
+    longint total;
+    longint acc;
+    int yr;
+    int yi;
+    total = 0;
+    if (n < FREEZE)
+      return 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      acc = 0;
+      for (int k = 0; k < LANE_TAPS; k++) begin
+        int j;
+        j = lane * LANE_TAPS + k;
+        yr = y_at(n - reference_delay - j, 1'b0);
+        yi = y_at(n - reference_delay - j, 1'b1);
+        if (imaginary)
+          acc += tap_re[j] * yi + tap_im[j] * yr;
+        else
+          acc += tap_re[j] * yr - tap_im[j] * yi;
+      end
+      total += sat(rnd(acc, 6), 24);
+    end
+    return total;
+  endfunction
+
+  // Update in the pass of yhat(m), after the FIR of that pass has read the taps.
+  task automatic reference_update(input int m);
+    int source;
+    int lane;
+    longint me_re;
+    longint me_im;
+    source = m - 2;
+    if (source < FREEZE - 2 || sample_muted[source])
+      return;
+    lane = m % LANES;
+    me_re = rnd(residual_re[source], reference_step);
+    me_im = rnd(residual_im[source], reference_step);
+    for (int k = 0; k < LANE_TAPS; k++) begin
+      int j;
+      int yr;
+      int yi;
+      j = lane * LANE_TAPS + k;
+      yr = y_at(source - reference_delay - j, 1'b0);
+      yi = y_at(source - reference_delay - j, 1'b1);
+      tap_re[j] = sat(tap_re[j] + rnd(me_re * yr + me_im * yi, 12), 16);
+      tap_im[j] = sat(tap_im[j] + rnd(me_im * yr - me_re * yi, 12), 16);
+    end
+  endtask
+
+  function automatic int reference_word(input int x, input longint yhat, input int gain, output int residual);
+    residual = int'(sat(rnd((longint'(x) <<< 8) - yhat, 4), 16));
+    return int'(sat(rnd(longint'(residual) * gain, 16), 12));
+  endfunction
+
   function automatic bit word_allowed(input int got, input int live_value, input int rule);
     case (rule)
       0: return got == live_value;
@@ -349,6 +447,10 @@
         int xi;
         int rule_i;
         int rule_q;
+        int want_re;
+        int want_im;
+        longint yhat_re;
+        longint yhat_im;
         bit ok_now;
         if (n != reference_next) begin
           check(1'b0, $sformatf("sample %0d reached the DAC, expected sample %0d", n, reference_next));
@@ -361,13 +463,25 @@
         rule_q = mute_rule(load_q_ns);
         if (n >= reference_gain_from)
           reference_gain = reference_gain_next;
-        ok_now = word_allowed(got_re, output_word(xr, reference_gain), rule_i)
-              && word_allowed(got_im, output_word(xi, reference_gain), rule_q);
+        if (reference_taps) begin
+          yhat_re = reference_yhat(n, 1'b0);
+          yhat_im = reference_yhat(n, 1'b1);
+        end else begin
+          yhat_re = 0;
+          yhat_im = 0;
+        end
+        want_re = reference_word(xr, yhat_re, reference_gain, residual_re[n]);
+        want_im = reference_word(xi, yhat_im, reference_gain, residual_im[n]);
+        ok_now = word_allowed(got_re, want_re, rule_i) && word_allowed(got_im, want_im, rule_q);
+        sample_muted[n] = (rule_i == 1) || (rule_q == 1) || (rule_i == 2 && got_re == 0 && want_re != 0)
+                       || (rule_q == 2 && got_im == 0 && want_im != 0);
         check(ok_now,
-              $sformatf("sample %0d: DAC I %0d Q %0d for x I %0d Q %0d at gain %04h (mute rule I %0d Q %0d)",
-                        n, got_re, got_im, xr, xi, reference_gain, rule_i, rule_q));
+              $sformatf("sample %0d: DAC I %0d Q %0d, expected I %0d Q %0d for x I %0d Q %0d at gain %04h (mute rule I %0d Q %0d)",
+                        n, got_re, got_im, want_re, want_im, xr, xi, reference_gain, rule_i, rule_q));
         if (!ok_now)
           pair_mismatches++;
+        if (reference_taps)
+          reference_update(n);
       end
       default: ;
     endcase

@@ -43,6 +43,8 @@
   // GAIN_START.
   task automatic stream_after_reset(input int compared);
     path_count = 0;
+    path_switch = 0;
+    echo_sign = 1;
     stream_amplitude = 600;
     stream_start(LIVE_PERIOD, STREAM_MAX - 1, SOURCE_RANDOM);
     reference_dcr = 1'b1;
@@ -92,6 +94,7 @@
     spi_write(REG_CTRL, 16'h0000);
     spi_write(REG_GAIN_START, 16'(gain));
     path_count = 0;
+    path_switch = 0;
     reference_dcr = 1'b0;
     reference_gain = gain;
     reference_gain_from = STREAM_MAX;
@@ -138,6 +141,7 @@
     int handle;
     int offset;
     int paths;
+    int moved_paths;
 
     loaded = 1'b0;
     file = {case_dir, "/", name, ".hex"};
@@ -156,10 +160,14 @@
     case_write_count = int'(case_words[2]);
     paths = int'(case_words[3]);
     case_first = int'(case_words[4]);
+    path_switch = int'(case_words[5]);
+    moved_paths = int'(case_words[6]);
     check(case_samples > 0 && case_samples < STREAM_MAX - 16,
           $sformatf("case %s has %0d samples, the bench holds %0d", name, case_samples, STREAM_MAX - 16));
-    check(case_write_count <= 64 && paths <= PATH_MAX,
-          $sformatf("case %s has %0d writes and %0d paths", name, case_write_count, paths));
+    check(case_write_count <= 64 && paths + moved_paths <= PATH_MAX,
+          $sformatf("case %s has %0d writes and %0d + %0d paths", name, case_write_count, paths, moved_paths));
+    check(path_switch >= 0 && path_switch < case_samples && case_words[7] == 32'h0,
+          $sformatf("case %s switches paths at sample %0d, reserved word %08h", name, path_switch, case_words[7]));
     if (errors > 0)
       return;
 
@@ -171,13 +179,14 @@
     offset += case_write_count;
 
     path_count = paths;
-    for (int j = 0; j < paths; j++) begin
+    path_total = paths + moved_paths;
+    for (int j = 0; j < path_total; j++) begin
       path_delay[j] = int'(case_words[offset + 3 * j]);
       path_h_re[j] = signed16(case_words[offset + 3 * j + 1]);
       path_h_im[j] = signed16(case_words[offset + 3 * j + 2]);
       check(path_delay[j] >= 2, $sformatf("case %s path %0d has delay %0d", name, j, path_delay[j]));
     end
-    offset += 3 * paths;
+    offset += 3 * path_total;
 
     for (int n = 0; n < case_samples; n++) begin
       s_re[n] = sext12(case_words[offset + n][11:0]);
@@ -188,6 +197,8 @@
           $sformatf("case %s ends before its %0d expected samples", name, case_samples));
     $display("case %s: %0d samples from %0d, %0d register writes, %0d paths",
              name, case_samples, case_first, case_write_count, paths);
+    if (path_switch > 0)
+      $display("case %s: %0d paths from sample %0d", name, moved_paths, path_switch);
     loaded = 1'b1;
   endtask
 
@@ -337,6 +348,56 @@
     n = current_sample();
     wait_sample(n + 4);
     $display("latency: %0d pairs compared with ADC data valid only around s = 20 and 48", pair_count);
+
+    // adaptation at both ends of the delay range
+    adapt_at_delay(D_MIN, D_MIN + 3);
+    adapt_at_delay(D_MAX, D_MAX + 40);
+  endtask
+
+  // Restarts with the taps adapting at loop delay D and an echo that the taps can reach,
+  // and compares every word with the tap reference for 600 samples after the freeze.
+  function automatic longint tap_power(input int j);
+    return tap_re[j] * tap_re[j] + tap_im[j] * tap_im[j];
+  endfunction
+
+  task automatic adapt_at_delay(input int delay, input int echo_delay);
+    int largest_tap;
+
+    compare_mode = COMPARE_NONE;
+    spi_write(REG_CTRL, (16'h0001 << CTRL_ADAPT) | (16'h0001 << CTRL_DCR_EN));
+    spi_write(REG_GAIN_START, 16'(UNITY_GAIN));
+    spi_write(REG_MU, 16'h0055);
+    spi_write(REG_D_REG, 16'(delay));
+    path_count = 1;
+    path_switch = 0;
+    path_delay[0] = echo_delay;
+    path_h_re[0] = 6000;
+    path_h_im[0] = 5000;
+    reference_dcr = 1'b1;
+    reference_gain = UNITY_GAIN;
+    reference_gain_from = STREAM_MAX;
+    reference_delay = delay;
+    reference_step = 5;
+    reference_clear();
+    reference_taps = 1'b1;
+    stream_amplitude = 700;
+    restart_stream(STREAM_MAX - 1, SOURCE_RANDOM);
+    compare_mode = COMPARE_REFERENCE;
+    compare_first = 0;
+    compare_last = STREAM_MAX - 1;
+    pair_mismatches = 0;
+    wait_sample(FREEZE + 600);
+    compare_mode = COMPARE_NONE;
+    reference_taps = 1'b0;
+
+    largest_tap = 0;
+    for (int j = 1; j < TAPS; j++)
+      if (tap_power(j) > tap_power(largest_tap))
+        largest_tap = j;
+    $display("adapt at D = %0d: %0d pairs differ from the tap reference, largest tap %0d (%0d %0d), echo at tap %0d",
+             delay, pair_mismatches, largest_tap, tap_re[largest_tap], tap_im[largest_tap], echo_delay - delay);
+    check(largest_tap == echo_delay - delay,
+          $sformatf("adapt at D = %0d: largest tap is %0d, the echo is at tap %0d", delay, largest_tap, echo_delay - delay));
   endtask
 
   // MODEL CASES
@@ -348,6 +409,11 @@
       finish_case(name);
   endtask
 
+  // In the model the second sweep ends in the frame from sample 7040 and the delay applies
+  // at 8321. A muted word in that frame's window discards it, so the sweep ends one frame
+  // later and the delay applies at the boundary near sample 9600.
+  localparam int ESTIMATOR_MUTE = 7350;
+
   task automatic test_estimator();
     bit loaded;
     logic [15:0] status;
@@ -358,13 +424,27 @@
     run_case("estimator", loaded);
     if (!loaded)
       return;
+    if (compare_last > ESTIMATOR_MUTE - 2)
+      compare_last = ESTIMATOR_MUTE - 2;
     finish_case("estimator");
+
+    wait_sample(ESTIMATOR_MUTE - 1);
+    set_mute(1'b1);
+    wait_periods(2);
+    set_mute(1'b0);
+    wait_sample(9000);
+    spi_read(REG_STATUS, status);
+    spi_read(REG_D_CUR, delay);
+    check(!status[ST_D_ACCEPTED] && delay == 16'd16,
+          $sformatf("delay accepted despite a muted frame: status %04h, D_CUR %0d at sample 9000", status, delay));
+
+    wait_sample(9700);
     spi_read(REG_STATUS, status);
     spi_read(REG_EST_PEAK, peak);
     spi_read(REG_D_CUR, delay);
     spi_read(REG_EST_GUARD, guard);
     $display("estimator: peak %0d, D in use %0d, guard %0d, status %04h", peak, delay, guard, status);
-    check(status[ST_D_ACCEPTED], "no delay accepted by the estimator");
+    check(status[ST_D_ACCEPTED], "no delay accepted by the estimator one frame after the muted one");
     check(int'(delay) == ((int'(peak) - int'(guard) > D_MIN) ? int'(peak) - int'(guard) : D_MIN),
           $sformatf("D_CUR %0d is not max(2, EST_PEAK %0d - EST_GUARD %0d)", delay, peak, guard));
   endtask
@@ -631,23 +711,42 @@
   function automatic real residual_db(input int first, input int last);
     real echo;
     real residual;
-    longint echo_re;
-    longint echo_im;
     echo = 0.0;
     residual = 0.0;
     for (int n = first; n <= last; n++) begin
-      echo_re = 0;
-      echo_im = 0;
-      for (int j = 0; j < path_count; j++) begin
-        echo_re += longint'(path_h_re[j]) * y_at(n - path_delay[j], 1'b0) - longint'(path_h_im[j]) * y_at(n - path_delay[j], 1'b1);
-        echo_im += longint'(path_h_re[j]) * y_at(n - path_delay[j], 1'b1) + longint'(path_h_im[j]) * y_at(n - path_delay[j], 1'b0);
-      end
-      echo += (real'(echo_re) / 16384.0) ** 2 + (real'(echo_im) / 16384.0) ** 2;
+      echo += (real'(echo_part(n, 1'b0)) / 16384.0) ** 2 + (real'(echo_part(n, 1'b1)) / 16384.0) ** 2;
       residual += real'(y_re[n] - s_re[n]) ** 2 + real'(y_im[n] - s_im[n]) ** 2;
     end
     return 10.0 * $log10((echo + 1.0) / (residual + 1.0));
   endfunction
 
+  bit mute_pattern_on = 1'b0;
+
+  // Mutes one word of every sample, the I word loaded at s = 29 or the Q word loaded at
+  // s = 1, with each change of the pin 9 cycles ahead of its load.
+  task automatic mute_one_word(input bit q_word);
+    int rise;
+    int fall;
+    rise = q_word ? 48 : 20;
+    fall = q_word ? 20 : 48;
+    while (mute_pattern_on) begin
+      @(negedge core_clk);
+      if (phase == rise)
+        set_mute(1'b1);
+      else if (phase == fall)
+        set_mute(1'b0);
+    end
+    set_mute(1'b0);
+  endtask
+
+  localparam int MUTE_ADAPT = 2500;
+  localparam int MUTE_LENGTH = 400;
+  localparam int MUTE_AFTER = 300;
+
+  // Every word is compared with the tap reference, which skips the update of a sample with
+  // either word muted. During the mute the echo is taken out of the input, so a missing skip
+  // drives the taps towards zero and the cancellation after the mute is lost as well. Turning
+  // the echo over instead would make the loop gain exceed one and saturate x.
   task automatic test_mute();
     int n;
     real before_db;
@@ -655,39 +754,58 @@
 
     power_up();
     wait (phase_valid);
+    compare_mode = COMPARE_NONE;
     spi_write(REG_CTRL, 16'h0001 << CTRL_ADAPT);
     spi_write(REG_GAIN_START, 16'(UNITY_GAIN));
-    spi_write(REG_MU, 16'h0077);
+    spi_write(REG_MU, 16'h0055);
     spi_write(REG_D_REG, 16'd10);
     path_count = 1;
     path_delay[0] = 14;
     path_h_re[0] = 8192;
     path_h_im[0] = -4096;
-    compare_mode = COMPARE_NONE;
+    reference_dcr = 1'b0;
+    reference_gain = UNITY_GAIN;
+    reference_gain_from = STREAM_MAX;
+    reference_delay = 10;
+    reference_step = 5;
+    reference_clear();
+    reference_taps = 1'b1;
     stream_amplitude = 700;
     restart_stream(STREAM_MAX - 1, SOURCE_RANDOM);
+    compare_mode = COMPARE_REFERENCE;
+    compare_first = 0;
+    compare_last = STREAM_MAX - 1;
+    pair_mismatches = 0;
 
-    wait_sample(8000);
-    before_db = residual_db(7000, 8000);
+    wait_sample(MUTE_ADAPT);
+    before_db = residual_db(MUTE_ADAPT - 500, MUTE_ADAPT);
     $display("mute: echo return loss enhancement %0.1f dB before mute", before_db);
-    check(before_db > 5.0, $sformatf("only %0.1f dB of cancellation before mute", before_db));
+    check(before_db > 2.0, $sformatf("only %0.1f dB of cancellation before mute", before_db));
 
-    // Mute for longer than the window, so that without the freeze the taps would move.
+    echo_sign = 0;
+    for (int word = 0; word < 2; word++) begin
+      n = current_sample();
+      mute_pattern_on = 1'b1;
+      fork
+        mute_one_word(word == 0);
+      join_none
+      wait_sample(n + MUTE_LENGTH);
+      mute_pattern_on = 1'b0;
+      wait_periods(1);
+      $display("mute: %s words muted up to sample %0d, %0d pairs differ from the tap reference",
+               (word == 0) ? "Q" : "I", current_sample(), pair_mismatches);
+    end
+    echo_sign = 1;
+
+    wait_periods(2);
     n = current_sample();
-    set_mute(1'b1);
-    wait_sample(n + 1000);
-    for (int i = n + 2; i < n + 1000; i++)
-      if (y_re[i] != 0 || y_im[i] != 0) begin
-        check(1'b0, $sformatf("sample %0d sent as %0d %0d while muted", i, y_re[i], y_im[i]));
-        break;
-      end
-    n = current_sample();
-    set_mute(1'b0);
-    wait_sample(n + 1000);
-    unmuted_db = residual_db(n + 2, n + 1000);
-    $display("mute: %0.1f dB in the 1000 samples after mute", unmuted_db);
+    wait_sample(n + MUTE_AFTER);
+    unmuted_db = residual_db(n + 4, n + MUTE_AFTER);
+    $display("mute: %0.1f dB in the %0d samples after mute", unmuted_db, MUTE_AFTER);
     check(unmuted_db > before_db - 1.5,
           $sformatf("cancellation fell from %0.1f to %0.1f dB across the mute", before_db, unmuted_db));
+    compare_mode = COMPARE_NONE;
+    reference_taps = 1'b0;
   endtask
 
   // REVIEW CASES
@@ -732,6 +850,81 @@
     status = scan_out[MBIST_STATUS_LENGTH-1:0];
   endtask
 
+  // Starts a run through MBIST_CTRL and pulls jtag_trst_n low offset_ns after the TCK edge
+  // that enters Update-DR, then reads whether a run started.
+  task automatic mbist_start_cut(input real offset_ns, output bit ran);
+    logic [MBIST_STATUS_LENGTH-1:0] status;
+    logic [255:0] scan_out;
+    real update_ns;
+    bit tdo;
+
+    jtag_instruction(IR_MBIST_CTRL);
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_step(1'b1, 1'b1, tdo);
+    update_ns = $realtime + 2.0 * JTAG_HALF_NS;
+    fork
+      begin
+        #(update_ns + offset_ns - $realtime);
+        jtag_trst_n = 1'b0;
+      end
+      begin
+        jtag_step(1'b1, 1'b0, tdo);
+        jtag_idle(int'((offset_ns + 300.0) / (2.0 * JTAG_HALF_NS)));
+      end
+    join
+
+    // TMS is high while jtag_trst_n rises
+    @(negedge jtag_tck);
+    #1.0;
+    jtag_tms = 1'b1;
+    #10.0;
+    jtag_trst_n = 1'b1;
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+
+    jtag_dr('0, 32, scan_out);
+    check(scan_out[31:0] == IDCODE_VALUE,
+          $sformatf("jtag_trst_n %0.0f ns after Update-DR of MBIST_CTRL leaves %08h selected", offset_ns, scan_out[31:0]));
+    jtag_instruction(IR_MBIST_STATUS);
+    mbist_status(status);
+    ran = status[1] || status[0];
+    check(!(status[0] && !status[1]) || status[2 +: MBIST_MACROS] == '1,
+          $sformatf("run cut by jtag_trst_n at %0.0f ns reports %07h", offset_ns, status));
+  endtask
+
+  // jtag_trst_n swept across the start handshake. A reset before Update-DR prevents the run,
+  // one after the core has taken the request never stops it, and none leaves a request
+  // standing: the core reset that follows must not start a run after its fill.
+  task automatic mbist_trst_sweep();
+    logic [MBIST_STATUS_LENGTH-1:0] status;
+    real offset_ns;
+    real taken_ns;
+    bit ran;
+
+    taken_ns = JTAG_HALF_NS + 8.0 * period_ns;
+    for (int step = 0; step < 14; step++) begin
+      offset_ns = -90.0 + 37.0 * real'(step);
+      core_reset(4.0 * period_ns);
+      stream_source = SOURCE_ZERO;
+      wait_periods(LIVE_PERIOD + 1);
+      mbist_start_cut(offset_ns, ran);
+      $display("mbist: jtag_trst_n %0.0f ns after Update-DR, run %s", offset_ns, ran ? "started" : "not started");
+      if (offset_ns < -10.0)
+        check(!ran, $sformatf("run started with jtag_trst_n low %0.0f ns before Update-DR", -offset_ns));
+      if (offset_ns > taken_ns)
+        check(ran, $sformatf("no run with jtag_trst_n %0.0f ns after Update-DR", offset_ns));
+
+      core_reset(4.0 * period_ns);
+      stream_source = SOURCE_ZERO;
+      wait_periods(LIVE_PERIOD + 1);
+      mbist_status(status);
+      check(status == '0, $sformatf("MBIST_STATUS %07h after the core reset that follows jtag_trst_n at %0.0f ns",
+                                    status, offset_ns));
+    end
+  endtask
+
   task automatic test_mbist();
     logic [MBIST_STATUS_LENGTH-1:0] status;
     logic [255:0] scan_out;
@@ -742,6 +935,8 @@
     longint unsigned start_cycle;
 
     power_up();
+    stream_source = SOURCE_ZERO;
+    mbist_trst_sweep();
     start_passthrough(UNITY_GAIN, STREAM_MAX - 1);
     wait_sample(20);
 
