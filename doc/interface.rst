@@ -604,7 +604,7 @@ macro enables go low and the lane clocks are gated. The sequencer then
 waits an idle cycle, raises ``A_BIST_EN``, waits another idle cycle and
 runs. It leaves the same way, writes zero to every macro and restarts the
 datapath as after RESTART, so LIVE returns low to high and sample 0 of the
-new run is a clear point. The DAC words are zero from the fall of LIVE. A
+new run is a clear point. The DAC words are zero from the first load point (s = 1 or 29) after LIVE falls. A
 BIST request that arrives during a fill or a run is served after it. The
 register file is not touched by BIST, and SPI accesses work throughout.
 

@@ -712,7 +712,9 @@ Resets
      - TAP controller, instruction register (to IDCODE)
      - 2 ``jtag_tck`` periods, or five TCK cycles with TMS high
    * - datapath reset, from ``RESTART`` or a BIST run
-     - every datapath unit, from the receive front end to the output stage
+     - every datapath unit, from the receive front end to the output stage;
+       the output pad register stays on the core reset and loads zero at
+       its load points while the datapath is down
      - the zero fill (531 cycles) or the BIST run (21,010 cycles)
 
 ``rst_n`` is asserted asynchronously and released through a two-flop reset

@@ -449,6 +449,7 @@ module gfec_core (
   gfec_tx_stage u_tx_stage (
     .clk           (core_clk),
     .rst_n         (rst_dp_n),
+    .core_rst_n    (core_rst_n),
     .phase         (phase),
     .live          (live),
     .x_re          (x_re),

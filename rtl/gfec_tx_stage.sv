@@ -2,6 +2,7 @@
 module gfec_tx_stage (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic [5:0]  phase,
   input  logic        live,
   input  logic [11:0] x_re,
@@ -242,18 +243,31 @@ module gfec_tx_stage (
   // OUTPUT PAD REGISTER
   // The DAC takes each word 27 cycles after it is loaded, so this register is
   // timed as a multicycle path to the forwarded clock and must load only at
-  // s = 29 and s = 1.
+  // s = 29 and s = 1. It sits on the core reset and loads zero while the
+  // datapath is down, because a datapath reset arrives at any phase and would
+  // change the word inside the DAC setup window.
   logic have_sample;    // an I word of a live sample has been sent
+  logic load_point;
   logic load_i;
   logic load_q;
+  logic word_sent;
   logic muted_re;
 
+  assign load_point = (phase == LOAD_I) || (phase == LOAD_Q);
   assign load_i = (phase == LOAD_I) && live;
   assign load_q = (phase == LOAD_Q) && have_sample;
+  assign word_sent = (load_i || load_q) && !muted;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      dac_data <= '0;
+    end else if (load_point) begin
+      dac_data <= word_sent ? word : '0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dac_data <= '0;
       y_re <= '0;
       y_im <= '0;
       muted_re <= 1'b0;
@@ -261,15 +275,13 @@ module gfec_tx_stage (
       sat_event <= 1'b0;
     end else begin
       if (load_i) begin
-        dac_data <= muted ? '0 : word;
         y_re <= muted ? '0 : word;
         muted_re <= muted;
         have_sample <= 1'b1;
       end else if (load_q) begin
-        dac_data <= muted ? '0 : word;
         y_im <= muted ? '0 : word;
       end
-      sat_event <= (load_i || load_q) && word_clipped && !muted;
+      sat_event <= word_sent && word_clipped;
     end
   end
 
@@ -299,9 +311,6 @@ module gfec_tx_stage (
       if (live && phase == START_Q) begin
         assert (yhat_im == $past(yhat_im));
       end
-      if (phase != LOAD_I + 6'd1 && phase != LOAD_Q + 6'd1) begin
-        assert (dac_data == $past(dac_data));
-      end
       if (y_valid) begin
         assert (phase == 6'd2);
       end
@@ -313,6 +322,17 @@ module gfec_tx_stage (
       end
       if (clear_point) begin
         assert (phase == 6'd0);
+      end
+    end
+  end
+
+  // OUTPUT LOAD CHECK
+  // Only the core reset may change a DAC word between its load points.
+  always @(posedge clk) begin
+    if (core_rst_n) begin
+      if (phase != LOAD_I + 6'd1 && phase != LOAD_Q + 6'd1) begin
+        assert (dac_data == $past(dac_data))
+          else $error("output pad register changed at s = %0d", phase);
       end
     end
   end

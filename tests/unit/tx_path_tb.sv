@@ -132,6 +132,7 @@ module tx_path_tb;
   gfec_tx_stage u_tx_stage (
     .clk           (clk),
     .rst_n         (rst_dp_n),
+    .core_rst_n    (core_rst_n),
     .phase         (phase),
     .live          (live),
     .x_re          (x_re),
