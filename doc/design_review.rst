@@ -63,7 +63,7 @@ their plusargs (``+test=NAME``); flow runs by their record in ``runs/``.
        core-side fetch takes about 44 ns.
      - serious
      - One turnaround bit before the read data.
-     - bench ``+test=resets`` (reads at 20 MHz)
+     - bench ``+test=spi`` (reads back to back at 20 MHz)
    * - 7
      - SRAMs never cleared
      - After reset the banks hold random words, after BIST a background;
@@ -71,8 +71,8 @@ their plusargs (``+test=NAME``); flow runs by their record in ``runs/``.
      - serious
      - Zero fill after each core reset and BIST run, DAC held at zero, a
        status bit when live.
-     - bench ``+test=mbist``; every run starts from random macro contents
-       in gate simulation
+     - bench ``+test=mbist``; every bit-exact case run starts from random
+       macro contents
    * - 8
      - BIST started beside live accesses
      - The datasheet forbids any access in the cycle before or after
@@ -87,7 +87,8 @@ their plusargs (``+test=NAME``); flow runs by their record in ``runs/``.
      - serious
      - D from 2 to 512, clamped; a new D only at a frame boundary, with the
        taps cleared.
-     - bench ``+test=latency`` (D = 2 and 512) and ``+test=dchange``
+     - bench ``+test=latency`` (D = 2 and 512, with adaptation) and
+       ``+test=dchange``
    * - 10
      - Estimator dominated by small lags
      - D = 10 at -10 dB loop gain: corr(0) is 27.6 against corr(10) at
@@ -154,7 +155,8 @@ their plusargs (``+test=NAME``); flow runs by their record in ``runs/``.
      - A high ``scan_en`` with ``test_mode`` low would shift every flop.
      - minor
      - ``scan_en`` acts only while ``test_mode`` is high.
-     - bench ``+test=resets`` (``scan_en`` toggled in service)
+     - RTL: the scan enable is ``scan_en`` AND ``test_mode``; no bench run
+       toggles ``scan_en`` in service
    * - 20
      - No 512x32 views in the flow's platform
      - The platform lacks the 512x32 macro.
@@ -168,7 +170,7 @@ their plusargs (``+test=NAME``); flow runs by their record in ``runs/``.
      - serious
      - Start-up gain after every clear point; full gain after lock, an
        accepted D and a training window.
-     - bench ``+test=startup``
+     - bench ``+test=review`` (case ``startup``)
    * - 22
      - "Won in two frames running" can't work with 8 lags a frame
      - Lag 300 is measured once in 64 frames, so it never wins twice running.
@@ -181,21 +183,23 @@ their plusargs (``+test=NAME``); flow runs by their record in ``runs/``.
        wipes the taps.
      - serious
      - D is kept while the peak stays within ``EST_HOLD`` of its place.
-     - bench ``+test=paths``
+     - frame unit bench (``hold`` and ``no_hold`` runs);
+       bench ``+test=review`` (D never alternates)
    * - 24
      - The window starts at the strongest echo
      - A path at 40 and a stronger one at 45: with D = 45 the earlier path
        is never cancelled.
      - serious
      - D is the peak minus ``EST_GUARD``, clamped to ``D_MIN``.
-     - bench ``+test=paths``
+     - bench ``+test=review`` (case ``early_path``)
    * - 25
      - Whether the delay line stores muted samples was open
      - With unmuted words stored, LMS drives the taps to zero during mute.
      - serious
      - The delay line stores the DAC words as sent; updates and estimator
        decisions are frozen while muted.
-     - bench ``+test=latency`` (mute) and the model
+     - bench ``+test=mute`` (taps against a reference across muted words)
+       and ``+test=estimator`` (a muted window delays acceptance)
    * - 26
      - The phase of ``adc_iq`` was undefined
      - Read as high from s = 0 to 27, the ADC samples it high at s = 28 and

@@ -37,3 +37,30 @@ scan-shift-bad: scan-shift-small
 	scripts/scan_shift.sh tests/cases/scan_small.v $(CHECKS_OUT)/scan_bad/short_chains.txt \
 	  $(CHECKS_OUT)/scan_bad/length > $(CHECKS_OUT)/scan_bad/length.log 2>&1; test $$? -ne 0
 	grep -m 1 "^ERROR chain 5" $(CHECKS_OUT)/scan_bad/length.log
+
+# PIN CAPTURE BOUNDS
+# The routed database is checked once it exists, the placed one until then.
+FLOW_OUT ?= build/flow
+PIN_CAPTURE_DB ?= $(or $(wildcard $(FLOW_OUT)/final.odb),$(FLOW_OUT)/3_place.odb)
+PIN_CAPTURE_MODES = func mbist jtag
+RCX_RULES ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+PIN_CAPTURE_RUN = PIN_CAPTURE_DB=$(PIN_CAPTURE_DB) RCX_RULES=$(RCX_RULES) \
+  openroad -exit -no_splash -threads 1 scripts/check_pin_capture.tcl
+
+.PHONY: pin-capture pin-capture-bad $(addprefix pin-capture-,$(PIN_CAPTURE_MODES))
+
+pin-capture: $(addprefix pin-capture-,$(PIN_CAPTURE_MODES))
+
+$(addprefix pin-capture-,$(PIN_CAPTURE_MODES)): pin-capture-%:
+	mkdir -p $(CHECKS_OUT)/pin_capture/$*
+	PIN_CAPTURE_MODE=$* PIN_CAPTURE_OUT=$(CHECKS_OUT)/pin_capture/$* $(PIN_CAPTURE_RUN) \
+	  > $(CHECKS_OUT)/pin_capture/$*.log 2>&1; status=$$?; grep -E "^(FAIL|$*:|PIN CAPTURE)" $(CHECKS_OUT)/pin_capture/$*.log; \
+	  test $$status -eq 0 && grep -q "^PIN CAPTURE CHECK PASSED" $(CHECKS_OUT)/pin_capture/$*.log
+
+# The check must refuse a bound that the pins can't meet.
+pin-capture-bad:
+	mkdir -p $(CHECKS_OUT)/pin_capture_bad
+	PIN_CAPTURE_MODE=func PIN_CAPTURE_BOUND=0.1 PIN_CAPTURE_OUT=$(CHECKS_OUT)/pin_capture_bad $(PIN_CAPTURE_RUN) \
+	  > $(CHECKS_OUT)/pin_capture_bad/bound.log 2>&1; test $$? -ne 0
+	grep -m 1 "misses the 0.10 ns bound" $(CHECKS_OUT)/pin_capture_bad/bound.log
+	grep "^PIN CAPTURE CHECK FAILED" $(CHECKS_OUT)/pin_capture_bad/bound.log

@@ -1,0 +1,40 @@
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/gfec.toml
+CORES ?= 8
+FLOW_CORES ?= 6
+export FLOW_CORES
+
+.PHONY: all ci model model-check bsdl-check function signoff clean
+
+all: ci
+
+# MODEL AND TEST VECTORS
+model:
+	$(PYTHON) model/make_cases.py
+
+model-check:
+	$(PYTHON) model/test_model.py
+
+bsdl-check:
+	$(PYTHON) scripts/check_bsdl.py
+
+# FUNCTION: design rules, bench, mutants
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(CORES) --out build/signoff/function
+
+# FLOW, BACK END, HAND-OFF AND OWN CHECKS
+include flow/flow.mk
+-include flow/backend.mk
+include flow/handoff.mk
+include scripts/checks.mk
+
+# THE TEST COMMAND OF CI
+ci: model-check bsdl-check function place early floorcheck floorcheck-bad scan-shift-bad pin-capture pin-capture-bad
+
+# FULL SIGN-OFF
+signoff: final handoff four-state scan-shift pin-capture
+	$(SIGNOFF) run $(CONFIG) -j $(CORES)
+
+clean:
+	rm -rf build/flow build/signoff build/handoff build/checks
