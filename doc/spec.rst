@@ -501,6 +501,8 @@ IV and short test frames are also served.
      - data
 
 The chip times the PRS only through f, since it starts at f = ``NULL_LEN``.
+Since the training window is the null alone, ``SYMBOL_LEN`` is held for
+software and read back, and the datapath does not use it.
 The estimator window of a frame is f = 64 to 2,591.
 
 Power detection, per sample, on x::
