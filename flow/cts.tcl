@@ -1,0 +1,212 @@
+set out $::env(FLOW_OUT)
+set reports $out/reports
+file mkdir $reports
+
+read_db $out/3_place.odb
+source flow/read_liberty.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+read_sdc flow/sdc/gfec_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+
+# LANE CLOCK GATES
+# sg13g2_slgcp_1 is too weak for the wire to the root of its lane's tree, so
+# each gate is moved to the centre of its registers, where that root is built.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+# MACRO CLOCK PINS
+# The macros stay off the tree while it is built and get their own early
+# branches afterwards.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    foreach name {A_CLK A_BIST_CLK} {
+      [$inst findITerm $name] disconnect
+    }
+  }
+}
+
+# CLOCK TREES
+# The test-mode clock muxes are kept by synthesis, but the tree builder must
+# join their inputs to its branches, so the hold is lifted while it runs.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
+
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 200 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+  -repair_clock_nets -dont_use_dummy_load
+
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+
+# ROOT IN THE CORRIDOR
+# The root of the register tree is placed at the centre of the corridor,
+# between the tap banks of lanes 1 and 2.
+foreach inst $macros {
+  if {[regexp {g_lane\\?\[(\d+)\\?\]\.u_lane\.u_tap_bank} [$inst getName] -> lane]} {
+    dict set tap_bank $lane [$inst getBBox]
+  }
+}
+set core [$block getCoreArea]
+set corridor_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set corridor_y [expr {([[dict get $tap_bank 1] yMin] + [[dict get $tap_bank 2] yMax]) / 2}]
+set root [$block findInst clkbuf_0_core_clk_core_regs]
+$root setLocation $corridor_x $corridor_y
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean clock arrival, so the SDC is read again
+# once the tree exists.
+set ::clock_tree_built 1
+read_sdc flow/sdc/gfec_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# MACRO BRANCHES
+# Each macro is clocked 0.5 ns ahead of the registers at its read data pins.
+# A buffer beside the macro takes the clock from the branch of the ungated
+# tree whose arrival fits best, so the early clock serves both read and
+# request hold.
+set macro_lead 0.5
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+proc pin_register_clocks {macro} {
+  set clocks {}
+  foreach pin [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+      lappend clocks {*}[get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "lib_pin_name == CLK"]
+    }
+  }
+  return $clocks
+}
+
+# The branch source is a net of the ungated core tree with room for one more
+# load. Distance counts 1 ps for each um of new wire.
+proc pick_source {location target branch_delay} {
+  set best {}
+  set best_cost 1e9
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_*core_clk_core* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {[llength [$net getITerms]] > 8} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+    set box [$inst getBBox]
+    set distance [expr {(abs([$box xMin] - [lindex $location 0]) + abs([$box yMin] - [lindex $location 1])) \
+      / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set cost [expr {abs($arrival + $branch_delay - $target) + 0.001 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $net
+    }
+  }
+  return $best
+}
+
+set branches {}
+foreach macro $macros {
+  set clock_pin [[$macro findITerm A_CLK] getBBox]
+  set location [list [$clock_pin xMin] [expr {[$macro getOrient] eq "R0" ? [$clock_pin yMin] - 5 * $unit : [$clock_pin yMax] + 5 * $unit}]]
+  set target [expr {[mean_arrival [pin_register_clocks $macro]] - $macro_lead}]
+
+  set name [string map {. _ \\ {} [ {} ] {}} [$macro getName]]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] ${name}_clock_buffer]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach pin {A_CLK A_BIST_CLK} {
+    [$macro findITerm $pin] connect $net
+  }
+  [$buffer findITerm A] connect [pick_source $location $target 0.2]
+  dict set branches $macro [list $buffer $target]
+}
+
+# A second pass takes the branch delay as measured on the first.
+estimate_parasitics -placement
+dict for {macro branch} $branches {
+  lassign $branch buffer target
+  set input [get_pins [$buffer getName]/A]
+  set delay [expr {[get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise] - [get_property $input arrival_max_rise]}]
+  set location [list [[$buffer getBBox] xMin] [[$buffer getBBox] yMin]]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [pick_source $location $target $delay]
+}
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# LEAD AND SLACK BEFORE REPAIR
+set lead_report [open $reports/4_cts_macro_lead.rpt w]
+puts $lead_report [format "%-64s %8s %8s %8s" macro registers macro lead]
+foreach macro $macros {
+  set registers [mean_arrival [pin_register_clocks $macro]]
+  set clock [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
+  puts $lead_report [format "%-64s %8.3f %8.3f %8.3f" [$macro getName] $registers $clock [expr {$registers - $clock}]]
+}
+close $lead_report
+
+report_worst_slack -max -digits 3 > $reports/4_cts_before_repair.rpt
+report_worst_slack -min -digits 3 >> $reports/4_cts_before_repair.rpt
+
+# TIMING REPAIR
+# Both corners are loaded, so setup is repaired at the slow corner and hold at
+# the fast one in the same pass.
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_latency -digits 3 > $reports/4_cts_latency.rpt
+source flow/report_stage.tcl
+report_stage 4_cts
+
+write_db $out/4_cts.odb

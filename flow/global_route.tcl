@@ -1,0 +1,60 @@
+set out $::env(FLOW_OUT)
+set reports $out/reports
+
+read_db $out/4_cts.odb
+source flow/read_liberty.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc flow/sdc/gfec_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# LAYERS
+# Signals run from Metal2 to TopMetal1, and TopMetal2 carries only the grid.
+# Metal2 and Metal3 are held back hardest, because crowding there slows the
+# detailed router most. TopMetal1 keeps all its tracks, since it is the only
+# layer that crosses a bank north to south. Held back by 0.15, it sent nets
+# around the end of the column, up to 800 um each.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.0
+
+# GLOBAL ROUTE
+# Ten rerouting passes are enough when the floorplan routes at all, and the
+# default fifty take over half an hour to fail.
+pin_access
+global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_iterations 10 -verbose
+estimate_parasitics -global_routing
+source flow/report_stage.tcl
+report_stage 5_1_grt_before_repair
+
+# TIMING REPAIR
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+
+# ANTENNAS
+# The reroute after each round may leave a gcell over capacity, which the
+# final congestion report shows.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
+check_placement -verbose
+check_antennas -report_file $reports/5_1_antennas.rpt
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+
+write_guides $out/5_1_route.guide
+write_db $out/5_1_grt.odb
