@@ -142,12 +142,20 @@
 
   // JTAG HOST
   // TMS and TDI change on the falling edge of TCK, TDO is taken on the rising edge.
+  bit jtag_on_core = 1'b0;           // test_mode puts the TAP on core_clk
+
   task automatic jtag_step(input bit tms, input bit tdi, output bit tdo);
-    @(negedge jtag_tck);
+    if (jtag_on_core)
+      @(negedge core_clk);
+    else
+      @(negedge jtag_tck);
     #1.0;
     jtag_tms = tms;
     jtag_tdi = tdi;
-    @(posedge jtag_tck);
+    if (jtag_on_core)
+      @(posedge core_clk);
+    else
+      @(posedge jtag_tck);
     tdo = jtag_tdo;
   endtask
 

@@ -173,6 +173,7 @@
   logic        prev_dac_clk = 1'b0;
   logic        prev_dac_iq = 1'b0;
   logic [11:0] prev_dac_data = '0;
+  logic        prev_rst_n = 1'b0;
 
   // ADC model
   bit     adc_manual = 1'b0;         // the test drives adc_data itself
@@ -292,16 +293,26 @@
     end
 
     // DAC WHILE IN RESET
-    if (!rst_n && pins_checked)
+    // The fall of rst_n itself is checked below, because a fall on this edge may not have
+    // reached the pad register yet when this block runs.
+    if (!rst_n && !prev_rst_n && pins_checked)
       if (dac_data !== 12'h000) begin
         check(1'b0, $sformatf("dac_data %03h while rst_n is low", dac_data));
       end
+    prev_rst_n = rst_n;
 
     prev_adc_clk = adc_clk;
     prev_adc_iq = adc_iq;
     prev_dac_clk = dac_clk;
     prev_dac_iq = dac_iq;
     prev_dac_data = dac_data;
+  end
+
+  // RESET CLEARS THE DAC WORD AT ONCE
+  always @(negedge rst_n) begin
+    #0.5;
+    if (pins_checked && !rst_n)
+      check(dac_data === 12'h000, $sformatf("dac_data %03h 0.5 ns after rst_n fell", dac_data));
   end
 
   // DAC WORD PAIRS

@@ -445,8 +445,42 @@
     spi_read(REG_EST_GUARD, guard);
     $display("estimator: peak %0d, D in use %0d, guard %0d, status %04h", peak, delay, guard, status);
     check(status[ST_D_ACCEPTED], "no delay accepted by the estimator one frame after the muted one");
+    check(int'(peak) == path_delay[0], $sformatf("EST_PEAK %0d, the echo is at lag %0d", peak, path_delay[0]));
     check(int'(delay) == ((int'(peak) - int'(guard) > D_MIN) ? int'(peak) - int'(guard) : D_MIN),
           $sformatf("D_CUR %0d is not max(2, EST_PEAK %0d - EST_GUARD %0d)", delay, peak, guard));
+
+    lose_lock();
+  endtask
+
+  // The case has frames of 1,280 samples with the null at f = 0 to 639 from sample 640 on, so
+  // the miss checks fall at samples 1280 k + 17. The input turns to noise at the power of the
+  // data symbols with no null, cutting the null from 9600 before its 320th dip sample, so the
+  // checks at 10257, 11537, 12817 and 14097 are missed and the fourth clears LOCK. The reads
+  // leave 64 samples for a null end taken up to 16 samples off the case's own frame.
+  localparam int LOSS_LATEST = 9900;
+  localparam int LOSS_SAMPLE = 14097;
+
+  task automatic lose_lock();
+    logic [15:0] status;
+    logic [15:0] flags;
+
+    check(current_sample() < LOSS_LATEST, $sformatf("loss of lock starts late, at sample %0d", current_sample()));
+    stream_amplitude = 890;
+    stream_source = SOURCE_RANDOM;
+    stream_length = STREAM_MAX - 1;
+
+    wait_sample(LOSS_SAMPLE - 64);
+    spi_read(REG_STATUS, status);
+    check(status[ST_LOCK], $sformatf("lock lost before the fourth missed null, status %04h", status));
+
+    wait_sample(LOSS_SAMPLE + 64);
+    spi_read(REG_STATUS, status);
+    spi_read(REG_IRQ_STATUS, flags);
+    $display("estimator: status %04h, IRQ_STATUS %04h after four frames without a null", status, flags);
+    check(!status[ST_LOCK] && !status[ST_TRAIN],
+          $sformatf("still locked after the fourth missed null, status %04h", status));
+    check(status[ST_D_ACCEPTED], $sformatf("the accepted delay was dropped with the lock, status %04h", status));
+    check(flags[IRQ_LOCK_LOST], $sformatf("IRQ_STATUS %04h has no loss of lock", flags));
   endtask
 
   task automatic test_dchange();
@@ -740,13 +774,20 @@
   endtask
 
   localparam int MUTE_ADAPT = 2500;
-  localparam int MUTE_LENGTH = 400;
+  localparam int MUTE_LENGTH = 300;
+  localparam int MUTE_SETTLE = 180;          // D + 167, the oldest sample in the FIR window
   localparam int MUTE_AFTER = 300;
 
   // Every word is compared with the tap reference, which skips the update of a sample with
-  // either word muted. During the mute the echo is taken out of the input, so a missing skip
-  // drives the taps towards zero and the cancellation after the mute is lost as well. Turning
-  // the echo over instead would make the loop gain exceed one and saturate x.
+  // either word muted. During the mute the echo is taken out of the input and the signal is
+  // made twice as loud, so a missing skip pulls the taps well towards zero and the
+  // cancellation after the mute falls by several dB. Turning the echo over instead would
+  // make the loop gain exceed one and saturate x.
+  //
+  // The echo has a loop gain of 0.93 and the signal is kept at 500 LSB so that x stays inside
+  // 12 bits with zero taps (the loop raises y by 1 / (1 - 0.87)). A weaker echo leaves the
+  // 168 adapting taps with a misadjustment close to the echo itself, and the cancellation
+  // after 2,500 samples stays near 1 dB.
   task automatic test_mute();
     int n;
     real before_db;
@@ -761,8 +802,8 @@
     spi_write(REG_D_REG, 16'd10);
     path_count = 1;
     path_delay[0] = 14;
-    path_h_re[0] = 8192;
-    path_h_im[0] = -4096;
+    path_h_re[0] = 13000;
+    path_h_im[0] = -8000;
     reference_dcr = 1'b0;
     reference_gain = UNITY_GAIN;
     reference_gain_from = STREAM_MAX;
@@ -770,7 +811,7 @@
     reference_step = 5;
     reference_clear();
     reference_taps = 1'b1;
-    stream_amplitude = 700;
+    stream_amplitude = 500;
     restart_stream(STREAM_MAX - 1, SOURCE_RANDOM);
     compare_mode = COMPARE_REFERENCE;
     compare_first = 0;
@@ -780,9 +821,10 @@
     wait_sample(MUTE_ADAPT);
     before_db = residual_db(MUTE_ADAPT - 500, MUTE_ADAPT);
     $display("mute: echo return loss enhancement %0.1f dB before mute", before_db);
-    check(before_db > 2.0, $sformatf("only %0.1f dB of cancellation before mute", before_db));
+    check(before_db > 4.0, $sformatf("only %0.1f dB of cancellation before mute", before_db));
 
     echo_sign = 0;
+    stream_amplitude = 1000;
     for (int word = 0; word < 2; word++) begin
       n = current_sample();
       mute_pattern_on = 1'b1;
@@ -796,11 +838,11 @@
                (word == 0) ? "Q" : "I", current_sample(), pair_mismatches);
     end
     echo_sign = 1;
+    stream_amplitude = 500;
 
-    wait_periods(2);
-    n = current_sample();
+    n = current_sample() + MUTE_SETTLE;
     wait_sample(n + MUTE_AFTER);
-    unmuted_db = residual_db(n + 4, n + MUTE_AFTER);
+    unmuted_db = residual_db(n, n + MUTE_AFTER);
     $display("mute: %0.1f dB in the %0d samples after mute", unmuted_db, MUTE_AFTER);
     check(unmuted_db > before_db - 1.5,
           $sformatf("cancellation fell from %0.1f to %0.1f dB across the mute", before_db, unmuted_db));
@@ -1175,4 +1217,66 @@
     wait_sample(current_sample() + 10);
     jtag_dr('0, 32, scan_out);
     check(scan_out[31:0] == IDCODE_VALUE, $sformatf("Test-Logic-Reset leaves %08h selected", scan_out[31:0]));
+
+    boundary_in_test_mode();
+  endtask
+
+  // TEST MODE
+  // The TAP runs on core_clk and only rst_n resets it, so jtag_trst_n is held low to show
+  // that it is ignored. The decode stays normal, so neither EXTEST nor HIGHZ may take the
+  // pins, whatever the boundary register holds. Every control cell is preloaded with 0,
+  // which would float the outputs.
+  task automatic check_pins_with_core(input string what);
+    int level [OUTPUTS];
+    int rises;
+    logic last_clock;
+
+    probe_outputs(level);
+    for (int k = 0; k < OUTPUTS; k++)
+      if (k != 2)
+        check(level[k] != 2, $sformatf("test mode, %s: %s floats", what, output_name(k)));
+    rises = 0;
+    last_clock = dac_clk;
+    repeat (2 * PERIOD_CYCLES) begin
+      @(negedge core_clk);
+      if (dac_clk === 1'b1 && last_clock === 1'b0)
+        rises++;
+      last_clock = dac_clk;
+    end
+    check(rises == 4, $sformatf("test mode, %s: dac_clk rose %0d times in two periods", what, rises));
+  endtask
+
+  task automatic boundary_in_test_mode();
+    logic [255:0] scan_out;
+
+    jtag_instruction(IR_SAMPLE);
+    jtag_dr('0, BSR_LENGTH, scan_out);
+    compare_mode = COMPARE_NONE;
+    pins_checked = 1'b0;
+
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    jtag_on_core = 1'b1;
+    #(2.0 * period_ns);
+    jtag_trst_n = 1'b0;
+
+    jtag_reset_tms();
+    jtag_dr('0, 32, scan_out);
+    check(scan_out[31:0] == IDCODE_VALUE,
+          $sformatf("test mode with jtag_trst_n low: IDCODE scan gave %08h", scan_out[31:0]));
+
+    jtag_instruction(IR_EXTEST);
+    check_pins_with_core("EXTEST");
+    jtag_instruction(IR_HIGHZ);
+    check_pins_with_core("HIGHZ");
+
+    jtag_reset_tms();
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    jtag_on_core = 1'b0;
+    #(2.0 * 2.0 * JTAG_HALF_NS);
+    jtag_trst_n = 1'b1;
+    jtag_reset_tms();
+    jtag_dr('0, 32, scan_out);
+    check(scan_out[31:0] == IDCODE_VALUE, $sformatf("IDCODE after test mode gave %08h", scan_out[31:0]));
   endtask
