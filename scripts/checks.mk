@@ -51,14 +51,14 @@ PIN_CAPTURE_RUN = PIN_CAPTURE_DB=$(PIN_CAPTURE_DB) RCX_RULES=$(RCX_RULES) \
 
 pin-capture: $(addprefix pin-capture-,$(PIN_CAPTURE_MODES))
 
-$(addprefix pin-capture-,$(PIN_CAPTURE_MODES)): pin-capture-%:
+$(addprefix pin-capture-,$(PIN_CAPTURE_MODES)): pin-capture-%: $(PIN_CAPTURE_DB)
 	mkdir -p $(CHECKS_OUT)/pin_capture/$*
 	PIN_CAPTURE_MODE=$* PIN_CAPTURE_OUT=$(CHECKS_OUT)/pin_capture/$* $(PIN_CAPTURE_RUN) \
 	  > $(CHECKS_OUT)/pin_capture/$*.log 2>&1; status=$$?; grep -E "^(FAIL|$*:|PIN CAPTURE)" $(CHECKS_OUT)/pin_capture/$*.log; \
 	  test $$status -eq 0 && grep -q "^PIN CAPTURE CHECK PASSED" $(CHECKS_OUT)/pin_capture/$*.log
 
 # The check must refuse a bound that the pins can't meet.
-pin-capture-bad:
+pin-capture-bad: $(PIN_CAPTURE_DB)
 	mkdir -p $(CHECKS_OUT)/pin_capture_bad
 	PIN_CAPTURE_MODE=func PIN_CAPTURE_BOUND=0.1 PIN_CAPTURE_OUT=$(CHECKS_OUT)/pin_capture_bad $(PIN_CAPTURE_RUN) \
 	  > $(CHECKS_OUT)/pin_capture_bad/bound.log 2>&1; test $$? -ne 0
