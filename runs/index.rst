@@ -2,7 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record here. Figures are at the slow
-corner (1.08 V, 125 C) unless a row says otherwise.
+corner (1.08 V, 125 C) unless a row says otherwise, with the functional
+constraints.
 
 .. list-table::
    :header-rows: 1
@@ -34,3 +35,48 @@ corner (1.08 V, 125 C) unless a row says otherwise.
      - not run
      - not run
      - core 2.343 mm2, 49.9%
+   * - :doc:`place-2`
+     - ``5d5c435``
+     - detailed placement, chains stitched
+     - -0.11 (core_clk), -5.07 (all)
+     - -5.17
+     - not run
+     - not run
+     - not run
+     - 50.8%, 51,902 cells
+   * - :doc:`backend-1`
+     - ``be5fb19``
+     - global route, chains not stitched
+     - -4.12 (core_clk), -22.60 (all)
+     - -197.7
+     - -0.709
+     - 51
+     - not run
+     - 1,227,300 um2, 52%
+   * - :doc:`backend-2`
+     - ``be5fb19``
+     - global route, chains not stitched, TopMetal1 free
+     - -0.31 (core_clk)
+     - 
+     - +0.07 (core_clk)
+     - 0
+     - not run
+     - 52%
+   * - :doc:`backend-2`
+     - ``be5fb19``
+     - clock tree, chains stitched
+     - +0.049 (all)
+     - 0
+     - -0.436
+     - 32 at global route
+     - not run
+     - 1,258,442 um2, 54%
+   * - :doc:`mutants-1`
+     - ``5c916b2``
+     - RTL mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26 of 30, 17 of 20 caught
