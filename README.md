@@ -11,9 +11,9 @@ TAP.
 
 ![placed layout](runs/place.png)
 
-The specification is `doc/spec.rst`, the ports and registers are in
-`doc/interface.rst`, the integration notes in `doc/integration.rst`, and
-the plan review in `doc/design_review.rst`. Run records are in `runs/`.
+The specification, the interface document (ports and registers), the
+integration notes, the plan review and the BSDL file are in `doc/`; run
+records are in `runs/`.
 
 ## Targets and results
 
@@ -23,15 +23,15 @@ check; each row names its source. Nothing is signed off yet: the full
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock, slow corner (1.08 V, 125 C) | 8.72 ns | core_clk WNS -0.11 ns placed (ideal clocks); all groups +0.049 ns after the clock tree (placement parasitics) | `runs/place-2.rst`, `runs/backend-2.rst` |
-| hold, fast corner | met | -0.246 ns after the clock tree (boundary cell of `spi_sck`) | `runs/backend-2.rst` |
+| core clock, slow corner (1.08 V, 125 C) | 8.72 ns | core_clk WNS -0.11 ns placed (ideal clocks); all groups +0.049 ns after the clock tree (placement parasitics) | run place-2, run backend-2 |
+| hold, fast corner | met | -0.246 ns after the clock tree (boundary cell of `spi_sck`) | run backend-2 |
 | throughput | 56 core cycles a sample | `FIGURE cycles_per_sample 56` | bench `+test=workload`, commit `5c916b2` |
 | latency, ADC pins to DAC pins | exactly 56 cycles | 56 cycles, every word, at D = 2, 512 and between | bench `+test=latency` |
 | latency, pad register to pad register | at most 9 cycles | 9 (capture at s = 20/48, load at s = 29/1) | bench `+test=latency` |
 | memory BIST | under 50,000 cycles, a pass for each macro | 21,010 cycles, all seven macros pass | bench `+test=mbist` |
-| size | about 32,000 cells | 45,103 logic cells at `LANES` = 3 (50,791 at 4) | `runs/synth-1.rst` |
-| utilization | 53%, square core | 50.8% placed, 54% after the tree; core 1,530 um square | `runs/place-2.rst`, `runs/backend-2.rst` |
-| scan | 8 chains balanced within one flop | 8 chains of 701 or 702 shift cycles, 26 lockup latches | `runs/place-2.rst` |
+| size | about 32,000 cells | 45,103 logic cells at `LANES` = 3 (50,791 at 4) | run synth-1 |
+| utilization | 53%, square core | 50.8% placed, 54% after the tree; core 1,530 um square | run place-2, run backend-2 |
+| scan | 8 chains balanced within one flop | 8 chains of 701 or 702 shift cycles, 26 lockup latches | run place-2 |
 | constraints, five modes | every path constrained | `signoff --early`: sdc 54 of 54, exceptions pass, constrained open (3 items, below) | `make early`, commit `bbf355c` |
 | bench | self-checking, under 40 s | 12 runs pass, 28 s | sign-off bench check |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants check |
@@ -58,7 +58,7 @@ Open:
 
 * Routing. Global routing of the stitched placement stops with 32
   overflows; no detailed route, fill, GDS, DRC or LVS exists for it yet
-  (`runs/backend-2.rst`).
+  (run backend-2).
 * Hold at the fast corner after the tree (the `spi_sck` boundary cell) and
   shift-mode hold repair.
 * `constrained` in the func, mbist and jtag modes, listed in
@@ -70,7 +70,7 @@ Open:
   mbist, 6.61 ns in jtag, at placement).
 * The full `signoff run`: gate simulation, equivalence, crossings, power,
   IR drop, decks and coverage have not been run.
-* Seven surviving mutants, listed in `runs/mutants-1.rst`, have no better
+* Seven surviving mutants, listed in run mutants-1, have no better
   test yet.
 * The estimator (about 12,500 cells against the plan's 2,000) is the main
   reason the design is above the planned size.
