@@ -229,8 +229,13 @@ does not reset it.
 Hand-off views
 --------------
 
-The flow runs today from synthesis through global placement. The views that
-come later are not produced yet.
+``make handoff`` writes every view under ``build/handoff/`` from the final
+database and reads each back: the GDS, an abstract LEF, the netlist (with
+and without power pins, the bond pads left out of the simulation netlist),
+SPEF and a timing model for each corner, the SDC of each mode, the scan
+chain definitions and the BSDL. The final database needs detailed routing
+(``make final``), which has not yet completed on the stitched placement, so
+today only the views below exist.
 
 .. list-table::
    :header-rows: 1
@@ -239,32 +244,19 @@ come later are not produced yet.
      - made by
      - state
    * - GDS with seal ring and fill
-     - no target yet
-     - not produced yet
-   * - final netlist
-     - no target yet (``make synth`` gives the synthesized netlist in
-       ``build/flow/results/1_synth.v``)
-     - not produced yet
+     - ``make final`` (``build/flow/final.gds``)
+     - not produced yet, routing open
+   * - final netlist, LEF, Liberty, SPEF
+     - ``make handoff``
+     - not produced yet, routing open
    * - scan chain definitions
-     - no target yet, chains are stitched after placement
-     - not produced yet
+     - ``make place`` (``build/flow/scan_chains.txt``)
+     - produced at placement
    * - BSDL
      - written by hand, ``doc/gfec.bsdl``, checked by
        ``scripts/check_bsdl.py``
      - in the repository
-   * - LEF
-     - no target yet
-     - not produced yet
-   * - Liberty
-     - no target yet
-     - not produced yet
-   * - SPEF
-     - no target yet
-     - not produced yet
    * - SDC for func, shift, capture, mbist and jtag
      - written by hand, ``flow/sdc/gfec_<mode>.sdc`` with
        ``flow/sdc/gfec_common.tcl``
      - in the repository
-
-``make signoff`` asks for a ``final`` target that the flow does not define
-yet, so the full sign-off run can't be started from a checkout.
