@@ -91,7 +91,7 @@ PASS from `signoff run signoff/gfec.toml` counts as signed off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and chain check |
+| `make ci` | the test command (about 13 minutes on this machine from an empty build folder): model self-test, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and chain check |
 | `make model` | regenerates the bench's vectors in `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, pad ring, grid, scan and placement into `build/flow/` |
 | `make signoff` | every stage to GDS, then the full sign-off run and the project's own checks |
