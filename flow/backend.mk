@@ -1,5 +1,9 @@
-BACKEND_CORES ?= 4
-DETAILED_ROUTE_END_ITERATION ?= 40
+# Eight threads: the router's run time follows the thread count, and results
+# repeat exactly at a fixed count.
+BACKEND_CORES ?= 8
+# Capped at 25 passes, so that a route that does not converge still ends with
+# a database that the later stages and the sign-off run can read.
+DETAILED_ROUTE_END_ITERATION ?= 25
 IHP_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 export DETAILED_ROUTE_END_ITERATION
 
@@ -7,37 +11,60 @@ BACKEND_RUN = openroad -exit -no_splash -no_init -threads $(BACKEND_CORES)
 
 .PHONY: cts route final layout-drc
 
+# STAGE STAMPS
+# As in flow.mk: each stage follows the sha256 of its scripts and settings.
+backend_COMMON    = flow/read_liberty.tcl flow/report_stage.tcl $(SDC_FILES)
+cts_INPUTS        = flow/cts.tcl $(backend_COMMON)
+cts_SETTINGS      = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES
+grt_INPUTS        = flow/global_route.tcl $(backend_COMMON)
+grt_SETTINGS      = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES
+drt_INPUTS        = flow/detail_route.tcl $(backend_COMMON)
+drt_SETTINGS      = MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES DETAILED_ROUTE_END_ITERATION
+eco_INPUTS        = flow/eco.tcl $(backend_COMMON)
+eco_SETTINGS      = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES DETAILED_ROUTE_END_ITERATION
+final_INPUTS      = flow/finish.tcl $(backend_COMMON)
+gds_INPUTS        = flow/stream_gds.py flow/fill_frontend.py flow/layout_picture.py
+
 # CLOCK TREES AND REPAIR
 cts: $(FLOW_OUT)/4_cts.odb
 
-$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb flow/cts.tcl flow/report_stage.tcl $(SDC_FILES)
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb $(STAMPS)/cts.sha256
 	mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
 	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/4_cts.log flow/cts.tcl
 
 # ROUTING
 route: $(FLOW_OUT)/5_2_route.odb
 
-$(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/4_cts.odb flow/global_route.tcl flow/report_stage.tcl
+$(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/4_cts.odb $(STAMPS)/grt.sha256
 	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/5_1_grt.log flow/global_route.tcl
 
-$(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/5_1_grt.odb flow/detail_route.tcl
+$(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/5_1_grt.odb $(STAMPS)/drt.sha256
 	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/5_2_route.log flow/detail_route.tcl
+
+# ECO ON EXTRACTED WIRES
+# Setup and hold misses that remain after detailed routing are repaired on
+# the routed database, and only the nets of changed cells are routed again.
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_2_route.odb $(STAMPS)/eco.sha256
+	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/5_3_eco.log flow/eco.tcl
 
 # FINAL DATABASE AND GDS
 # The GDS is streamed from the final DEF, then the kit's metal fill is added
-# inside the seal ring. Activ and poly fill are left out, because the kit's
-# script for them is too slow at this die size.
+# inside the seal ring. The kit's script for Activ and poly fill is too slow
+# at this die size, so our own tiled fill adds those in under a minute.
 final: $(FLOW_OUT)/final.gds
 
-$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def &: $(FLOW_OUT)/5_2_route.odb flow/finish.tcl flow/report_stage.tcl
+$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def &: $(FLOW_OUT)/5_3_eco.odb $(STAMPS)/final.sha256
 	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/6_final.log flow/finish.tcl
 
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def flow/stream_gds.py
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def $(STAMPS)/gds.sha256
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(IHP_KLAYOUT) klayout -n sg13g2 -zz -r flow/stream_gds.py \
 	  -rd def_file=$(FLOW_OUT)/final.def -rd gds_file=$(FLOW_OUT)/6_streamed.gds -rd design=$(DESIGN_NAME) \
 	  > $(FLOW_OUT)/logs/6_stream.log 2>&1
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(IHP_KLAYOUT) klayout -n sg13g2 -zz -r $(IHP_KLAYOUT)/tech/scripts/filler.py \
-	  -rd output_file=$@ -rd no_activ $(FLOW_OUT)/6_streamed.gds > $(FLOW_OUT)/logs/6_fill.log 2>&1
+	  -rd output_file=$(FLOW_OUT)/6_metal_fill.gds -rd no_activ $(FLOW_OUT)/6_streamed.gds > $(FLOW_OUT)/logs/6_fill.log 2>&1
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(IHP_KLAYOUT) klayout -n sg13g2 -zz -r flow/fill_frontend.py \
+	  -rd input_file=$(FLOW_OUT)/6_metal_fill.gds -rd output_file=$@ -rd design=$(DESIGN_NAME) \
+	  -rd threads=$(BACKEND_CORES) > $(FLOW_OUT)/logs/6_fill_frontend.log 2>&1
 	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/layout_picture.py -rd layout_file=$(FLOW_OUT)/final.def \
 	  -rd picture=$(FLOW_OUT)/reports/final.png
 

@@ -175,6 +175,55 @@ dict for {macro branch} $branches {
   [$buffer findITerm A] connect [pick_source $location $target $delay]
 }
 
+# FORWARDED CLOCKS
+# The tree builder leaves alone a clock net that ends on no register, such as
+# the boundary mux of a forwarded clock pin, an o21ai_1 beside the word timer
+# more than a millimetre from its pad (3.7 ns of slew at the slow corner).
+# Each such net from a weak cell gets a strong buffer at its driver.
+set forwarded 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match clknet_* [$net getName]] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq {}} {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {![string match sg13g2_*_1 $master] || [string match sg13g2_*lgcp_1 $master]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far 0
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$far < 200 * $unit} {
+    continue
+  }
+  incr forwarded
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] forwarded_clock_buffer_$forwarded]
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block forwarded_clock_$forwarded]
+  $buffered setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  puts "forwarded clock: [$net getName] from $master, [expr {$far / $unit}] um, buffered"
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -47,7 +47,13 @@ initialize_floorplan -site CoreSite \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+
+# The technology file gives TopMetal1 a pitch of 2.28 um, but its width and
+# spacing are 1.64 um each, so two wires never fit on neighbouring tracks. On
+# that pitch the global router counted half again as many tracks as there
+# are, and detailed routing stalled at about 500 TopMetal1 shorts and
+# spacing markers (runs/backend-3).
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # PAD RING
@@ -165,10 +171,27 @@ foreach inst [$block getInsts] {
 
 # The placer's own command moves a macro to put its pins on tracks, which can
 # push it past the core edge, so macros are placed directly.
+#
+# The macros' Metal2 pins are 0.26 um squares on a pitch that misses the
+# vertical tracks, so the router reaches them along the horizontal ones. A
+# macro whose pin row falls between two of those is lowered onto the track
+# below it.
 proc place_bank {inst x y orient} {
   set unit [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
+
+  set pitch [expr {round(0.42 * $unit)}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin [$iterm getBBox]
+      break
+    }
+  }
+  set below [expr {[$pin yMin] % $pitch}]
+  if {[$pin yMin] + $pitch - $below > [$pin yMax] && $below != 0} {
+    $inst setLocation [expr {round($x * $unit)}] [expr {round($y * $unit) - $below}]
+  }
   $inst setPlacementStatus FIRM
 }
 

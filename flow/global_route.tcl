@@ -14,19 +14,39 @@ set_propagated_clock [all_clocks]
 # Metal2 and Metal3 are held back hardest, because crowding there slows the
 # detailed router most. TopMetal1 keeps all its tracks, since it is the only
 # layer that crosses a bank north to south. Held back by 0.15, it sent nets
-# around the end of the column, up to 800 um each.
+# around the end of the column, up to 800 um each. Its tracks are laid at
+# 3.28 um in the floorplan, where two wires fit side by side.
+# Metal5 keeps all its tracks too: over the banks the SRAM grid's straps
+# (1.8 um every 9 um) already take a fifth of it, and with 0.15 held back the
+# stitched design overflowed by one track in 26 gcells at the ends of the
+# corridor, where the lanes' nets turn east and west over the banks' edges
+# (runs/backend-2). Metal3 at 0.4 gives the five Metal3 overflows there room.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.0
 
+# Over the banks, Metal4 holds the macros' supply pins, 2.8 um wide and off
+# the track grid, and the global router counted the tracks along their edges
+# as free. Detailed routing then stalled at about 400 Metal4 shorts with VDD
+# and VSS over the banks (runs/backend-3), so half of Metal4 is held back
+# there.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set_global_routing_region_adjustment [list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}] \
+      [expr {[$box xMax] / double($unit)}] [expr {[$box yMax] / double($unit)}]] -layer Metal4 -adjustment 0.5
+  }
+}
+
 # GLOBAL ROUTE
-# Ten rerouting passes are enough when the floorplan routes at all, and the
-# default fifty take over half an hour to fail.
+# Thirty rerouting passes; the default fifty take over half an hour to fail
+# when the floorplan does not route at all.
 pin_access
-global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_iterations 10 -verbose
+global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_iterations 30 -verbose
 estimate_parasitics -global_routing
 source flow/report_stage.tcl
 report_stage 5_1_grt_before_repair
@@ -50,6 +70,18 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.rpt
+global_connect
+
+# HOLD AFTER THE DIODES
+# The jumpers and diodes move wires and cells: a few SRAM data and address
+# pins fell 0.02 to 0.07 ns under their hold check after them. One more hold
+# round, with its own incremental reroute.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_hold.rpt
+check_placement -verbose
 global_connect
 
 # REPORTS

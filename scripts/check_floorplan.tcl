@@ -220,7 +220,8 @@ if {[lsort [dict keys $banks]] ne [lsort $target_order]} {
   foreach {upper lower} $target_back_to_back {
     set low [lindex [box_um [dict get $banks $upper]] 1]
     set high [lindex [box_um [dict get $banks $lower]] 3]
-    if {abs($low - $high - $target_gap) > 0.01} {
+    # A bank may stand up to one Metal2 track (0.42 um) lower, to put its pins on a track.
+    if {$low - $high < $target_gap - 0.01 || $low - $high > $target_gap + 0.43} {
       fail "$upper and $lower are [format %.2f [expr {$low - $high}]] um apart, not $target_gap"
     }
     lappend keepouts "gap $upper $lower" [list $column_x $high $column_end $low]

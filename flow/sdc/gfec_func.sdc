@@ -91,13 +91,15 @@ set_false_path -hold -to [get_ports irq]
 # Every crossing between the core, SPI and TAP clocks passes a synchroniser
 # or a handshake behind one. Each is bounded to one core period and has no
 # hold check. The boundary cell of each forwarded clock pin samples the word
-# clock itself.
+# clock itself, and the boundary cell of spi_sck samples the SPI clock net
+# (clock as data into a TCK register, taken only under SAMPLE).
 foreach {launch capture} {
   core_clk spi_sck
   spi_sck core_clk
   core_clk jtag_tck
   jtag_tck core_clk
   word_clk jtag_tck
+  spi_sck jtag_tck
 } {
   set_max_delay 8.72 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
