@@ -28,13 +28,18 @@ include flow/flow.mk
 -include flow/backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include scripts/coverage.mk
 
 # THE TEST COMMAND OF CI
-ci: model-check bsdl-check function place early floorcheck floorcheck-bad scan-shift-bad pin-capture pin-capture-bad
+ci: model-check bsdl-check function coverage place early floorcheck floorcheck-bad scan-shift-bad pin-capture pin-capture-bad
 
 # FULL SIGN-OFF
-signoff: final handoff four-state scan-shift pin-capture
-	$(SIGNOFF) run $(CONFIG) -j $(CORES)
+# Every check runs even when an earlier one fails, and the target then fails.
+signoff: final handoff
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(CORES) || status=1; \
+	$(MAKE) -k four-state scan-shift pin-capture physical || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/handoff build/checks

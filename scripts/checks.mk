@@ -1,26 +1,27 @@
-CHECKS_OUT  ?= build/checks
-SCAN_CHAINS ?= build/flow/scan_chains.txt
+CHECKS_OUT    ?= build/checks
+SCAN_CHAINS   ?= $(FLOW_OUT)/scan_chains.txt
+FINAL_NETLIST ?= $(FLOW_OUT)/final.v
 
-.PHONY: four-state four-state-bad scan-shift scan-shift-small scan-shift-bad
+.PHONY: four-state four-state-bad scan-shift scan-shift-small scan-shift-bad scan-shift-cut
 
 # FOUR-STATE SIMULATION
 four-state:
-	scripts/four_state.sh $(or $(NETLIST),build/flow/results/1_synth.v) $(CHECKS_OUT)/four_state
+	scripts/four_state.sh $(or $(NETLIST),$(FINAL_NETLIST)) $(CHECKS_OUT)/four_state
 
 # The check must refuse a netlist whose word clock register has lost its reset.
 four-state-bad:
 	mkdir -p $(CHECKS_OUT)/four_state_bad
-	awk '/^ *sg13g2_[a-z0-9_]+ .*u_word_timer\.word_clk/ { found = 1 } \
+	awk '/^ *sg13g2_[a-z0-9_]+ +\\?u_core\.u_word_timer\.word_clk\$$/ { found = 1 } \
 	     found && /\.RESET_B\(/ { sub(/\.RESET_B\([^)]*\)/, ".RESET_B()"); found = 0; cut++ } \
 	     { print } END { exit cut != 1 }' \
-	  $(or $(NETLIST),build/flow/results/1_synth.v) > $(CHECKS_OUT)/four_state_bad/gfec_no_reset.v
+	  $(or $(NETLIST),$(FINAL_NETLIST)) > $(CHECKS_OUT)/four_state_bad/gfec_no_reset.v
 	FOUR_STATE_CYCLES=600 scripts/four_state.sh $(CHECKS_OUT)/four_state_bad/gfec_no_reset.v \
 	  $(CHECKS_OUT)/four_state_bad > $(CHECKS_OUT)/four_state_bad/check.log 2>&1; test $$? -ne 0
 	grep "four-state: FAIL: an output was unknown after reset" $(CHECKS_OUT)/four_state_bad/check.log
 
 # SCAN SHIFT SIMULATION
 scan-shift:
-	scripts/scan_shift.sh $(or $(NETLIST),build/flow/results/6_final.v) $(SCAN_CHAINS) $(CHECKS_OUT)/scan_shift
+	scripts/scan_shift.sh $(or $(NETLIST),$(FINAL_NETLIST)) $(SCAN_CHAINS) $(CHECKS_OUT)/scan_shift
 
 scan-shift-small:
 	scripts/scan_shift.sh tests/cases/scan_small.v tests/cases/scan_small_chains.txt $(CHECKS_OUT)/scan_small
@@ -37,6 +38,17 @@ scan-shift-bad: scan-shift-small
 	scripts/scan_shift.sh tests/cases/scan_small.v $(CHECKS_OUT)/scan_bad/short_chains.txt \
 	  $(CHECKS_OUT)/scan_bad/length > $(CHECKS_OUT)/scan_bad/length.log 2>&1; test $$? -ne 0
 	grep -m 1 "^ERROR chain 5" $(CHECKS_OUT)/scan_bad/length.log
+
+# The same refusal on the routed netlist, with the scan input of the 100th
+# flop of chain 3 tied low. It takes as long as the full shift simulation.
+scan-shift-cut:
+	mkdir -p $(CHECKS_OUT)/scan_cut
+	awk -v chain=3 -v position=100 -f tests/scan/cut_chain.awk $(SCAN_CHAINS) \
+	  $(or $(NETLIST),$(FINAL_NETLIST)) > $(CHECKS_OUT)/scan_cut/gfec_cut.v
+	scripts/scan_shift.sh $(CHECKS_OUT)/scan_cut/gfec_cut.v $(SCAN_CHAINS) \
+	  $(CHECKS_OUT)/scan_cut > $(CHECKS_OUT)/scan_cut/check.log 2>&1; test $$? -ne 0
+	grep -m 1 "^ERROR chain 3" $(CHECKS_OUT)/scan_cut/check.log
+	grep "scan-shift: FAIL: a chain did not shift its pattern through" $(CHECKS_OUT)/scan_cut/check.log
 
 # PIN CAPTURE BOUNDS
 # The routed database is checked once it exists, the placed one until then.
@@ -64,3 +76,31 @@ pin-capture-bad: $(PIN_CAPTURE_DB)
 	  > $(CHECKS_OUT)/pin_capture_bad/bound.log 2>&1; test $$? -ne 0
 	grep -m 1 "misses the 0.10 ns bound" $(CHECKS_OUT)/pin_capture_bad/bound.log
 	grep "^PIN CAPTURE CHECK FAILED" $(CHECKS_OUT)/pin_capture_bad/bound.log
+
+# PHYSICAL CHECKS
+# Utilization, clock insertion delay and skew, and clock slew on the routed
+# database, one mode a run. The database is not a prerequisite, so that these
+# targets never start the back end. A missing database fails the check.
+PHYSICAL_DB ?= $(FLOW_OUT)/final.odb
+PHYSICAL_MODES = func shift capture mbist jtag
+PHYSICAL_RUN = PHYSICAL_DB=$(PHYSICAL_DB) RCX_RULES=$(RCX_RULES) \
+  openroad -exit -no_splash -threads 1 scripts/check_physical.tcl
+
+.PHONY: physical physical-bad $(addprefix physical-,$(PHYSICAL_MODES))
+
+physical: $(addprefix physical-,$(PHYSICAL_MODES))
+
+$(addprefix physical-,$(PHYSICAL_MODES)): physical-%:
+	mkdir -p $(CHECKS_OUT)/physical/$*
+	PHYSICAL_MODE=$* PHYSICAL_OUT=$(CHECKS_OUT)/physical/$* $(PHYSICAL_RUN) \
+	  > $(CHECKS_OUT)/physical/$*.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|NOTE|utilization|clock|macro lead|parasitics|PHYSICAL)" $(CHECKS_OUT)/physical/$*.log; \
+	  test $$status -eq 0 && grep -q "^PHYSICAL CHECK PASSED" $(CHECKS_OUT)/physical/$*.log
+
+# The check must refuse a utilization over its limit.
+physical-bad:
+	mkdir -p $(CHECKS_OUT)/physical_bad
+	PHYSICAL_MODE=func PHYSICAL_UTIL_LIMIT=10 PHYSICAL_OUT=$(CHECKS_OUT)/physical_bad $(PHYSICAL_RUN) \
+	  > $(CHECKS_OUT)/physical_bad/utilization.log 2>&1; test $$? -ne 0
+	grep -E "^utilization: [0-9.]+ % limit 10.0 % FAIL$$" $(CHECKS_OUT)/physical_bad/utilization.log
+	grep "^PHYSICAL CHECK FAILED" $(CHECKS_OUT)/physical_bad/utilization.log

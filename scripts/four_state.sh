@@ -18,14 +18,14 @@ for tool in iverilog vvp timeout; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
 mkdir -p "$build" || fail "can't create $build"
-scripts/gate_models.sh "$build/models" || fail "the kit's models could not be prepared"
+scripts/gate_models.sh "$build/models" "$netlist" || fail "the netlist's cells could not all be modelled"
 
 # COMPILE
 rm -f "$build/four_state.vvp" "$build/run.log"
 iverilog -g2012 -s gfec_four_state_tb -o "$build/four_state.vvp" \
   tests/fourstate/gfec_four_state_tb.sv "$netlist" \
   "$build/models/sg13g2_stdcell.v" "$build/models/sg13g2_udp.v" \
-  "$build/models/sg13g2_io.v" "$build/models/sg13g2_sram.v" \
+  "$build/models/sg13g2_io.v" "$build/models/sg13g2_sram.v" "$build/models/physical.v" \
   > "$build/compile.log" 2>&1 || fail "Icarus did not compile the netlist (see $build/compile.log)"
 
 # SIMULATE

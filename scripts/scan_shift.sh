@@ -23,7 +23,8 @@ mkdir -p "$build" || fail "can't create $build"
 # CHAIN DEFINITION
 # A chain line reads "chain I length L in adc_data[I] out dac_data[I]" and is
 # followed by its L scan flops in shift order, one instance a line. Lockup
-# latches are not listed, since they add no shift cycle.
+# latches and falling-edge flops behind a rising one add no shift cycle, so
+# they stand in comment lines ("# lockup NAME", "# falling NAME").
 awk -v plusargs="$build/plusargs" '
   function close_chain() {
     if (current >= 0 && cells != length_of[current]) {
@@ -76,13 +77,62 @@ status=$?
 cat "$build/chains.log"
 [ $status -eq 0 ] || fail "the chain definition $chains can't be used"
 
+# CHAIN CELLS IN THE NETLIST
+# Every listed flop must be a scan flop of the netlist, listed once, and every
+# lockup latch a latch, so a netlist from before scan insertion is refused
+# here. The chain file escapes brackets and the netlist does not.
+awk '
+  NR == FNR {
+    if ($1 == "chain" || $0 ~ /^[[:space:]]*$/)
+      next
+    kind = "flop"
+    name = $1
+    if ($1 == "#") {
+      if ($2 == "lockup")
+        kind = "latch"
+      else if ($2 != "falling")
+        next
+      name = $3
+    }
+    gsub(/\\/, "", name)
+    if ((name in wanted) && twice++ < 5)
+      printf "ERROR %s is listed twice\n", name
+    wanted[name] = kind
+    next
+  }
+  match($0, /^[ \t]*sg13g2_[a-z0-9_]+[ \t]+[^ \t(]+/) {
+    name = $2
+    sub(/^\\/, "", name)
+    if (name in wanted)
+      master[name] = $1
+  }
+  END {
+    for (name in wanted) {
+      listed++
+      if (!(name in master)) {
+        if (absent++ < 5)
+          printf "ERROR %s is not in the netlist\n", name
+      } else if (wanted[name] == "flop" && master[name] !~ /^sg13g2_sdfrbpq_/ ||
+                 wanted[name] == "latch" && master[name] !~ /^sg13g2_dllrq_/) {
+        if (wrong++ < 5)
+          printf "ERROR %s is a %s, not a scan %s\n", name, master[name], wanted[name]
+      }
+    }
+    printf "%d chain cells listed, %d twice, %d not in the netlist, %d of the wrong kind\n", listed, twice, absent, wrong
+    exit twice + absent + wrong > 0
+  }
+' "$chains" "$netlist" > "$build/cells.log"
+status=$?
+cat "$build/cells.log"
+[ $status -eq 0 ] || fail "the netlist does not hold the chains of $chains"
+
 # COMPILE
-scripts/gate_models.sh "$build/models" || fail "the kit's models could not be prepared"
+scripts/gate_models.sh "$build/models" "$netlist" || fail "the netlist's cells could not all be modelled"
 rm -f "$build/scan_shift.vvp" "$build/run.log"
 iverilog -g2012 -s gfec_scan_tb -o "$build/scan_shift.vvp" \
   tests/scan/gfec_scan_tb.sv "$netlist" \
   "$build/models/sg13g2_stdcell.v" "$build/models/sg13g2_udp.v" \
-  "$build/models/sg13g2_io.v" "$build/models/sg13g2_sram.v" \
+  "$build/models/sg13g2_io.v" "$build/models/sg13g2_sram.v" "$build/models/physical.v" \
   > "$build/compile.log" 2>&1 || fail "Icarus did not compile the netlist (see $build/compile.log)"
 
 # SIMULATE
