@@ -34,11 +34,15 @@ include scripts/coverage.mk
 ci: model-check bsdl-check function coverage place early floorcheck floorcheck-bad scan-shift-bad pin-capture pin-capture-bad
 
 # FULL SIGN-OFF
-# Every check runs even when an earlier one fails, and the target then fails.
-signoff: final handoff
+# The hand-off views and the own checks run beside the sign-off command.
+# Every check runs even when another fails, and the target then fails.
+signoff: final
+	mkdir -p $(CHECKS_OUT)
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(CORES) || status=1; \
-	$(MAKE) -k four-state scan-shift pin-capture physical || status=1; \
+	$(MAKE) -k handoff four-state scan-shift pin-capture physical > $(CHECKS_OUT)/own_checks.log 2>&1 & checks=$$!; \
+	$(SIGNOFF) run $(CONFIG) -j $(CORES) --record || status=1; \
+	wait $$checks || status=1; \
+	cat $(CHECKS_OUT)/own_checks.log; \
 	exit $$status
 
 clean:

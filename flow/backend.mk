@@ -1,15 +1,15 @@
 # Eight threads: the router's run time follows the thread count, and results
 # repeat exactly at a fixed count.
 BACKEND_CORES ?= 8
-# Capped at 25 passes, so that a route that does not converge still ends with
+# Capped at 20 passes, so that a route that does not converge still ends with
 # a database that the later stages and the sign-off run can read.
-DETAILED_ROUTE_END_ITERATION ?= 25
+DETAILED_ROUTE_END_ITERATION ?= 20
 IHP_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 export DETAILED_ROUTE_END_ITERATION
 
 BACKEND_RUN = openroad -exit -no_splash -no_init -threads $(BACKEND_CORES)
 
-.PHONY: cts route final layout-drc
+.PHONY: cts route eco final layout-drc
 
 # STAGE STAMPS
 # As in flow.mk: each stage follows the sha256 of its scripts and settings.
@@ -44,6 +44,11 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/5_1_grt.odb $(STAMPS)/drt.sha256
 # ECO ON EXTRACTED WIRES
 # Setup and hold misses that remain after detailed routing are repaired on
 # the routed database, and only the nets of changed cells are routed again.
+# The stage stops with GRT-0116 in its incremental global route
+# (runs/backend-4), so the final database is taken from the route until it
+# is mended, and make eco runs it alone.
+eco: $(FLOW_OUT)/5_3_eco.odb
+
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_2_route.odb $(STAMPS)/eco.sha256
 	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/5_3_eco.log flow/eco.tcl
 
@@ -53,7 +58,7 @@ $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_2_route.odb $(STAMPS)/eco.sha256
 # at this die size, so our own tiled fill adds those in under a minute.
 final: $(FLOW_OUT)/final.gds
 
-$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def &: $(FLOW_OUT)/5_3_eco.odb $(STAMPS)/final.sha256
+$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def &: $(FLOW_OUT)/5_2_route.odb $(STAMPS)/final.sha256
 	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/6_final.log flow/finish.tcl
 
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def $(STAMPS)/gds.sha256

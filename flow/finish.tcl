@@ -1,7 +1,7 @@
 set out $::env(FLOW_OUT)
 set reports $out/reports
 
-read_db $out/5_3_eco.odb
+read_db $out/5_2_route.odb
 source flow/read_liberty.tcl
 set ::clock_tree_built 1
 read_sdc flow/sdc/gfec_func.sdc
