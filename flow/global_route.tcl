@@ -31,14 +31,15 @@ set_global_routing_layer_adjustment TopMetal1 0.0
 # Over the banks, Metal4 holds the macros' supply pins, 2.8 um wide and off
 # the track grid, and the global router counted the tracks along their edges
 # as free. Detailed routing then stalled at about 400 Metal4 shorts with VDD
-# and VSS over the banks (runs/backend-3), so half of Metal4 is held back
-# there.
-foreach inst [[ord::get_db_block] getInsts] {
+# and VSS over the banks (runs/backend-3). A region adjustment there raised
+# Metal4's capacity a hundredfold instead of lowering it (runs/backend-4), so
+# signals are kept off Metal4 over every macro by an obstruction.
+set block [ord::get_db_block]
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    set unit [[ord::get_db_block] getDbUnitsPerMicron]
-    set_global_routing_region_adjustment [list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}] \
-      [expr {[$box xMax] / double($unit)}] [expr {[$box yMax] / double($unit)}]] -layer Metal4 -adjustment 0.5
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
 
