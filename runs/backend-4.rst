@@ -2,8 +2,8 @@ backend-4: TopMetal1 on its real pitch, Metal4 kept off the banks
 ==================================================================
 
 ``make final`` at eight threads, from the floorplan, with the fixes listed
-at the end of backend-3 (commit ``87fd300``, with the global-route change
-below).
+at the end of backend-3 and the global-route change below (commit
+``bf6eb19``).
 
 Metal4 over the banks
 ---------------------

@@ -71,6 +71,33 @@ constraints.
      - 32 at global route
      - not run
      - 1,258,442 um2, 54%
+   * - :doc:`backend-3`
+     - ``87fd300`` (global route)
+     - detailed route, stopped in pass 9
+     - +0.004 at global route
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 1,394 markers after pass 8
+     - 1,264,529 um2, 54%
+   * - :doc:`backend-4`
+     - ``bf6eb19``
+     - routed, filled GDS; full sign-off (signoff-1)
+     - -0.286 at global route
+     - -1.801
+     - +0.050 (fast)
+     - 0
+     - 0 router markers, LVS pass; kit DRC in signoff-1
+     - 1,262,715 um2, 54% at global route
+   * - :doc:`signoff-1`
+     - ``bf6eb19``
+     - full sign-off run
+     - -1.456 (sign-off, slow)
+     - 
+     - -0.383 (shift, slow)
+     - 
+     - see record
+     - 
    * - :doc:`mutants-1`
      - ``5c916b2``
      - RTL mutants
