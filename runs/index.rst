@@ -96,7 +96,7 @@ constraints.
      - 
      - -0.383 (shift, slow)
      - 
-     - see record
+     - density only (11 markers)
      - 
    * - :doc:`mutants-1`
      - ``5c916b2``

@@ -38,9 +38,15 @@ The command's own lines
     PASS  mutants      2 of 2 items passed
     PASS  lvs          24 of 24 items passed
 
-The ``drc`` check (the kit's rule decks on the full GDS) and the checks
-after it had not ended when this record was written, so no DRC figure and
-no verdict stand here yet.
+    FAIL  drc          3 of 8 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL gfec (not signed off): 22 passed; failed: crossings, drc,
+      slack, clocks, electrical, sdc; open: constrained
+
+The whole run took about an hour, of which DRC took 58 minutes.
 
 Misses
 ------
@@ -66,6 +72,13 @@ Misses
 * ``crossings``: 194 crossings in func and mbist, 21 in capture and 113 in
   jtag have no ``[[crossing]]`` entry. They were first judged here, on the
   routed netlist.
+* ``drc``: only density rules fail. Metal2 covers less than 35% of the die
+  (M2.j, one marker), and Metal2 to Metal5 with their fill fall
+  under 25% in 800 um windows over the bank column (M2Fil.h 9, M3Fil.h 6,
+  M4Fil.h 6, M5Fil.h 1), where the SRAMs leave no room for the kit's metal
+  fill. Activ and GatPoly density pass with our own fill. 729 markers
+  where a bond pad meets its I/O cell lie inside the kit's cells and are
+  not counted by the check.
 * ``constrained``: the three ``tool:`` rows of the SAMPLE and EXTEST
   capture of pins still fail, so they stay.
 

@@ -39,7 +39,7 @@ the first routed, filled GDS.
 | coverage | 90% of lines and branches | 99.41% of lines, 97.20% of branches | sign-off coverage check, `doc/coverage.rst` |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants check |
 | detailed route | no DRC marker | 0 markers, 0 antenna violations (router and `check_antennas`) | run backend-4 |
-| full sign-off | SIGNOFF PASS | not passed: electrical, slack, crossings, clocks and sdc fail, constrained open; LVS, routing, antenna, IR drop, power, equivalence and gate simulation pass | run signoff-1 |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical, slack, crossings, clocks, sdc and drc (metal density only) fail, constrained open; LVS, routing, antenna, IR drop, power, equivalence, gate simulation, bench, coverage and mutants pass | run signoff-1 |
 
 ## What is closed and what is open
 
@@ -82,7 +82,12 @@ Open:
   bounded under the 8.72 ns limit. `make pin-capture` stands in. On the
   routed database it fails, with the SAMPLE capture of `adc_data` 2.1 to
   4.1 ns over the bound.
-* Utilization is 54% against the specification's 53%.
+* DRC: metal density in 800 um windows over the bank column (Metal2 to
+  Metal5 under 25% with fill) and Metal2's global density under 35%. Every
+  other rule of the kit's decks passes, Activ and GatPoly density
+  included.
+* Utilization is 54% against the specification's 53%. The own `physical`
+  check had not finished when run signoff-1 was recorded.
 * Seven surviving mutants, listed in run mutants-1, have no better
   test yet, and the bench's coverage weaknesses are listed in
   `doc/coverage.rst`.
