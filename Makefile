@@ -40,7 +40,7 @@ ci: model-check bsdl-check function coverage place early floorcheck floorcheck-b
 signoff: final
 	mkdir -p $(CHECKS_OUT)
 	status=0; \
-	$(MAKE) -k -j 4 handoff four-state scan-shift physical sample-capture sample-capture-bad > $(CHECKS_OUT)/own_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) -k -j 4 handoff four-state scan-shift physical > $(CHECKS_OUT)/own_checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) --record || status=1; \
 	wait $$checks || status=1; \
 	cat $(CHECKS_OUT)/own_checks.log; \

@@ -11,18 +11,21 @@ BACKEND_RUN = openroad -exit -no_splash -no_init -threads $(BACKEND_CORES)
 
 .PHONY: cts route eco final layout-drc
 
+ALL_SDC_FILES = $(SDC_FILES) flow/sdc/gfec_shift.sdc flow/sdc/gfec_capture.sdc flow/sdc/gfec_mbist.sdc flow/sdc/gfec_jtag.sdc
+
 # STAGE STAMPS
 # As in flow.mk: each stage follows the sha256 of its scripts and settings.
 backend_COMMON    = flow/read_liberty.tcl flow/report_stage.tcl $(SDC_FILES)
 route_COMMON      = flow/route_layers.tcl flow/extract.tcl
 cts_INPUTS        = flow/cts.tcl $(backend_COMMON)
 cts_SETTINGS      = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES
-grt_INPUTS        = flow/global_route.tcl $(backend_COMMON) $(route_COMMON)
+grt_INPUTS        = flow/global_route.tcl flow/report_detours.tcl $(backend_COMMON) $(route_COMMON)
 grt_SETTINGS      = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES
-drt_INPUTS        = flow/detail_route.tcl $(backend_COMMON)
-drt_SETTINGS      = MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES DETAILED_ROUTE_END_ITERATION
-eco_INPUTS        = flow/eco.tcl $(backend_COMMON) $(route_COMMON) flow/sdc/gfec_shift.sdc flow/sdc/gfec_capture.sdc
-eco_SETTINGS      = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES DETAILED_ROUTE_END_ITERATION
+hold_INPUTS       = flow/test_hold.tcl flow/eco_cells.tcl $(backend_COMMON) flow/sdc/gfec_shift.sdc flow/sdc/gfec_capture.sdc
+hold_SETTINGS     = DONT_USE_CELLS BACKEND_CORES
+drt_INPUTS        = flow/detail_route.tcl flow/eco.tcl flow/eco_cells.tcl flow/extract_copy.tcl flow/report_timing.tcl \
+                    $(backend_COMMON) $(route_COMMON) $(ALL_SDC_FILES)
+drt_SETTINGS      = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES DETAILED_ROUTE_END_ITERATION
 final_INPUTS      = flow/finish.tcl $(backend_COMMON) $(route_COMMON)
 gds_INPUTS        = flow/stream_gds.py flow/fill_metal.py flow/fill_frontend.py flow/layout_picture.py
 
@@ -33,29 +36,24 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb $(STAMPS)/cts.sha256
 	mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
 	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/4_cts.log flow/cts.tcl
 
-# ROUTING
-route: $(FLOW_OUT)/5_2_route.odb
+# ROUTING AND ECO
+# Scan and reset hold in the test modes is repaired on the global route, in a
+# session of its own, since the func and shift SDCs can't both be loaded. The
+# route and the ECO then share one session, so that the ECO reroutes only the
+# nets that it changes: extraction aside, slew, capacitance, setup and hold
+# in func, antenna rounds, every mode timed, and delay cells for any scan
+# input that the func round left under its hold check.
+route: $(FLOW_OUT)/5_3_route.odb
+eco: $(FLOW_OUT)/5_4_eco.odb
 
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/4_cts.odb $(STAMPS)/grt.sha256
 	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/5_1_grt.log flow/global_route.tcl
 
-$(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/5_1_grt.odb $(STAMPS)/drt.sha256
-	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/5_2_route.log flow/detail_route.tcl
+$(FLOW_OUT)/5_2_test_hold.odb: $(FLOW_OUT)/5_1_grt.odb $(STAMPS)/hold.sha256
+	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/5_2_test_hold.log flow/test_hold.tcl
 
-# ECO ON EXTRACTED WIRES
-# The routed database is extracted as sign-off extracts it, and what is left
-# is repaired there: hold in shift and capture first, then slew, capacitance,
-# setup and hold in func (mbist shares its SDC). The func round routes the
-# nets of every changed cell of both rounds.
-eco: $(FLOW_OUT)/5_4_eco_func.odb
-
-$(FLOW_OUT)/5_3_eco_test.odb: $(FLOW_OUT)/5_2_route.odb $(STAMPS)/eco.sha256
-	ECO_STAGE=5_3_eco_test ECO_MODE=test ECO_INPUT=$< \
-	  $(BACKEND_RUN) -log $(FLOW_OUT)/logs/5_3_eco_test.log flow/eco.tcl
-
-$(FLOW_OUT)/5_4_eco_func.odb: $(FLOW_OUT)/5_3_eco_test.odb $(STAMPS)/eco.sha256
-	ECO_STAGE=5_4_eco_func ECO_MODE=func ECO_INPUT=$< \
-	  $(BACKEND_RUN) -log $(FLOW_OUT)/logs/5_4_eco_func.log flow/eco.tcl
+$(FLOW_OUT)/5_3_route.odb $(FLOW_OUT)/5_4_eco.odb &: $(FLOW_OUT)/5_2_test_hold.odb $(STAMPS)/drt.sha256
+	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/5_3_route.log flow/detail_route.tcl
 
 # FINAL DATABASE AND GDS
 # The GDS is streamed from the final DEF, then the kit's metal fill is added
@@ -66,7 +64,7 @@ $(FLOW_OUT)/5_4_eco_func.odb: $(FLOW_OUT)/5_3_eco_test.odb $(STAMPS)/eco.sha256
 # under a minute.
 final: $(FLOW_OUT)/final.gds
 
-$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def &: $(FLOW_OUT)/5_4_eco_func.odb $(STAMPS)/final.sha256
+$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def &: $(FLOW_OUT)/5_4_eco.odb $(STAMPS)/final.sha256
 	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/6_final.log flow/finish.tcl
 
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def $(STAMPS)/gds.sha256
@@ -95,6 +93,7 @@ TIMING_RUNS    = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNER
 
 timing-report: $(TIMING_RUNS)
 	cat $(foreach run,$(TIMING_RUNS),$(FLOW_OUT)/reports/$(subst -,_,$(run)).txt) | tee $(FLOW_OUT)/reports/timing_summary.txt
+	cat $(foreach corner,$(TIMING_CORNERS),$(FLOW_OUT)/reports/forwarded_clock_$(corner).txt) | tee $(FLOW_OUT)/reports/forwarded_clock.txt
 
 $(TIMING_RUNS): timing-%:
 	TIMING_MODE=$(word 1,$(subst -, ,$*)) TIMING_CORNER=$(word 2,$(subst -, ,$*)) \

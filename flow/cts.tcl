@@ -66,6 +66,41 @@ foreach inst $held {
   $inst setDoNotTouch 1
 }
 
+# TAP FALLING EDGE
+# The TAP's falling-edge registers hang below an inverter that the tree
+# builder puts at a leaf of the TCK tree, with a tree of its own below it.
+# They were clocked 4.75 ns after the pin at slow against 2.58 ns for the
+# rising-edge registers, so jtag_tdo missed its budget in shift and port skew
+# read 1.98 ns (runs/signoff-2). The inverter takes its clock from the root
+# level of the TCK tree instead, about 1 ns earlier on placement estimates.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set top $net
+  while 1 {
+    set driver [$top getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    set upper_driver [$upper getFirstOutput]
+    if {$upper_driver eq "NULL" || ![string match clkbuf_* [[$upper_driver getInst] getName]]} {
+      break
+    }
+    set top $upper
+  }
+  if {$top ne $net && [string match *tck* [$top getName]]} {
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $top
+    puts "TAP falling edge: [$inst getName] moved from [$net getName] to [$top getName]"
+  }
+}
+
 # ROOT IN THE CORRIDOR
 # The root of the register tree is placed at the centre of the corridor,
 # between the tap banks of lanes 1 and 2.

@@ -1,28 +1,32 @@
 set out $::env(FLOW_OUT)
 set reports $out/reports
 
-read_db $out/5_1_grt.odb
+read_db $out/5_2_test_hold.odb
 source flow/read_liberty.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc flow/sdc/gfec_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+source flow/route_layers.tcl
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# GLOBAL ROUTE
+# Routed again in this session, because the ECO below needs the global and
+# detailed routers' own state to reroute only the nets that it changes. A
+# fresh session's incremental route gave every net new guides and took the
+# whole design up again, and the detailed router could not read back its own
+# wires at off-grid macro and pad pins (runs/backend-5).
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_3_congestion.rpt -verbose
 
-# FILLER CELLS
+# FILL AND ROUTE
 # Plain fill only, since the decap cells break Metal1 spacing in the kit's
 # rules. Placed before routing, the fill stays clean.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
+detailed_route -output_drc $reports/5_3_route_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+write_db $out/5_3_route.odb
 
-# FIRST ROUTE
-# This route gives the ECO its wires to extract, and the ECO's own detailed
-# route then takes up the whole design again (418,414 markers in its first
-# pass on the database of run backend-4). Three passes give wires close to
-# the final ones, so the route to convergence and the antenna round are left
-# to the ECO.
-detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 3 -verbose 1
-
-write_db $out/5_2_route.odb
+source flow/eco.tcl

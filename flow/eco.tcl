@@ -1,160 +1,223 @@
-set out $::env(FLOW_OUT)
-set reports $out/reports
-set stage $::env(ECO_STAGE)
-set mode $::env(ECO_MODE)
-
-read_db $::env(ECO_INPUT)
-source flow/read_liberty.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-set ::clock_tree_built 1
-if {$mode eq "func"} {
-  read_sdc flow/sdc/gfec_func.sdc
-} else {
-  read_sdc flow/sdc/gfec_shift.sdc
-}
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-source flow/route_layers.tcl
-
-# EXTRACTED TIMING
-# Nets that the test round left unrouted carry no parasitics here.
 source flow/extract.tcl
 source flow/report_stage.tcl
-read_extracted $out/${stage}_before
-report_stage ${stage}_before
-
-# CELL CHANGES
-# Cells that the repair adds, resizes, moves or reconnects lose their wires,
-# and the router then joins only those nets again. Pin swaps are left out,
-# since a swapped pin keeps a wire that ends on the other pin.
+source flow/eco_cells.tcl
 set block [ord::get_db_block]
-remove_fillers
-proc cell_state {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+extract_aside $out/5_3_route
+report_stage 5_3_route
+
+# NET STATES
+# A net is routed again when any of its pins changed: a new, removed,
+# resized, moved or reconnected cell. A removed buffer merges two nets, so
+# the survivor is caught by its pin list.
+proc net_state {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
   }
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
 }
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [cell_state $inst]
-}
 
-if {$mode eq "func"} {
-  global_route -start_incremental
-
-  # Func and mbist share one SDC, so this round serves both.
-  repair_design
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70 -skip_pin_swap
-  repair_timing -hold -hold_margin 0.05 -max_utilization 70
-} else {
-  # Capture is shift with the enable low, read on top of it as sign-off reads
-  # it. Only two corners are loaded, so the test modes' hold is repaired in
-  # a round of its own ahead of func.
-  repair_timing -hold -hold_margin 0.05 -max_utilization 70
-  read_sdc flow/sdc/gfec_capture.sdc
-  repair_timing -hold -hold_margin 0.05 -max_utilization 70
-
-  # DELAY CELLS
-  # The boundary cell of core_clk samples its own clock net, so the hold
-  # check at its D pin starts on the clock tree, where the repair puts no
-  # buffer, and it was left at -1.23 ns (runs/backend-5). Delay cells go in
-  # front of the worst D pin, one at a time, until hold is met.
-  for {set delay 1} {$delay <= 12} {incr delay} {
-    set end [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
-    if {$end eq "" || [get_property $end slack] >= 0.05} {
-      break
-    }
-    set pin [get_property $end endpoint]
-    utl::info FLW 32 "delay cell $delay at [get_full_name $pin], hold slack [format %.3f [get_property $end slack]] ns"
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
-      -buffer_name hold_delay_$delay -net_name hold_delay_net_$delay
+proc take_states {} {
+  global net_states cell_places
+  array unset net_states
+  array unset cell_places
+  foreach net [[ord::get_db_block] getNets] {
+    set net_states([$net getName]) [net_state $net]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cell_places([$inst getName]) [list [$inst getLocation] [$inst getOrient]]
   }
 }
 
-# Cells that the repair left in place are locked while the new ones are
-# legalized, so that their routed wires stay valid.
-proc unchanged {inst} {
-  set name [$inst getName]
-  expr {[info exists ::before($name)] && $::before($name) eq [cell_state $inst]}
-}
-proc unmoved {inst} {
-  set name [$inst getName]
-  expr {[info exists ::before($name)] && [lrange $::before($name) 0 2] eq [lrange [cell_state $inst] 0 2]}
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [unmoved $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-set touched {}
-foreach inst [$block getInsts] {
-  if {[unchanged $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+# TIMING OF EVERY MODE
+# Each ECO round ends with all five modes at slow and fast, and func at the
+# typical corner for its clock slew, one session each, on the database and
+# SPEF of the round, so that no round is kept that breaks another mode.
+proc time_modes {stage database} {
+  global out reports
+  set runs {}
+  foreach {mode corners} {func {slow typ fast} shift {slow fast} capture {slow fast} mbist {slow fast} jtag {slow fast}} {
+    foreach corner $corners {
+      lappend runs "TIMING_MODE=$mode TIMING_CORNER=$corner TIMING_DB=$database TIMING_TAG=$stage\
+        openroad -exit -no_splash -no_init -threads 1 -log $out/logs/${stage}_${mode}_${corner}.log\
+        flow/report_timing.tcl > /dev/null 2>&1 &"
     }
   }
-}
-
-# The test round only places its cells, and the func round routes them.
-if {$mode ne "func"} {
-  utl::info FLW 31 "[dict size $touched] nets of changed cells"
-  write_db $out/${stage}.odb
-  exit
-}
-
-# Every wire is taken up and the whole design routed again on the new
-# guides. Kept wires made the router's first pass end with 418,414 markers on
-# the database of run backend-4, against 14,929 from a clean start, and the
-# router can't read back its own wires at off-grid macro and pad pins
-# (DRT-1010, diagonal wires). The test round's nets are among them.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  exec sh -c "[join $runs "\n"]\nwait"
+  set summary [open $reports/${stage}_modes.txt w]
+  foreach {mode corners} {func {slow typ fast} shift {slow fast} capture {slow fast} mbist {slow fast} jtag {slow fast}} {
+    foreach corner $corners {
+      set file $reports/${stage}_${mode}_${corner}.txt
+      if {![file exists $file]} {
+        utl::error FLW 41 "$stage: no timing of mode $mode at $corner (see $out/logs/${stage}_${mode}_${corner}.log)"
+      }
+      set in [open $file]
+      set line [string trim [read $in]]
+      close $in
+      puts $summary $line
+      utl::info FLW 42 "$stage $line"
+    }
   }
+  close $summary
 }
-utl::info FLW 30 "[dict size $touched] nets of changed cells, $rerouted nets routed again"
 
-# The main route's overflow is resolved by the detailed router, so a gcell
-# over capacity here does not stop the stage.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
+# ROUTE THE CHANGES
+# Unmoved cells are locked while the new ones are legalized. The global
+# router gives new guides only to the nets that changed, and the detailed
+# router, still holding the design of the main route, mends those.
+proc route_changes {stage} {
+  global net_states cell_places reports fill_cells
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [info exists cell_places($name)]
+        && $cell_places($name) eq [list [$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
-# FILL AND ROUTE
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-detailed_route -output_drc $reports/${stage}_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![info exists net_states($name)] || $net_states($name) ne [net_state $net]} {
+      incr changed
+    }
+  }
+  utl::info FLW 30 "$stage: $changed nets changed"
 
-# ANTENNAS
-if {[check_antennas -report_file $reports/${stage}_antennas_first.rpt]} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 -allow_congestion
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
+  filler_placement $fill_cells
   global_connect
   check_placement -verbose
   detailed_route -output_drc $reports/${stage}_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
-check_antennas -report_file $reports/${stage}_antennas.rpt
 
-write_db $out/${stage}.odb
+# ANTENNAS
+# Diodes in rounds until check_antennas is clean, each with its own route.
+proc antenna_rounds {stage} {
+  global fill_cells reports
+  for {set round 1} {$round <= 4} {incr round} {
+    set nets [check_antennas -report_file $reports/${stage}_antennas_$round.rpt]
+    utl::info FLW 35 "$stage: antenna round $round, $nets nets over the ratio"
+    if {$nets == 0} {
+      return
+    }
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 -allow_congestion
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $reports/${stage}_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  }
+  set nets [check_antennas -report_file $reports/${stage}_antennas.rpt]
+  utl::info FLW 36 "$stage: $nets nets over the antenna ratio after four rounds"
+}
 
-# TIMING AFTER THE ECO
-read_extracted $out/${stage}
-report_stage $stage
+# FUNC ROUND
+# Func and mbist share one SDC, so this round serves both. Setup is repaired
+# 0.1 ns beyond the period to cover the reroute of the changed nets.
+take_states
+global_route -start_incremental
+remove_fillers
+repair_design
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_pin_swap
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+report_stage 5_4_eco_repaired
+route_changes 5_4_eco
+antenna_rounds 5_4_eco
+extract_aside $out/5_4_eco
+report_stage 5_4_eco
+time_modes 5_4_eco $out/5_4_eco
+
+# SCAN INPUT AND CLOCK SLEW ROUND
+# Scan inputs that the func round left under their hold check in shift or
+# capture get delay cells in front of their SCD pins. One cell gives about
+# 0.3 ns at the fast corner. Clock pins over 130 ps at the typical corner
+# get a buffer of their own, at the centre of the pins of one net.
+set delays {}
+foreach mode {shift capture} {
+  foreach corner {slow fast} {
+    set in [open $reports/5_4_eco_${mode}_${corner}_hold_ends.txt]
+    foreach line [split [string trim [read $in]] "\n"] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line pin slack
+      if {[string match */SCD $pin] && $slack < 0.02} {
+        set cells [expr {int(ceil((0.05 - $slack) / 0.3))}]
+        if {![dict exists $delays $pin] || [dict get $delays $pin] < $cells} {
+          dict set delays $pin $cells
+        }
+      }
+    }
+    close $in
+  }
+}
+set slow_clocks {}
+set in [open $reports/5_4_eco_func_typ_clock_slew.txt]
+foreach line [split [string trim [read $in]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  set pin [get_pins [lindex $line 0]]
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  dict lappend slow_clocks [get_full_name [get_nets -of_objects $pin]] $pin
+}
+close $in
+utl::info FLW 37 "[dict size $delays] scan inputs under their hold check and [dict size $slow_clocks] clock nets over 130 ps after the func round"
+
+if {[dict size $delays] + [dict size $slow_clocks] > 0} {
+  take_states
+  global_route -start_incremental
+  remove_fillers
+  set count 0
+  dict for {pin cells} $delays {
+    for {set cell 1} {$cell <= $cells} {incr cell} {
+      incr count
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
+        -buffer_name scan_eco_delay_$count -net_name scan_eco_delay_net_$count
+    }
+  }
+  set count 0
+  dict for {net pins} $slow_clocks {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {$sum_x / [llength $pins] / $unit}] [expr {$sum_y / [llength $pins] / $unit}]]
+    incr count
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+      -buffer_name clock_slew_buffer_$count -net_name clock_slew_net_$count
+    utl::info FLW 38 "clock slew: buffer for [llength $pins] pins of $net"
+  }
+  route_changes 5_5_eco
+  antenna_rounds 5_5_eco
+  extract_aside $out/5_4_eco
+  report_stage 5_5_eco
+  time_modes 5_5_eco $out/5_4_eco
+}

@@ -35,6 +35,12 @@ estimate_parasitics -global_routing
 source flow/report_stage.tcl
 report_stage 5_1_grt_before_repair
 
+# DETOURS
+# Nets that the global route takes round the bank column, counted against
+# their placement estimate.
+source flow/report_detours.tcl
+report_detours $reports/5_1_detours.rpt
+
 # TIMING REPAIR
 repair_design
 global_route -start_incremental

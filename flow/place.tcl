@@ -29,4 +29,12 @@ check_macros
 check_supplies
 check_constrained 0
 
+# RESET TIMING
+# Recovery and removal are read here on ideal clocks, and again after the
+# trees and at every later stage (report_stage).
+file mkdir $out/reports
+estimate_parasitics -placement
+report_checks -path_delay max -path_group asynchronous -group_path_count 5 -format end > $out/reports/3_place_reset.rpt
+report_checks -path_delay min -path_group asynchronous -group_path_count 5 -format end >> $out/reports/3_place_reset.rpt
+
 write_db $out/3_place.odb

@@ -1,5 +1,6 @@
-# Slack by corner, for the whole design and for core_clk paths alone, since
-# the port and crossing groups carry their own budgets.
+# Slack by corner, for the whole design, for core_clk paths alone, since the
+# port and crossing groups carry their own budgets, and for recovery and
+# removal.
 proc report_stage {stage} {
   suppress_message STA 1010
   set reports $::env(FLOW_OUT)/reports
@@ -16,6 +17,8 @@ proc report_stage {stage} {
   foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -path_group core_clk -format slack_only >> $reports/${stage}_figures.rpt
     report_checks -corner $corner -path_delay min -path_group core_clk -format slack_only >> $reports/${stage}_figures.rpt
+    report_checks -corner $corner -path_delay max -path_group asynchronous -format slack_only >> $reports/${stage}_figures.rpt
+    report_checks -corner $corner -path_delay min -path_group asynchronous -format slack_only >> $reports/${stage}_figures.rpt
     report_checks -corner $corner -path_delay max -group_path_count 5 -format end >> $reports/${stage}_paths.rpt
     report_checks -corner $corner -path_delay min -group_path_count 5 -format end >> $reports/${stage}_paths.rpt
   }

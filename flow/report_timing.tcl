@@ -2,13 +2,15 @@ set out $::env(FLOW_OUT)
 set reports $out/reports
 set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
+set database [expr {[info exists ::env(TIMING_DB)] ? $::env(TIMING_DB) : "$out/final"}]
+set tag [expr {[info exists ::env(TIMING_TAG)] ? $::env(TIMING_TAG) : "timing"}]
 
 # One mode and one corner a session, as sign-off reads them: with several
 # corners loaded, a generated clock's latency mixes the corners.
-read_db $out/final.odb
+read_db $database.odb
 set ::env(FLOW_CORNERS) $corner
 source flow/read_liberty.tcl
-read_spef -corner $corner $out/final.$corner.spef
+read_spef -corner $corner $database.$corner.spef
 
 set ::clock_tree_built 1
 set mode_sdc {
@@ -23,11 +25,71 @@ foreach sdc [dict get $mode_sdc $mode] {
 }
 set_propagated_clock [all_clocks]
 
-set report $reports/timing_${mode}_${corner}.rpt
+set report $reports/${tag}_${mode}_${corner}.rpt
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-set summary [open $reports/timing_${mode}_${corner}.txt w]
+set summary [open $reports/${tag}_${mode}_${corner}.txt w]
 puts $summary [format "%-8s %-5s setup %8.3f hold %8.3f" $mode $corner $setup $hold]
 close $summary
+
+# HOLD ENDPOINTS
+# The ECO reads these to put delay cells on the scan inputs' own branch.
+set ends [open $reports/${tag}_${mode}_${corner}_hold_ends.txt w]
+foreach end [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 5000 -endpoint_path_count 1] {
+  puts $ends [format "%s %.4f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+}
+close $ends
+# CLOCK SLEW
+# Sign-off holds clock pins to 150 ps at the typical corner. Pins over
+# 130 ps are listed for the ECO, which buffers them.
+if {$corner eq "typ"} {
+  set slews [open $reports/${tag}_${mode}_${corner}_clock_slew.txt w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew > 0.13} {
+        puts $slews [format "%s %.4f" [get_full_name $pin] $slew]
+      }
+    }
+  }
+  close $slews
+}
+
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+
+# FORWARDED CLOCK
+# The SAMPLE bound of adc_data allows 10 ns for the forwarded word clock's own
+# delay from core_clk to its pin. With -ignore_clock_latency the report shows
+# no launch clock, so that delay is the time of the input delay line less the
+# input delay itself.
+if {$mode eq "func" && $tag eq "timing"} {
+  set sample $reports/forwarded_clock_${corner}.rpt
+  report_checks -path_delay max -from [get_ports adc_data*] -to [get_clocks jtag_tck] -format full -digits 3 > $sample
+  set delay ""
+  set slack ""
+  set in [open $sample]
+  foreach line [split [read $in] "\n"] {
+    if {$delay eq "" && [regexp {^\s+([-0-9.]+)\s+([-0-9.]+)\s+\S+\s+input external delay} $line -> external time]} {
+      set delay [expr {$time - $external}]
+    }
+    if {[regexp {^\s+([-0-9.]+)\s+slack} $line -> value]} {
+      set slack $value
+    }
+  }
+  close $in
+  if {$delay eq "" || $slack eq ""} {
+    utl::error FLW 40 "$sample: no input delay or slack on the SAMPLE path of adc_data"
+  }
+  set summary [open $reports/forwarded_clock_${corner}.txt w]
+  puts $summary [format "%-5s adc_clk delay from core_clk %7.3f ns (allowed 10.000), SAMPLE slack %8.3f ns" \
+    $corner $delay $slack]
+  close $summary
+}

@@ -50,28 +50,6 @@ scan-shift-cut:
 	grep -m 1 "^ERROR chain 3" $(CHECKS_OUT)/scan_cut/check.log
 	grep "scan-shift: FAIL: a chain did not shift its pattern through" $(CHECKS_OUT)/scan_cut/check.log
 
-# SAMPLE CAPTURE ON CHIP
-# Stands in for sign-off's bound on SAMPLE's capture of the converter and SPI
-# inputs, which counts the forwarded clock's own delay (signoff/pending).
-SAMPLE_RUN = SAMPLE_DB=$(FLOW_OUT)/final.odb SAMPLE_SPEF=$(FLOW_OUT)/final.slow.spef \
-  openroad -exit -no_splash -threads 1 scripts/check_sample_capture.tcl
-
-.PHONY: sample-capture sample-capture-bad
-
-sample-capture:
-	mkdir -p $(CHECKS_OUT)/sample_capture
-	SAMPLE_OUT=$(CHECKS_OUT)/sample_capture $(SAMPLE_RUN) > $(CHECKS_OUT)/sample_capture.log 2>&1; status=$$?; \
-	  grep -E "^(FAIL|SAMPLE|u_pad)" $(CHECKS_OUT)/sample_capture.log; \
-	  test $$status -eq 0 && grep -q "^SAMPLE CAPTURE CHECK PASSED" $(CHECKS_OUT)/sample_capture.log
-
-# The check must refuse a bound that the cells can't meet.
-sample-capture-bad:
-	mkdir -p $(CHECKS_OUT)/sample_capture_bad
-	SAMPLE_BOUND=0.1 SAMPLE_OUT=$(CHECKS_OUT)/sample_capture_bad $(SAMPLE_RUN) \
-	  > $(CHECKS_OUT)/sample_capture_bad/check.log 2>&1; test $$? -ne 0
-	grep -m 1 "misses the 0.10 ns bound" $(CHECKS_OUT)/sample_capture_bad/check.log
-	grep "^SAMPLE CAPTURE CHECK FAILED" $(CHECKS_OUT)/sample_capture_bad/check.log
-
 # PHYSICAL CHECKS
 # Utilization, clock insertion delay and skew, and clock slew on the routed
 # database, one mode a run. The database is not a prerequisite, so that these

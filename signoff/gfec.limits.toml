@@ -7,7 +7,7 @@ cells = 64000                         # ceiling: twice the planned 32,000 at fou
 ir_drop_pct = 1.6                     # 2% per rail at 1.25 times the training-window workload
 
 [timing]
-max_delay_ns = 118.72                 # longest bound: the adc_data budget (110 ns) plus one core period, for the TCK capture of pins
+max_delay_ns = 128.72                 # longest bound, the TCK capture of adc_data under SAMPLE: 110 ns after the forwarded word clock at its pin, up to 10 ns of that clock's own delay from core_clk, one core period
 
 # CLOCKS
 [[timing.clock]]                      # forwarded word clock, core/28

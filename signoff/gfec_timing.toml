@@ -51,7 +51,7 @@ scheme = "other"
 from = ["adc_data", "spi_cs_n", "spi_mosi", "rst_n", "mute"]
 to = ["g_bsr_input[*].u_cell.scan_out"]
 modes = ["func", "mbist"]
-reason = "SAMPLE captures the input pins on TCK without a synchroniser, as IEEE 1149.1 allows, and the captured bit only leaves on TDO. Each path is bounded by the pin's own budget plus one core period (118.72 ns for adc_data, 28.72 ns for the SPI inputs, 8.72 ns for the asynchronous pins). In service the TAP holds none of EXTEST, CLAMP and HIGHZ, so the update cells never reach the output pins, and the SDC holds the pads' decode of the instruction register at that value."
+reason = "SAMPLE captures the input pins on TCK without a synchroniser, as IEEE 1149.1 allows, and the captured bit only leaves on TDO. Each path is bounded by the pin's own budget plus one core period (128.72 ns for adc_data, counted from the forwarded word clock's edge at its pin with 10 ns allowed for that clock's own delay; 28.72 ns for the SPI inputs, 8.72 ns for the asynchronous pins). In service the TAP holds none of EXTEST, CLAMP and HIGHZ, so the update cells never reach the output pins, and the SDC holds the pads' decode of the instruction register at that value."
 
 [[crossing]]
 scheme = "other"

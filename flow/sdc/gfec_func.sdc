@@ -79,11 +79,18 @@ foreach {pin value} [boundary_service_decode] {
 }
 
 # SAMPLE takes the converter and SPI inputs into the TCK boundary cells as
-# they come. Such a crossing starts at the pin, so its bound is the pin's own
-# budget plus one core period, and it has no hold check. Note that the timer
-# still counts adc_clk's own delay from the core_clk pin (about 9 ns at slow)
-# in the arrival of adc_data, -ignore_clock_latency notwithstanding.
-set_max_delay 118.72 -ignore_clock_latency -from [get_ports adc_data*] -to [get_clocks jtag_tck]
+# they come, with no hold check. The timer starts the capture of adc_data at
+# the edge of the forwarded word clock at its pin, so the bound holds the
+# whole of that path:
+#   110 ns   the converter's budget after the word clock's edge at its pin
+# +  10 ns   the word clock's own delay from core_clk, allowed for
+# +   8.72   one core period
+# = 128.72 ns
+# The forwarded clock's delay at each corner is reported by make timing-report
+# (forwarded_clock_<corner>.txt), against the 10 ns allowed.
+# The SPI inputs count from the tester's core_clk edge: 20 ns plus one core
+# period.
+set_max_delay 128.72 -ignore_clock_latency -from [get_ports adc_data*] -to [get_clocks jtag_tck]
 set_false_path -hold -from [get_ports adc_data*] -to [get_clocks jtag_tck]
 set_max_delay 28.72 -ignore_clock_latency -from [get_ports {spi_cs_n spi_mosi}] -to [get_clocks jtag_tck]
 set_false_path -hold -from [get_ports {spi_cs_n spi_mosi}] -to [get_clocks jtag_tck]
