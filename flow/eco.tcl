@@ -32,7 +32,7 @@ proc take_states {} {
     set net_states([$net getName]) [net_state $net]
   }
   foreach inst [[ord::get_db_block] getInsts] {
-    set cell_places([$inst getName]) [list [$inst getLocation] [$inst getOrient]]
+    set cell_places([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
 }
 
@@ -69,7 +69,8 @@ proc time_modes {stage database} {
 }
 
 # ROUTE THE CHANGES
-# Unmoved cells are locked while the new ones are legalized. The global
+# Cells of the same size in the same place are locked while the new and
+# resized ones are legalized. The global
 # router gives new guides only to the nets that changed, and the detailed
 # router, still holding the design of the main route, mends those.
 proc route_changes {stage} {
@@ -79,7 +80,7 @@ proc route_changes {stage} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [info exists cell_places($name)]
-        && $cell_places($name) eq [list [$inst getLocation] [$inst getOrient]]} {
+        && $cell_places($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
