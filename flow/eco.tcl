@@ -151,8 +151,9 @@ time_modes 5_4_eco $out/5_4_eco
 # SCAN INPUT AND CLOCK SLEW ROUND
 # Scan inputs that the func round left under their hold check in shift or
 # capture get delay cells in front of their SCD pins. One cell gives about
-# 0.3 ns at the fast corner. Clock pins over 130 ps at the typical corner
-# get a buffer of their own, at the centre of the pins of one net.
+# 0.3 ns at the fast corner. Register clock pins over 130 ps at the typical
+# corner get a buffer of their own, at the centre of the pins of one net.
+# Setup that the func round left is repaired once more.
 set delays {}
 foreach mode {shift capture} {
   foreach corner {slow fast} {
@@ -179,19 +180,25 @@ foreach line [split [string trim [read $in]] "\n"] {
     continue
   }
   set pin [get_pins [lindex $line 0]]
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] getType] ne "CORE" || [[$iterm getMTerm] getName] ne "CLK"} {
     continue
   }
   dict lappend slow_clocks [get_full_name [get_nets -of_objects $pin]] $pin
 }
 close $in
-utl::info FLW 37 "[dict size $delays] scan inputs under their hold check and [dict size $slow_clocks] clock nets over 130 ps after the func round"
+set in [open $reports/5_4_eco_func_slow.txt]
+set setup [lindex [read $in] 3]
+close $in
+utl::info FLW 37 "[dict size $delays] scan inputs under their hold check, [dict size $slow_clocks] clock nets over 130 ps and setup $setup ns after the func round"
 
-if {[dict size $delays] + [dict size $slow_clocks] > 0} {
+if {[dict size $delays] + [dict size $slow_clocks] > 0 || $setup < 0.0} {
   take_states
   global_route -start_incremental
   remove_fillers
+  if {$setup < 0.0} {
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_pin_swap
+  }
   set count 0
   dict for {pin cells} $delays {
     for {set cell 1} {$cell <= $cells} {incr cell} {
@@ -216,6 +223,7 @@ if {[dict size $delays] + [dict size $slow_clocks] > 0} {
       -buffer_name clock_slew_buffer_$count -net_name clock_slew_net_$count
     utl::info FLW 38 "clock slew: buffer for [llength $pins] pins of $net"
   }
+  report_stage 5_5_eco_repaired
   route_changes 5_5_eco
   antenna_rounds 5_5_eco
   extract_aside $out/5_4_eco
