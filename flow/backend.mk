@@ -104,3 +104,14 @@ layout-drc: $(FLOW_OUT)/final.gds
 	mkdir -p $(FLOW_OUT)/drc
 	python3 $(IHP_KLAYOUT)/tech/drc/run_drc.py --path=$< --topcell=$(DESIGN_NAME) --run_dir=$(FLOW_OUT)/drc \
 	  --mp=$(BACKEND_CORES) > $(FLOW_OUT)/logs/6_drc.log 2>&1
+
+# SUMMARY PICTURE
+# Pads, macros and cell density of the final database, without wires, for the
+# README (runs/*-floor.png).
+.PHONY: floor-picture
+
+floor-picture:
+	FLOOR_DB=$(FLOW_OUT)/final.odb FLOOR_BOXES=$(FLOW_OUT)/reports/floor_boxes.txt \
+	  openroad -exit -no_splash -no_init -threads 1 flow/floor_picture.tcl > $(FLOW_OUT)/logs/floor_picture.log 2>&1
+	klayout -zz -r flow/floor_picture.py -rd boxes=$(FLOW_OUT)/reports/floor_boxes.txt \
+	  -rd picture=$(FLOW_OUT)/reports/floor.png
