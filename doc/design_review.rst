@@ -208,3 +208,108 @@ their plusargs (``+test=NAME``); flow runs by their record in ``runs/``.
      - ``adc_iq`` changes at s = 1 and 29 and is high across the s = 0 edge.
      - bench ``+test=latency`` (ADC model samples ``adc_iq`` at its clock
        edge)
+
+Review of the closure runs
+--------------------------
+
+The sign-off run signoff-2 on run backend-5 was reviewed against its
+reports. Each finding below names the run that shows the fix. Figures are at
+the slow corner unless given otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 30 22 20
+
+   * - #
+     - finding
+     - cause
+     - fix
+     - shown by
+   * - 1
+     - The ECO routed the whole design again, and four core_clk endpoints,
+       129 slew pins and 51 capacitance pins came back after repair.
+     - The router can't read back its own wires at off-grid macro and pad
+       pins in a new session (DRT-1010), and a new session's incremental
+       global route gives every net new guides.
+     - Route and ECO in one session (``flow/detail_route.tcl``,
+       ``flow/eco.tcl``); extraction on a written copy, so that the session
+       keeps the router's patches; only the changed nets are rerouted.
+     - runs/backend-6: the routed result is within 36 ps (first round) and
+       27 ps (second) of the repair session, with 641 and 192 nets
+       rerouted
+   * - 2
+     - Repair rounds undid each other: the func round swapped the test
+       round's delay cells for buffers.
+     - The scan inputs' hold cells stood on nets shared with the SAMPLE
+       paths, which were under setup pressure from the old bound.
+     - Test-mode hold before the route in a session of its own
+       (``flow/test_hold.tcl``), scan inputs mended with delay cells in front
+       of the SCD pin alone; every ECO round ends with all five modes timed
+       at slow and fast, and a second round mends what the first left.
+     - runs/backend-6 (``5_4_eco_modes.txt``, ``5_5_eco_modes.txt``): no
+       scan input under its hold check in shift or capture. Open: the
+       capture mode's hold cells on ``adc_data`` cost EXTEST setup in the
+       jtag mode (-1.175 ns), which no repair session sees
+   * - 3
+     - ``jtag_trst_n`` recovery missed by 0.62 ns at 89 flops.
+     - The func round's hold repair put 4.55 ns of delay cells on the reset
+       path to meet removal at the falling-edge TAP registers, which were
+       clocked 4.75 ns after the pin.
+     - The falling-edge clock is taken from the root of the TCK tree
+       (finding 4); recovery and removal are reported at placement and at
+       every later stage.
+     - runs/backend-6: recovery +0.91 ns at slow. Open: removal at
+       ``u_tap.tdo_en`` -0.04 ns at fast after the antenna rounds
+   * - 4
+     - ``jtag_tdo`` missed the tester's 10 ns by 0.76 ns in shift.
+     - The inverter of the TAP's falling-edge registers stood at a leaf of
+       the TCK tree with a tree of its own below it: 4.75 ns of clock
+       against 2.58 ns for the rising-edge registers.
+     - The inverter is fed from the root level of the TCK tree
+       (``flow/cts.tcl``), about 1 ns earlier on placement estimates.
+     - runs/backend-6: ``jtag_tdo`` +0.22 ns in shift and capture
+   * - 5
+     - Port skew of 42 TAP update cells in shift and capture.
+     - The cells reach no pad in test mode (the case values do reach the pad
+       mux select); they count as port registers through ``rst_n``, which
+       resets the TAP in test mode, and their clock was the late inverted
+       branch of finding 4.
+     - Same clock fix as finding 4. No constraint change was needed.
+     - signoff-3: 1.407 ns at five cells against 1.2 (1.98 ns at 42 before);
+       still open, since the tree below the inverter is four levels deep
+   * - 6
+     - Clock slew of 266 ps at typ on three register clock pins.
+     - A wire buffer of the CTS stage (``wire18339``) drove 270 fF over
+       830 um to four loads.
+     - The ECO lists register clock pins over 130 ps at the typical corner
+       and gives them a buffer of their own.
+     - runs/backend-6: no register clock pin over 130 ps at the typical
+       corner after the second round
+   * - 7
+     - Two nets over the antenna ratio after one diode round.
+     - One repair round only.
+     - Diode rounds in the ECO until ``check_antennas`` is clean, each with
+       its own route.
+     - runs/backend-6: 228, 14, 2 and 0 nets over the ratio in four rounds
+   * - 8
+     - Every output pad reads 10.24 pF against its tables' 10 pF.
+     - The board's 10 pF plus the tristate pad's own output pin
+       (0.2505 pF at slow in the kit's Liberty). No tristate or
+       bidirectional pad of the kit is characterized beyond 10 pF, and
+       HIGHZ needs a tristate pad on every output.
+     - None possible in the design: a kit limit, written as such in
+       ``signoff/pending``.
+     - the kit's Liberty; ``report_net`` on the final database
+   * - 9
+     - Detours round the bank column.
+     - Metal4 is closed over the banks and Metal2 is the macros' own.
+     - Counted at global route (``flow/report_detours.tcl``). They still
+       cause the setup miss after the ECO (-0.595 ns), so the next step is
+       crossings for the column, not more repair.
+     - runs/backend-6: 604 nets, 75.7 pF routed against 23.1 pF estimated
+   * - 10
+     - The instruction decode in the SDC is found by an evaluator of Liberty
+       functions.
+     - The evaluator reads the synthesized decode, which is why it exists.
+     - Not changed in this round (the lowest of the ten); open.
+     - sign-off's sdc and constrained checks pass on it (signoff-3)

@@ -152,3 +152,21 @@ constraints.
      - 
      - no marker
      - 
+   * - :doc:`backend-6`
+     - ``cad7800``, ``616910d``
+     - routed in one session with its ECO, filled GDS
+     - -0.595 (core_clk, slow)
+     - -4.452 (func)
+     - -0.057 (func, fast)
+     - 0
+     - 0 router markers
+     - 53.12%
+   * - :doc:`signoff-3`
+     - ``616910d``
+     - full sign-off run by ``make signoff``
+     - -0.595 (func), -1.175 (jtag)
+     - 
+     - -0.057 (fast)
+     - 
+     - no marker
+     - 
