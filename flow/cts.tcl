@@ -73,6 +73,7 @@ foreach inst $held {
 # rising-edge registers, so jtag_tdo missed its budget in shift and port skew
 # read 1.98 ns (runs/signoff-2). The inverter takes its clock from the root
 # level of the TCK tree instead, about 1 ns earlier on placement estimates.
+set tap_inverters {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
     continue
@@ -98,7 +99,75 @@ foreach inst [$block getInsts] {
     [$inst findITerm A] disconnect
     [$inst findITerm A] connect $top
     puts "TAP falling edge: [$inst getName] moved from [$net getName] to [$top getName]"
+    lappend tap_inverters $inst
   }
+}
+
+# The tree below that inverter was still four buffer levels deep, and its
+# update cells were clocked 3.98 ns after the pin at slow against a mean of
+# 2.58 ns for the port registers, 1.41 ns of port skew against 1.2 in shift
+# and capture (runs/signoff-3). Its buffers are taken out, and the inverter,
+# made an inv_8, drives one level of buf_16, each with at most eight
+# registers grouped west to east.
+foreach inverter $tap_inverters {
+  set inverted [[$inverter findITerm Y] getNet]
+  set sinks {}
+  set levels {}
+  set waiting [list $inverted]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting level]
+    foreach iterm [$level getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match clkbuf_* [$load getName]] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        lappend levels $load
+        lappend waiting [[$load findITerm X] getNet]
+      } else {
+        lappend sinks [list [lindex [$load getLocation] 0] $iterm]
+      }
+    }
+  }
+  if {[llength $sinks] == 0} {
+    utl::error FLW 62 "TAP falling edge: no registers below [$inverter getName]"
+  }
+  foreach sink $sinks {
+    [lindex $sink 1] disconnect
+  }
+  set emptied {}
+  foreach buffer $levels {
+    lappend emptied [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+  }
+  foreach level $emptied {
+    odb::dbNet_destroy $level
+  }
+  $inverter swapMaster [$db findMaster sg13g2_inv_8]
+  set groups [expr {([llength $sinks] + 7) / 8}]
+  set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+  set sinks [lsort -integer -index 0 $sinks]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign [[[lindex $member 1] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] tap_fall_buffer_$group]
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block tap_fall_$group]
+    $branch setSigType CLOCK
+    foreach member $members {
+      [lindex $member 1] connect $branch
+    }
+    [$buffer findITerm A] connect $inverted
+    [$buffer findITerm X] connect $branch
+  }
+  puts "TAP falling edge: [llength $levels] buffers below [$inverter getName] replaced by $groups for [llength $sinks] registers"
 }
 
 # ROOT IN THE CORRIDOR
@@ -340,7 +409,8 @@ report_worst_slack -min -digits 3 >> $reports/4_cts_before_repair.rpt
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at the slow corner and hold at
 # the fast one in the same pass.
-repair_design
+source flow/repair_drv.tcl
+repair_design_all
 repair_timing -setup -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 

@@ -1,6 +1,7 @@
 source flow/extract.tcl
 source flow/report_stage.tcl
 source flow/eco_cells.tcl
+source flow/repair_drv.tcl
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -138,7 +139,7 @@ proc antenna_rounds {stage} {
 take_states
 global_route -start_incremental
 remove_fillers
-repair_design
+repair_design_all
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 report_stage 5_4_eco_repaired
@@ -148,12 +149,17 @@ extract_aside $out/5_4_eco
 report_stage 5_4_eco
 time_modes 5_4_eco $out/5_4_eco
 
-# SCAN INPUT AND CLOCK SLEW ROUND
+# SECOND ROUND
 # Scan inputs that the func round left under their hold check in shift or
 # capture get delay cells in front of their SCD pins. One cell gives about
 # 0.3 ns at the fast corner. Register clock pins over 130 ps at the typical
 # corner get a buffer of their own, at the centre of the pins of one net.
-# Setup that the func round left is repaired once more.
+# Setup that the func round left is repaired once more. Slew, capacitance and
+# hold are repaired again in every run: in run backend-6 the first round met
+# hold with 0.050 ns to spare, and its antenna rounds' diodes and reroute
+# took it to -0.057 ns at fast (SRAM data pins) and removal of jtag_trst_n to
+# -0.038 ns. This round repairs hold with a margin of 0.1 ns, to cover a
+# loss of that size in its own antenna rounds.
 set delays {}
 foreach mode {shift capture} {
   foreach corner {slow fast} {
@@ -192,41 +198,41 @@ set setup [lindex [read $in] 3]
 close $in
 utl::info FLW 37 "[dict size $delays] scan inputs under their hold check, [dict size $slow_clocks] clock nets over 130 ps and setup $setup ns after the func round"
 
-if {[dict size $delays] + [dict size $slow_clocks] > 0 || $setup < 0.0} {
-  take_states
-  global_route -start_incremental
-  remove_fillers
-  if {$setup < 0.0} {
-    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_pin_swap
-  }
-  set count 0
-  dict for {pin cells} $delays {
-    for {set cell 1} {$cell <= $cells} {incr cell} {
-      incr count
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
-        -buffer_name scan_eco_delay_$count -net_name scan_eco_delay_net_$count
-    }
-  }
-  set count 0
-  dict for {net pins} $slow_clocks {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $pins {
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set unit [[ord::get_db_block] getDbUnitsPerMicron]
-    set location [list [expr {$sum_x / [llength $pins] / $unit}] [expr {$sum_y / [llength $pins] / $unit}]]
-    incr count
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
-      -buffer_name clock_slew_buffer_$count -net_name clock_slew_net_$count
-    utl::info FLW 38 "clock slew: buffer for [llength $pins] pins of $net"
-  }
-  report_stage 5_5_eco_repaired
-  route_changes 5_5_eco
-  antenna_rounds 5_5_eco
-  extract_aside $out/5_4_eco
-  report_stage 5_5_eco
-  time_modes 5_5_eco $out/5_4_eco
+take_states
+global_route -start_incremental
+remove_fillers
+repair_design_all
+if {$setup < 0.0} {
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_pin_swap
 }
+repair_timing -hold -hold_margin 0.1 -max_utilization 70
+set count 0
+dict for {pin cells} $delays {
+  for {set cell 1} {$cell <= $cells} {incr cell} {
+    incr count
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
+      -buffer_name scan_eco_delay_$count -net_name scan_eco_delay_net_$count
+  }
+}
+set count 0
+dict for {net pins} $slow_clocks {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {$sum_x / [llength $pins] / $unit}] [expr {$sum_y / [llength $pins] / $unit}]]
+  incr count
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+    -buffer_name clock_slew_buffer_$count -net_name clock_slew_net_$count
+  utl::info FLW 38 "clock slew: buffer for [llength $pins] pins of $net"
+}
+report_stage 5_5_eco_repaired
+route_changes 5_5_eco
+antenna_rounds 5_5_eco
+extract_aside $out/5_4_eco
+report_stage 5_5_eco
+time_modes 5_5_eco $out/5_4_eco

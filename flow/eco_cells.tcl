@@ -25,14 +25,28 @@ proc scan_input_delays {prefix margin} {
   return $count
 }
 
+# A cell goes only where the endpoint keeps at least 1 ns of setup slack,
+# about one delay cell at slow, so that no bound that the session holds is
+# broken by it.
 proc endpoint_delays {prefix margin limit} {
   for {set delay 1} {$delay <= $limit} {incr delay} {
-    set end [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
-    if {$end eq "" || [get_property $end slack] >= $margin} {
+    set pin ""
+    foreach end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+      if {[get_property $end slack] >= $margin} {
+        break
+      }
+      set candidate [get_property $end endpoint]
+      set setup [get_property $candidate slack_max]
+      if {[string is double -strict $setup] && $setup >= 1.0} {
+        set pin $candidate
+        set slack [get_property $end slack]
+        break
+      }
+    }
+    if {$pin eq ""} {
       break
     }
-    set pin [get_property $end endpoint]
-    utl::info FLW 32 "delay cell $delay at [get_full_name $pin], hold slack [format %.3f [get_property $end slack]] ns"
+    utl::info FLW 32 "delay cell $delay at [get_full_name $pin], hold slack [format %.3f $slack] ns"
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
       -buffer_name ${prefix}_$delay -net_name ${prefix}_net_$delay
   }

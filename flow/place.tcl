@@ -11,8 +11,9 @@ estimate_parasitics -placement
 
 # REPAIR
 # The chains are stitched by now, so the enable and scan nets are buffered
-# together with the functional ones.
-repair_design
+# together with the functional ones, and the pads' decode nets with them.
+source flow/repair_drv.tcl
+repair_design_all
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 
