@@ -12,10 +12,13 @@ estimate_parasitics -placement
 # REPAIR
 # The chains are stitched by now, so the enable and scan nets are buffered
 # together with the functional ones, and the pads' decode nets with them.
-source flow/repair_drv.tcl
-repair_design_all
+# Ties are split first: split after the decode's case analysis had been
+# lifted and set again, the new tie cells' constants did not reach the SRAM
+# pins that they hold, and 641 of those pins read as unconstrained.
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+source flow/repair_drv.tcl
+repair_design_all
 
 # DETAILED PLACEMENT
 # The lockup latches and their ties were dropped on the flop that feeds them
