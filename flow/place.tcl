@@ -17,6 +17,7 @@ estimate_parasitics -placement
 # pins that they hold, and 641 of those pins read as unconstrained.
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+estimate_parasitics -placement
 source flow/repair_drv.tcl
 repair_design_all
 
