@@ -15,7 +15,7 @@ ALL_SDC_FILES = $(SDC_FILES) flow/sdc/gfec_shift.sdc flow/sdc/gfec_capture.sdc f
 
 # STAGE STAMPS
 # As in flow.mk: each stage follows the sha256 of its scripts and settings.
-backend_COMMON    = flow/read_liberty.tcl flow/report_stage.tcl flow/repair_drv.tcl $(SDC_FILES)
+backend_COMMON    = flow/read_liberty.tcl flow/report_stage.tcl $(SDC_FILES)
 route_COMMON      = flow/route_layers.tcl flow/extract.tcl
 cts_INPUTS        = flow/cts.tcl $(backend_COMMON)
 cts_SETTINGS      = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES

@@ -409,8 +409,7 @@ report_worst_slack -min -digits 3 >> $reports/4_cts_before_repair.rpt
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at the slow corner and hold at
 # the fast one in the same pass.
-source flow/repair_drv.tcl
-repair_design_all
+repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 

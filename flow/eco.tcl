@@ -1,7 +1,6 @@
 source flow/extract.tcl
 source flow/report_stage.tcl
 source flow/eco_cells.tcl
-source flow/repair_drv.tcl
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -139,7 +138,7 @@ proc antenna_rounds {stage} {
 take_states
 global_route -start_incremental
 remove_fillers
-repair_design_all
+repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 report_stage 5_4_eco_repaired
@@ -201,7 +200,7 @@ utl::info FLW 37 "[dict size $delays] scan inputs under their hold check, [dict 
 take_states
 global_route -start_incremental
 remove_fillers
-repair_design_all
+repair_design
 if {$setup < 0.0} {
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_pin_swap
 }

@@ -30,16 +30,23 @@ proc scan_input_delays {prefix margin} {
 # broken by it.
 proc endpoint_delays {prefix margin limit} {
   for {set delay 1} {$delay <= $limit} {incr delay} {
-    set pin ""
+    # The path ends are read out first: a pin's setup slack updates the
+    # search, which frees them.
+    set misses {}
     foreach end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
-      if {[get_property $end slack] >= $margin} {
+      set slack [get_property $end slack]
+      if {$slack >= $margin} {
         break
       }
-      set candidate [get_property $end endpoint]
+      lappend misses [list [get_full_name [get_property $end endpoint]] $slack]
+    }
+    set pin ""
+    foreach miss $misses {
+      lassign $miss name slack
+      set candidate [get_pins [string map {[ \\[ ] \\]} $name]]
       set setup [get_property $candidate slack_max]
       if {[string is double -strict $setup] && $setup >= 1.0} {
         set pin $candidate
-        set slack [get_property $end slack]
         break
       }
     }

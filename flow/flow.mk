@@ -28,7 +28,7 @@ scan_INPUTS       = flow/scan.tcl $(COMMON_SCRIPTS)
 pdn_INPUTS        = flow/pdn.tcl $(COMMON_SCRIPTS)
 gplace_INPUTS     = flow/global_place.tcl $(COMMON_SCRIPTS) $(SDC_FILES)
 stitch_INPUTS     = flow/scan_stitch.tcl $(COMMON_SCRIPTS)
-place_INPUTS      = flow/place.tcl flow/repair_drv.tcl $(COMMON_SCRIPTS) $(SDC_FILES)
+place_INPUTS      = flow/place.tcl flow/decode_tree.tcl $(COMMON_SCRIPTS) $(SDC_FILES)
 
 # The listing goes to a file of the shell's own, so two makes started at once
 # never compare half a listing.

@@ -42,8 +42,7 @@ source flow/report_detours.tcl
 report_detours $reports/5_1_detours.rpt
 
 # TIMING REPAIR
-source flow/repair_drv.tcl
-repair_design_all
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt

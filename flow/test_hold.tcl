@@ -14,6 +14,25 @@ report_stage 5_2_test_hold_before
 source flow/eco_cells.tcl
 
 set block [ord::get_db_block]
+
+# EXTEST WINDOW
+# The pin-to-boundary-cell paths are timed under EXTEST in the jtag mode,
+# where the board's 45 ns after the falling TCK edge leaves 5 ns to the
+# rising one. In run backend-6 the shift and capture repairs put seven delay
+# cells on each (about 5 ns at slow), capture hold kept 0.8 ns to spare at
+# fast, and EXTEST missed by 1.175 ns. While they repair, this session holds
+# these paths to the EXTEST window as a maximum delay, so that the hold
+# repair, which leaves setup intact, stops inside it: the tester's 10 ns
+# plus 4 ns, where EXTEST allows 5 ns less the 0.65 ns by which the scan
+# clock reaches these cells later than TCK at slow. This bound is a repair
+# limit of this session only and no part of any sign-off SDC.
+set extest_ends [get_pins -of_objects [get_cells g_bsr_input*] -filter "lib_pin_name == D"]
+if {[llength $extest_ends] == 0} {
+  utl::error FLW 63 "test hold: no boundary input cells found for the EXTEST window"
+}
+set_max_delay 14.0 -from [all_inputs -no_clocks] -to $extest_ends
+utl::info FLW 64 "test hold: EXTEST window held on [llength $extest_ends] boundary input cells"
+
 foreach inst [$block getInsts] {
   set before([$inst getName]) 1
 }
@@ -36,23 +55,6 @@ repair_timing -hold -hold_margin 0.05 -max_utilization 70
 # check starts on the clock tree, where the repair puts no buffer: delay
 # cells go in front of its D pin.
 read_sdc flow/sdc/gfec_capture.sdc
-
-# The same pin-to-boundary-cell paths are timed under EXTEST in the jtag
-# mode, where the board's 45 ns after the falling TCK edge leaves 5 ns to the
-# rising one. In run backend-6 this repair put seven delay cells on each
-# (about 5 ns at slow), capture hold kept 0.8 ns to spare at fast, and EXTEST
-# missed by 1.175 ns. While it repairs, the capture session holds these paths
-# to the EXTEST window as a maximum delay, so that the hold repair, which
-# leaves setup intact, stops inside it: the tester's 10 ns plus 4 ns, where
-# EXTEST allows 5 ns less the 0.65 ns by which the scan clock reaches these
-# cells later than TCK at slow. This bound is a repair limit of this session
-# only and no part of any sign-off SDC.
-set extest_ends [get_pins -of_objects [get_cells g_bsr_input*] -filter "lib_pin_name == D"]
-if {[llength $extest_ends] == 0} {
-  utl::error FLW 63 "test hold: no boundary input cells found for the EXTEST window"
-}
-set_max_delay 14.0 -from [all_inputs -no_clocks] -to $extest_ends
-utl::info FLW 64 "test hold: EXTEST window held on [llength $extest_ends] boundary input cells"
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 endpoint_delays capture_delay 0.05 12
 
