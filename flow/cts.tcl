@@ -108,7 +108,11 @@ foreach inst [$block getInsts] {
 # 2.58 ns for the port registers, 1.41 ns of port skew against 1.2 in shift
 # and capture (runs/signoff-3). Its buffers are taken out, and the inverter,
 # made an inv_8, drives one level of buf_16, each with at most eight
-# registers grouped west to east.
+# registers, grouped by their angle round the centre of the core, since they
+# stand beside the pads of the ring.
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
 foreach inverter $tap_inverters {
   set inverted [[$inverter findITerm Y] getNet]
   set sinks {}
@@ -125,7 +129,8 @@ foreach inverter $tap_inverters {
         lappend levels $load
         lappend waiting [[$load findITerm X] getNet]
       } else {
-        lappend sinks [list [lindex [$load getLocation] 0] $iterm]
+        lassign [$load getLocation] x y
+        lappend sinks [list [expr {atan2($y - $centre_y, $x - $centre_x)}] $iterm]
       }
     }
   }
@@ -146,7 +151,7 @@ foreach inverter $tap_inverters {
   $inverter swapMaster [$db findMaster sg13g2_inv_8]
   set groups [expr {([llength $sinks] + 7) / 8}]
   set size [expr {([llength $sinks] + $groups - 1) / $groups}]
-  set sinks [lsort -integer -index 0 $sinks]
+  set sinks [lsort -real -index 0 $sinks]
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
     set sum_x 0
