@@ -4,32 +4,6 @@ source flow/eco_cells.tcl
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# WIRES OF NEW NETS
-# The repair reads the extracted SPEF, which gives the resizer no source for
-# the wires of the nets that it builds: in the route session of run
-# backend-6 every rebuffer failed (RSZ-0075, 1,001 warnings), and the first
-# round only resized cells, from -3.70 to -1.47 ns. On the same database
-# with placement as that source, the repair buffered 254 nets and passed
-# -1.04 ns before it ended. New nets are estimated from the platform's wire
-# values, scaled by corner to the extraction as in flow/rc_scale.tcl. The
-# source is set after the SPEF is read and the incremental global route has
-# started, right before each repair: set ahead of read_spef, it left the
-# parasitics in a state that repair_design refused (EST-0104).
-set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
-set wires 0
-foreach line [split [read $stream] "\n"] {
-  if {[regexp {^\s*set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> kind res cap]} {
-    foreach {corner scale} {slow 1.28 fast 1.00} {
-      set_wire_rc -corner $corner -$kind -resistance $res -capacitance [expr {$cap * $scale}]
-    }
-    incr wires
-  }
-}
-close $stream
-if {$wires != 2} {
-  utl::error FLW 70 "eco: $wires wire values read from the platform's setRC.tcl, not 2"
-}
-
 extract_aside $out/5_3_route
 report_stage 5_3_route
 
@@ -164,7 +138,6 @@ proc antenna_rounds {stage} {
 take_states
 global_route -start_incremental
 remove_fillers
-est::set_parasitics_src placement
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
@@ -227,7 +200,6 @@ utl::info FLW 37 "[dict size $delays] scan inputs under their hold check, [dict 
 take_states
 global_route -start_incremental
 remove_fillers
-est::set_parasitics_src placement
 repair_design
 if {$setup < 0.0} {
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70 -skip_pin_swap
