@@ -213,8 +213,9 @@ Review of the closure runs
 --------------------------
 
 The sign-off run signoff-2 on run backend-5 was reviewed against its
-reports. Each finding below names the run that shows the fix. Figures are at
-the slow corner unless given otherwise.
+reports (findings 1 to 10), and signoff-3 on backend-6 against its reports
+and databases (findings 11 to 13). Each finding names the run that shows
+the fix. Figures are at the slow corner unless given otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -247,9 +248,9 @@ the slow corner unless given otherwise.
        of the SCD pin alone; every ECO round ends with all five modes timed
        at slow and fast, and a second round mends what the first left.
      - runs/backend-6 (``5_4_eco_modes.txt``, ``5_5_eco_modes.txt``): no
-       scan input under its hold check in shift or capture. Open: the
-       capture mode's hold cells on ``adc_data`` cost EXTEST setup in the
-       jtag mode (-1.175 ns), which no repair session sees
+       scan input under its hold check in shift or capture. The capture
+       mode's hold cells on ``adc_data`` cost EXTEST setup (-1.175 ns); see
+       finding 13
    * - 3
      - ``jtag_trst_n`` recovery missed by 0.62 ns at 89 flops.
      - The func round's hold repair put 4.55 ns of delay cells on the reset
@@ -258,8 +259,9 @@ the slow corner unless given otherwise.
      - The falling-edge clock is taken from the root of the TCK tree
        (finding 4); recovery and removal are reported at placement and at
        every later stage.
-     - runs/backend-6: recovery +0.91 ns at slow. Open: removal at
-       ``u_tap.tdo_en`` -0.04 ns at fast after the antenna rounds
+     - runs/backend-6: recovery +0.91 ns at slow. runs/backend-7: removal
+       +0.27 ns at fast after the second round's hold repair, which now
+       runs in every run with a margin of 0.1 ns
    * - 4
      - ``jtag_tdo`` missed the tester's 10 ns by 0.76 ns in shift.
      - The inverter of the TAP's falling-edge registers stood at a leaf of
@@ -275,8 +277,11 @@ the slow corner unless given otherwise.
        resets the TAP in test mode, and their clock was the late inverted
        branch of finding 4.
      - Same clock fix as finding 4. No constraint change was needed.
-     - signoff-3: 1.407 ns at five cells against 1.2 (1.98 ns at 42 before);
-       still open, since the tree below the inverter is four levels deep
+     - signoff-3: 1.407 ns at five cells against 1.2 (1.98 ns at 42
+       before). runs/backend-7: the four levels below the inverter are one
+       level of buf_16; the latest falling-edge register is clocked 2.486 ns
+       after the pin against 2.946 (func, slow), and signoff-4's clocks
+       check passes, port skew included
    * - 6
      - Clock slew of 266 ps at typ on three register clock pins.
      - A wire buffer of the CTS stage (``wire18339``) drove 270 fF over
@@ -303,13 +308,51 @@ the slow corner unless given otherwise.
    * - 9
      - Detours round the bank column.
      - Metal4 is closed over the banks and Metal2 is the macros' own.
-     - Counted at global route (``flow/report_detours.tcl``). They still
-       cause the setup miss after the ECO (-0.595 ns), so the next step is
-       crossings for the column, not more repair.
-     - runs/backend-6: 604 nets, 75.7 pF routed against 23.1 pF estimated
+     - Counted at global route (``flow/report_detours.tcl``). On backend-6's
+       global route, 250 nets cross a bank on TopMetal1, and TopMetal1 over
+       a bank is 6% covered by the grid, so free tracks exist there and
+       keeping them free changes nothing; the detours are the global
+       router's choice. Neither dropping the Metal4 obstruction (604
+       detours) nor the tool's second global router (784) helped. A
+       north-south channel through the column is the step left; it needs a
+       floorplan change and was not run.
+     - runs/backend-6: 604 nets, 75.7 pF routed against 23.1 pF estimated;
+       the trials in runs/backend-7
    * - 10
      - The instruction decode in the SDC is found by an evaluator of Liberty
        functions.
      - The evaluator reads the synthesized decode, which is why it exists.
-     - Not changed in this round (the lowest of the ten); open.
+     - Not changed (the lowest of the ten): it needs an RTL change, a
+       synthesis and a full run, which did not fit beside the closure runs;
+       open.
      - sign-off's sdc and constrained checks pass on it (signoff-3)
+   * - 11
+     - The pads' instruction decode net reached 6.30 ns of slew at slow.
+     - The func SDC holds the decode at its service value, so the timer
+       carries no slew on it and no repair stage buffers it.
+     - Placement gives each far-reaching decode net a tree by hand
+       (``flow/decode_tree.tcl``).
+     - runs/backend-7: trees on ``_057411_`` (47 loads) and ``_057422_``
+       (18 loads); signoff-4 lists no decode net among its slew misses
+   * - 12
+     - The global route read -0.22 ns and the detailed route -3.70 ns.
+     - Extraction reads 1.14 times the platform's layer capacitance at
+       nominal, and the slow corner adds 12%; long nets round the column
+       read 1.40 times their global-route estimate at slow.
+     - The global-route stage scales layer capacitance by 1.28 at slow
+       (``flow/rc_scale.tcl``).
+     - runs/backend-7: the detailed route read -2.80 ns against -3.70,
+       but the global route's repair left chains of rebuffer cells and the
+       ECO, which can only resize, kept -2.60 ns; removing the chains took
+       the global route from -1.94 to -1.18 ns in a trial. Open
+   * - 13
+     - EXTEST missed by 1.175 ns on the pin-to-boundary-cell paths.
+     - The shift and capture hold repairs put seven delay cells on each
+       (about 5 ns at slow), 0.8 ns more than capture hold needed at fast.
+     - The test-hold session holds those paths to the EXTEST window as a
+       repair limit, so that the hold repair stops inside it.
+     - runs/backend-7: the shift repair put 2 hold buffers where it had put
+       188, and capture hold is met in every corner; EXTEST still misses by
+       1.24 ns (signoff-4), now on a weak gate and a func hold cell on the
+       pin's shared net that the ECO's func rounds added. Open: no repair
+       session times the jtag mode's setup

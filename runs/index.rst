@@ -170,3 +170,21 @@ constraints.
      - 
      - no marker
      - 
+   * - :doc:`backend-7`
+     - ``28a1976``, ``d78c421``, ``d5b51af``
+     - routed in one session with its ECO, filled GDS
+     - -2.603 (core_clk, slow)
+     - -25.37 (func)
+     - +0.042 (func, fast)
+     - 0
+     - 0 router markers
+     - 53.56%
+   * - :doc:`signoff-4`
+     - ``d5b51af``, pending list of ``8d68fca``
+     - full sign-off run by ``make signoff``
+     - -2.603 (func, mbist, jtag)
+     - 
+     - met
+     - 
+     - no marker
+     - 
