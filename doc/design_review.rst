@@ -353,6 +353,7 @@ the fix. Figures are at the slow corner unless given otherwise.
        repair limit, so that the hold repair stops inside it.
      - runs/backend-7: the shift repair put 2 hold buffers where it had put
        188, and capture hold is met in every corner; EXTEST still misses by
-       1.24 ns (signoff-4), now on a weak gate and a func hold cell on the
-       pin's shared net that the ECO's func rounds added. Open: no repair
-       session times the jtag mode's setup
+       1.24 ns (signoff-4): the window held on placement estimates, and
+       after the route the two delay cells and a weak gate on 0.19 pF take
+       more. Open: no repair session after the route times the jtag mode's
+       setup

@@ -252,10 +252,11 @@ every mode through its own antenna rounds (+0.042 ns at fast), and removal
 of ``jtag_trst_n`` is met (+0.27 ns at fast). In jtag mode the worst path
 at slow is the core's; the EXTEST paths into the boundary input cells read
 -1.24 ns on the final database (``g_bsr_input[4]`` from ``adc_data[2]``),
-through a weak ``o21ai_1`` on 0.19 pF and one func hold cell on the net
-that the pin shares with the core. The test-hold session had left these
-paths inside their window; the ECO's func rounds, which see the SAMPLE
-bound of 128.72 ns on them, neither time nor repair the jtag mode's setup.
+through the two delay cells that the test-hold session placed inside the
+window on placement estimates (1.0 and 1.7 ns at slow after the route) and
+a weak ``o21ai_1`` that the route left on 0.19 pF (1.56 ns). The ECO's func
+rounds, which see the SAMPLE bound of 128.72 ns on these paths, neither
+time nor repair the jtag mode's setup.
 
 The TAP's falling-edge registers are clocked 2.486 ns after the TCK pin at
 the latest (func, slow, ``6_final_latency.rpt``), against 2.946 ns in

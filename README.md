@@ -100,9 +100,10 @@ Open (in `signoff/pending`, run backend-7, sign-off run signoff-4):
   rebuffering ECO are the next run. Three attempts (backend-5, -6, -7)
   stand behind this row.
 * jtag mode (EXTEST), -1.24 ns at one boundary input cell: the test-hold
-  session now keeps its delay cells inside the EXTEST window, but no
-  repair session times the jtag mode's setup, and a weak gate on the pin's
-  shared net is left.
+  session now keeps its delay cells inside the EXTEST window on placement
+  estimates, but after the route they and a weak gate on 0.19 pF take
+  more, and no repair session after the route times the jtag mode's
+  setup.
 * Slew and capacitance on nets that detour round the bank column, and every
   output pad at 10.25 pF, the board's 10 pF plus the pad's own pin: a limit
   of the kit, since no tristate pad is characterized beyond 10 pF.
