@@ -41,7 +41,8 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb $(STAMPS)/cts.sha256
 # session of its own, since the func and shift SDCs can't both be loaded. The
 # route and the ECO then share one session, so that the ECO reroutes only the
 # nets that it changes: every mode timed on the route, then in each round
-# sizing and driver buffers on the extraction, slew, capacitance, setup and
+# sizing and driver buffers on the extraction (in the first, clock leaf
+# buffers made buf_8 where their slew allows, and area recovery), slew, capacitance, setup and
 # hold in func on the calibrated estimate, antenna rounds, every mode timed,
 # and delay cells for any data or scan input that the func round left near
 # its hold check in shift or capture.

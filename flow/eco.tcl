@@ -318,6 +318,72 @@ proc find_slow_drivers {stage} {
   return $drivers
 }
 
+# CLOCK LEAF BUFFERS
+# The clock tree synthesis clusters eight registers within 100 um on each
+# leaf buffer and chose the buf_16 for all of them: on run backend-9's route,
+# 729 leaf buffers of 45 um2 each, where the leaf nets read at most 97 ps of
+# slew at slow. With a buf_8 (23 um2) on every leaf, the worst leaf net read
+# 165 ps at slow, setup lost 0.026 ns and hold at fast 0.031 ns (trial on
+# backend-9's ECO database and its extraction), and 15,872 um2 came free,
+# 0.66 points of utilization. A leaf takes the buf_8 where every clock pin
+# that it drives stays within 130 ps at slow, 20 ps under sign-off's limit
+# at the typical corner (150 ps, whose slews are lower). The wire is kept,
+# so the extraction stays exact for it; the round's repairs then see the new
+# clock arrival times.
+proc downsize_clock_leaves {stage} {
+  set block [ord::get_db_block]
+  set small [[ord::get_db] findMaster sg13g2_buf_8]
+  set swapped {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_16"} {
+      replace_cell [get_cells [$inst getName]] sg13g2_buf_8
+      lappend swapped $inst
+    }
+  }
+  set kept 0
+  foreach inst $swapped {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > 0.13} {
+      replace_cell [get_cells [$inst getName]] sg13g2_buf_16
+      incr kept
+    }
+  }
+  set freed 0.0
+  foreach inst $swapped {
+    if {[[$inst getMaster] getName] eq "sg13g2_buf_8"} {
+      set freed [expr {$freed + 1.0 * ([[[ord::get_db] findMaster sg13g2_buf_16] getWidth] - [$small getWidth]) * [$small getHeight]}]
+    }
+  }
+  set unit [$block getDbUnitsPerMicron]
+  utl::info FLW 88 "$stage: [expr {[llength $swapped] - $kept}] of [llength $swapped] clock leaf buffers made buf_8,\
+    $kept kept at buf_16 for slew over 130 ps; [format %.0f [expr {$freed / $unit / $unit}]] um2 freed;\
+    setup WNS [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+}
+
+# AREA RECOVERY
+# The route stood at 53.6% utilization in run backend-9 and its ECO added
+# 0.7 points (mostly setup buffers), 1.3 over the core's 53% sizing. Cells
+# with setup slack to spare are sized down within their footprint on the
+# extraction, keeping 0.3 ns of setup and 0.05 ns of hold: on backend-8's
+# final database this resized 1,557 cells and freed 0.6% of the design
+# area, with the worst slack unchanged (trial session). It runs in the first
+# round, so that the second round's timing of every mode sees it.
+proc recover_area {stage} {
+  set before [rsz::design_area]
+  repair_timing -recover_power 100 -setup_margin 0.3 -hold_margin 0.05 -match_cell_footprint
+  utl::info FLW 89 "$stage: area recovery freed [format %.0f [expr {($before - [rsz::design_area]) * 1e12}]] um2;\
+    setup WNS [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+}
+
 # The buffers go in after the repair has read the global route's estimate,
 # as the repair's own do: an estimate read after they were inserted stopped
 # with EST-0005 in a trial on backend-8's final database.
@@ -375,7 +441,9 @@ take_states
 global_route -start_incremental
 remove_fillers
 bypass_delay_chains $reports/5_3_route_jtag_slow_setup_paths.txt
+downsize_clock_leaves 5_4_eco
 resize_on_extraction 5_4_eco
+recover_area 5_4_eco
 set drivers [find_slow_drivers 5_4_eco]
 repair_wires 5_4_eco
 buffer_drivers 5_4_eco $drivers
@@ -405,7 +473,12 @@ time_modes 5_4_eco $out/5_4_eco
 # of the pins of one net: in signoff-5 the lockup latch scan_lockup_7_37,
 # left alone on its net after the buffer for four boundary cells, read
 # 150.31 ps at GATE_N.
-# Setup that the func round left is repaired once more. Slew, capacitance and
+# Setup that the func round left is repaired once more, by sizing alone: in
+# run backend-9 this round's repair on the estimate, which read the design
+# 0.6 ns worse than the extraction, inserted 51 buffers, and the worst path
+# of the final database carried a run of four buf_1 repair buffers, each
+# driving the next alone (0.79 ns), with setup 0.18 ns worse than after
+# the first round. Slew, capacitance and
 # hold are repaired again in every run: in run backend-6 the first round met
 # hold with 0.050 ns to spare, and its antenna rounds' diodes and reroute
 # took it to -0.057 ns at fast (SRAM data pins) and removal of jtag_trst_n to
@@ -486,7 +559,7 @@ buffer_drivers 5_5_eco $drivers
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
 if {$setup < 0.0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70 -skip_pin_swap -match_cell_footprint \
-    -skip_buffer_removal
+    -skip_buffer_removal -skip_buffering -skip_gate_cloning
 }
 repair_timing -hold -hold_margin 0.1 -max_utilization 70
 set count 0
