@@ -403,7 +403,8 @@ that shows the fix. Figures are at the slow corner unless given otherwise.
      - runs/backend-9: setup -0.214 ns after the first round against
        -1.615 in backend-8, -0.393 after the second; signoff-6 slew 2
        pins at slow (57 in signoff-5), capacitance the 19 output pads
-       only. Setup still open
+       only. signoff-7 on backend-10: slew met at every pin. Setup still
+       open (finding 22)
    * - 17
      - EXTEST paths carried delay cells of the func hold repairs.
      - A hold repair puts its cells on the net in front of a branch, and
@@ -414,7 +415,8 @@ that shows the fix. Figures are at the slow corner unless given otherwise.
      - runs/backend-9: four loads moved, but the paths that fail at the
        end were not among them (the move is made once, before the func
        hold repairs that add the cells, and looks only at the first load
-       after a run); EXTEST -1.386 ns. Open
+       after a run); EXTEST -1.386 ns. runs/backend-10: -0.825 ns at
+       ``g_bsr_input[4]``, -0.720 at ``g_bsr_input[18]``. Open
    * - 18
      - Hold in shift and capture failed at the TAP's state registers
        (signoff-5, -0.225 ns at fast).
@@ -443,5 +445,43 @@ that shows the fix. Figures are at the slow corner unless given otherwise.
      - The ECO names them ``eco_drive_<stage>_N``, and the final stage
        renames any instance or net whose name starts with a digit before
        it writes a view (``flow/finish.tcl``).
-     - Not yet shown by a run: the rename took 154 names on backend-9's
-       ECO database in a trial session. Open
+     - runs/backend-10 and signoff-7: the ECO's new names needed no
+       rename (the final stage found none); structure, equiv, rtl,
+       crossings, power, ir and gatesim read the final netlist, and the
+       own ``four-state`` and ``scan-shift`` checks pass on it
+   * - 21
+     - Utilization stood 1.3 points over the core's 53% sizing (54.31%
+       in backend-9).
+     - The clock tree synthesis chose the ``buf_16`` (45 um2) for all
+       729 leaves, each clustering at most eight registers within
+       100 um; the leaf nets read at most 97 ps of slew at slow. The
+       ECO's setup repair added 0.7 points more.
+     - The ECO's first round makes a leaf a ``buf_8`` where every clock
+       pin that it drives stays within 130 ps at slow; area recovery by
+       downsizing on the extraction.
+     - runs/backend-10: 699 leaves made ``buf_8``, 15,219 um2 freed; the
+       area recovery freed 98 um2 (RSZ-0142: 500 tries in a row left
+       negative slack, with setup at -1.745 ns in the first round, where
+       the trial on backend-9's final state, at -0.415 ns, freed 9,549
+       um2), so it belongs after the setup repair; the setup repair's
+       margin of 0.11 ns took a fifth of backend-9's buffers. 53.34%
+       (own ``physical`` check PASS)
+   * - 22
+     - Runs of repair buffers, each driving the next alone, held the worst
+       setup paths (four ``buf_1`` in a row, 0.79 ns, in backend-9).
+     - The repair rebuffers on the global-route estimate; buffer removal
+       in the ECO's incremental route stops the tool:
+       ``remove_buffers`` on backend-9's ECO database ended in a
+       segmentation fault inside the global router's ``removeNet``, called
+       from ``dbNet::mergeNet`` (trial session; GRT-0013 in an earlier
+       one).
+     - Not yet in the flow. A trial on backend-9's ECO database removed
+       them by hand: each ``rebuffer`` buffer on a failing path whose
+       output net has one load gives that load to its input net, and the
+       buffer, its output net and both nets' wires are deleted; the
+       incremental global and detailed route then routed the changed nets
+       with no violation.
+     - Trial sessions on backend-9's ECO database: 45 buffers, setup at
+       slow -0.393 to -0.158 ns on the extraction, hold at fast +0.027 to
+       +0.025 ns; a second pass, 6 more, -0.104 ns. The next run takes it
+       as an ECO step. Open
