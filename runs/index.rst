@@ -224,3 +224,30 @@ constraints.
      - 
      - no marker
      - 54.31% (own check); seven checks could not read the netlist
+   * - :doc:`backend-10`
+     - ``23d1fbe``, ``c77caff``; route and ECO ``140ddab``
+     - final database and filled GDS (flow figures after the ECO)
+     - -0.103 (core_clk, slow); EXTEST -0.825
+     - -0.12 (func)
+     - +0.009 (fast)
+     - 0
+     - 0 router markers
+     - 53.34%
+   * - :doc:`signoff-7`
+     - ``140ddab``
+     - full sign-off run by ``make signoff`` on backend-10
+     - -0.103 (func, mbist); -0.825 (jtag)
+     - -0.12 (func)
+     - met (+0.009)
+     - 
+     - no marker
+     - 53.34% (own check)
+   * - :doc:`signoff-8`
+     - ``98efc5b``
+     - release run (``--release``) on backend-10: release 1.0
+     - -0.103 (func, mbist); -0.825 (jtag)
+     - -0.12 (func)
+     - met (+0.009)
+     - 
+     - no marker
+     - 53.34% (own check, signoff-7)
