@@ -14,7 +14,7 @@ TAP.
 The picture is made by `make floor-picture` from the final database of run
 backend-10.
 
-**The design is not signed off. Release 1.0 is made (tag `release-1.0`),
+**The design is not signed off. Release 1.0 is commit `d8ce858` (tag `release-1.0`),
 without a sign-off:** the only misses left are setup at slow, which six
 attempts have missed, EXTEST, which four have missed, and the output
 pads' capacitance, a limit of the kit, as the specification allows. The
