@@ -42,10 +42,11 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb $(STAMPS)/cts.sha256
 # route and the ECO then share one session, so that the ECO reroutes only the
 # nets that it changes: every mode timed on the route, then in each round
 # sizing and driver buffers on the extraction (in the first, clock leaf
-# buffers made buf_8 where their slew allows, and area recovery), slew, capacitance, setup and
-# hold in func on the calibrated estimate, antenna rounds, every mode timed,
-# and delay cells for any data or scan input that the func round left near
-# its hold check in shift or capture.
+# buffers made buf_8 where their slew allows), slew, capacitance, setup and
+# hold in func on the calibrated estimate (in the second, area recovery after
+# the setup repair), antenna rounds, every mode timed, the chains of repair
+# buffers counted, and delay cells for any data or scan input that the func
+# round left near its hold check in shift or capture.
 route: $(FLOW_OUT)/5_3_route.odb
 eco: $(FLOW_OUT)/5_4_eco.odb
 
@@ -118,3 +119,14 @@ floor-picture:
 	  openroad -exit -no_splash -no_init -threads 1 flow/floor_picture.tcl > $(FLOW_OUT)/logs/floor_picture.log 2>&1
 	klayout -zz -r flow/floor_picture.py -rd boxes=$(FLOW_OUT)/reports/floor_boxes.txt \
 	  -rd picture=$(FLOW_OUT)/reports/floor.png
+
+# The placed cells coloured by unit (runs/*-units.png), for judging a
+# floorplan at placement.
+.PHONY: unit-picture
+UNIT_DB ?= $(FLOW_OUT)/3_place.odb
+
+unit-picture:
+	FLOOR_DB=$(UNIT_DB) FLOOR_BOXES=$(FLOW_OUT)/reports/unit_boxes.txt FLOOR_UNITS=1 \
+	  openroad -exit -no_splash -no_init -threads 1 flow/floor_picture.tcl > $(FLOW_OUT)/logs/unit_picture.log 2>&1
+	klayout -zz -r flow/floor_picture.py -rd boxes=$(FLOW_OUT)/reports/unit_boxes.txt -rd units=1 \
+	  -rd picture=$(FLOW_OUT)/reports/units.png

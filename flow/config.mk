@@ -72,8 +72,10 @@ export BANK_COLUMN_X   = 225
 export BANK_FLANK      = 25
 export BANK_GAP        = 10
 export MACRO_HALO      = 10
-export CHANNEL_HEIGHT  = 200
-export CORRIDOR_HEIGHT = 140
+export CHANNEL_HEIGHT  = 250
+export CORRIDOR_HEIGHT = 200
+# The update engine's region runs on this far into the east strip.
+export UPDATE_EAST_WIDTH = 200
 export BANK_ORDER      = T0 C0 H0 H1 C1 T1 corridor T2 C2 H2
 export BANK_ORIENT_ABOVE_CHANNEL = R0
 export BANK_ORIENT_BELOW_CHANNEL = MX

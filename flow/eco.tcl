@@ -369,14 +369,49 @@ proc downsize_clock_leaves {stage} {
     setup WNS [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 }
 
+# REPAIR BUFFER CHAINS
+# A run of buffers that the repairs inserted, each driving the next alone,
+# adds a stage delay for every cell (design review, chains of repair
+# buffers). They are counted at the end of each round: a cell counts when
+# its driver is another such buffer and it drives one load.
+proc count_repair_chains {stage} {
+  set block [ord::get_db_block]
+  set pattern {^(rebuffer|split|place|wire|fanout|load_slew|max_cap|max_length|buffer|clone)[0-9]}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp $pattern [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+      continue
+    }
+    set driver [$input getFirstOutput]
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver ne "NULL" && $loads == 1 && [regexp $pattern [[$driver getInst] getName]]
+        && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  utl::info FLW 92 "$stage: $count repair buffers in chains, each driven by another and driving one load"
+}
+
 # AREA RECOVERY
 # The route stood at 53.6% utilization in run backend-9 and its ECO added
 # 0.7 points (mostly setup buffers), 1.3 over the core's 53% sizing. Cells
 # with setup slack to spare are sized down within their footprint on the
 # extraction, keeping 0.3 ns of setup and 0.05 ns of hold: on backend-8's
 # final database this resized 1,557 cells and freed 0.6% of the design
-# area, with the worst slack unchanged (trial session). It runs in the first
-# round, so that the second round's timing of every mode sees it.
+# area, with the worst slack unchanged (trial session). It runs in the
+# second round after the setup repair and ahead of the hold repair: in the
+# first round of run backend-10 it met 23 failing endpoints and stopped at
+# once (RSZ-0142, 98 um2).
 proc recover_area {stage} {
   set before [rsz::design_area]
   repair_timing -recover_power 100 -setup_margin 0.3 -hold_margin 0.05 -match_cell_footprint
@@ -443,7 +478,6 @@ remove_fillers
 bypass_delay_chains $reports/5_3_route_jtag_slow_setup_paths.txt
 downsize_clock_leaves 5_4_eco
 resize_on_extraction 5_4_eco
-recover_area 5_4_eco
 set drivers [find_slow_drivers 5_4_eco]
 repair_wires 5_4_eco
 buffer_drivers 5_4_eco $drivers
@@ -457,6 +491,7 @@ antenna_rounds 5_4_eco
 extract_aside $out/5_4_eco
 report_stage 5_4_eco
 time_modes 5_4_eco $out/5_4_eco
+count_repair_chains 5_4_eco
 
 # SECOND ROUND
 # Flop data and scan inputs that the func round left within 0.05 ns of their
@@ -561,6 +596,7 @@ if {$setup < 0.0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70 -skip_pin_swap -match_cell_footprint \
     -skip_buffer_removal -skip_buffering -skip_gate_cloning
 }
+recover_area 5_5_eco
 repair_timing -hold -hold_margin 0.1 -max_utilization 70
 set count 0
 dict for {pin cells} $delays {
@@ -592,3 +628,4 @@ antenna_rounds 5_5_eco
 extract_aside $out/5_4_eco
 report_stage 5_5_eco
 time_modes 5_5_eco $out/5_4_eco
+count_repair_chains 5_5_eco

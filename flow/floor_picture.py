@@ -14,7 +14,7 @@ DIE, CORE, PAD_RING, PAD, MACRO, LABEL, KEY, SCALE, DENSITY = 1, 2, 3, 4, 20, 21
 
 # BOX LIST
 die = core = None
-pads, pad_spacers, bonds, macros, cells = [], [], [], [], []
+pads, pad_spacers, bonds, macros, cells, owners = [], [], [], [], [], []
 with open(boxes) as source:
     for line in source:
         fields = line.split()
@@ -35,6 +35,7 @@ with open(boxes) as source:
             macros.append((coordinates, name))
         elif kind == "cell":
             cells.append(coordinates)
+            owners.append(name)
 if die is None or not pads or not cells:
     raise RuntimeError("%s: no die, pads or cells" % boxes)
 
@@ -90,6 +91,32 @@ for box in pad_spacers:
 for box in pads + bonds:
     add_box(PAD, box)
 
+# UNIT COLOURS
+# With units=1 every cell is drawn in the colour of its unit instead of the
+# density shades.
+UNIT_GROUPS = [
+    ("lane 0", ["lane0"], "#1f77b4"),
+    ("lane 1", ["lane1"], "#17becf"),
+    ("lane 2", ["lane2"], "#2ca02c"),
+    ("update, adder tree", ["tap_update", "fir_sum"], "#d62728"),
+    ("receive", ["rx_front"], "#9467bd"),
+    ("transmit", ["tx_stage"], "#8c564b"),
+    ("estimator, delay line", ["delay_estimator", "delay_line"], "#bcbd22"),
+    ("other", [], "#7f7f7f"),
+]
+by_units = globals().get("units", "0") == "1"
+UNIT = 40
+if by_units:
+    group_of = {}
+    for index, (label, members, colour) in enumerate(UNIT_GROUPS):
+        for member in members:
+            group_of[member] = index
+    unit_regions = [pya.Region() for _ in UNIT_GROUPS]
+    for box, owner in zip(cells, owners):
+        unit_regions[group_of.get(owner, len(UNIT_GROUPS) - 1)].insert(pya.DBox(*box).to_itype(layout.dbu))
+    for index, region in enumerate(unit_regions):
+        top.shapes(layer(UNIT + index)).insert(region.merged())
+
 levels = [pya.Region() for _ in SHADES]
 for row in range(rows):
     for column in range(columns):
@@ -100,8 +127,9 @@ for row in range(rows):
         x = die[0] + column * BIN
         y = die[1] + row * BIN
         levels[level].insert(pya.DBox(x, y, x + BIN, y + BIN).to_itype(layout.dbu))
-for index, region in enumerate(levels):
-    top.shapes(layer(DENSITY + index)).insert(region.merged())
+if not by_units:
+    for index, region in enumerate(levels):
+        top.shapes(layer(DENSITY + index)).insert(region.merged())
 
 
 # Labels come from the hierarchy (u_core.g_lane[0].u_lane.u_tap_bank...u_macro is "tap bank 0").
@@ -132,10 +160,17 @@ def key(number, x, text):
 
 key(PAD, die[0], "pads")
 key(MACRO, die[0] + 300, "macros")
-ramp = die[0] + 680
-for index in range(len(SHADES)):
-    add_box(DENSITY + index, [ramp + index * key_size, key_y - key_size / 2, ramp + (index + 1) * key_size, key_y + key_size / 2])
-add_text(KEY, "cell density", ramp + len(SHADES) * key_size + 20, key_y, text_size)
+if by_units:
+    for index, (label, members, colour) in enumerate(UNIT_GROUPS):
+        x = die[0] + (index % 4) * 560
+        y = key_y - 90 - (index // 4) * 80
+        add_box(UNIT + index, [x, y - key_size / 2, x + key_size, y + key_size / 2])
+        add_text(KEY, label, x + key_size + 15, y, text_size * 0.8)
+else:
+    ramp = die[0] + 680
+    for index in range(len(SHADES)):
+        add_box(DENSITY + index, [ramp + index * key_size, key_y - key_size / 2, ramp + (index + 1) * key_size, key_y + key_size / 2])
+    add_text(KEY, "cell density", ramp + len(SHADES) * key_size + 20, key_y, text_size)
 
 scale = 500.0
 add_box(SCALE, [die[2] - scale, key_y - 6, die[2], key_y + 6])
@@ -168,6 +203,9 @@ def show(number, fill, frame=None, width=1):
 # Later layers are drawn over earlier ones.
 for index in range(len(SHADES)):
     show(DENSITY + index, SHADES[index])
+if by_units:
+    for index, (label, members, colour) in enumerate(UNIT_GROUPS):
+        show(UNIT + index, colour)
 show(CORE, "#9a9a9a")
 show(PAD_RING, "#dcefe3")
 show(PAD, PAD_COLOUR, "#1c5a38")
@@ -182,4 +220,5 @@ show(KEY, "#000000", width=0)
 view.max_hier()
 margin = 40.0
 view.save_image_with_options(picture, 700, 780, 0, 2, 0,
-                             pya.DBox(die[0] - margin, key_y - 150.0, die[2] + margin, die[3] + margin), False)
+                             pya.DBox(die[0] - margin, key_y - (280.0 if by_units else 150.0), die[2] + margin,
+                                      die[3] + margin), False)

@@ -9,6 +9,13 @@ if {$block eq "NULL" || $block eq ""} {
 }
 set micron [expr {double([$block getDefUnits])}]
 
+# With FLOOR_UNITS set, each cell carries the unit that it belongs to.
+set labels {}
+if {[info exists ::env(FLOOR_UNITS)]} {
+  source flow/units.tcl
+  set labels [unit_labels $block 16]
+}
+
 proc box_line {kind box {name -}} {
   global micron
   format "%s %.3f %.3f %.3f %.3f %s" $kind \
@@ -45,7 +52,8 @@ foreach inst [$block getInsts] {
   }
   dict incr counts $kind
   if {$kind eq "cell"} {
-    puts $out [box_line cell [$inst getBBox]]
+    set owner [expr {[dict exists $labels [$inst getName]] ? [dict get $labels [$inst getName]] : "-"}]
+    puts $out [box_line cell [$inst getBBox] $owner]
   } else {
     puts $out [box_line $kind [$inst getBBox] [string map {\\ ""} [$inst getName]]]
   }

@@ -275,6 +275,63 @@ foreach {upper lower} $back_to_back {
 
 block_placement $line_x [expr {$line_y - $halo}] [expr {$line_x + $line_width}] $line_y
 
+# UNIT REGIONS
+# The placer counts a bank as 64 um of wire, but below TopMetal1 the router
+# can't cross it and goes round the end of the column. Each lane therefore
+# stays in its channel, which runs on into the west strip across the flank,
+# and the update engine and the adder tree's last stage stay in the
+# corridor, where a bus from any lane crosses the backs of T1 and T2 and is
+# a register at each end. The corridor runs on east to the output stage, and
+# its west end holds the receive front end beside the ADC pads. An update
+# engine in the east strip, fed along the channels, crossed no bank, but
+# the timing-driven placer stopped there in its design repair (RSZ-2008,
+# three trials), and placed without timing it read -13.5 ns at the global
+# route. The global placer keeps each unit in its region, and the regions
+# are gone before the cells are legalized, so later repair and clock
+# buffers go where they are needed.
+proc add_region {name boxes} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [expr {round($x1 * $unit)}] [expr {round($y1 * $unit)}] \
+      [expr {round($x2 * $unit)}] [expr {round($y2 * $unit)}]
+  }
+}
+
+proc bank_edge {inst side} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [expr {($side eq "low" ? [$box yMin] : [$box yMax]) / double($unit)}]
+}
+
+set west_end [expr {$column_x - $flank}]
+set east_start [expr {$column_end + $flank}]
+set core_east [expr {$core_x + $core_width}]
+set transmit_x [expr {$east_start + $::env(UPDATE_EAST_WIDTH)}]
+set lane 0
+for {set index 0} {$index < [llength $order]} {incr index} {
+  set item [lindex $order $index]
+  if {![string match C* $item] && $item ne "corridor"} {
+    continue
+  }
+  set upper [dict get $banks [lindex $order [expr {$index - 1}]]]
+  set lower [dict get $banks [lindex $order [expr {$index + 1}]]]
+  if {$item eq "corridor"} {
+    set high [bank_edge $upper low]
+    set low [bank_edge $lower high]
+    add_region receive [list [list $core_x $low $west_end $high]]
+    add_region update [list [list $column_x $low $transmit_x $high]]
+    add_region transmit [list [list $transmit_x $low $core_east $high]]
+  } else {
+    set high [expr {[bank_edge $upper low] - $halo}]
+    set low [expr {[bank_edge $lower high] + $halo}]
+    add_region lane$lane [list [list $core_x $low $west_end $high] [list $column_x $low $column_end $high]]
+    incr lane
+  }
+}
+
 cut_rows
 check_macros
 

@@ -16,26 +16,128 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# UNIT REGIONS
+# Each unit that the floorplan gives a region is a group there while the
+# global placer runs. The placer counts the area of every placement blockage
+# in the core against each group's region, so the blockages are lifted for
+# that run and set again before the cells are legalized.
+source flow/units.tcl
+set block [ord::get_db_block]
+set labels [unit_labels $block 16]
+set unit_regions {lane0 lane0 lane1 lane1 lane2 lane2 tap_update update fir_sum update rx_front receive tx_stage transmit}
+set groups {}
+foreach region [$block getRegions] {
+  set group [odb::dbGroup_create $region [$region getName]]
+  $group setType POWER_DOMAIN
+  [odb::dbPowerDomain_create $block [$region getName]] setGroup $group
+  dict set groups [$region getName] $group
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $labels $name] && [dict exists $unit_regions [dict get $labels $name]]} {
+    [dict get $groups [dict get $unit_regions [dict get $labels $name]]] addInst $inst
+  }
+}
+dict for {name group} $groups {
+  set area 0
+  foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set room 0
+  foreach box [[$group getRegion] getBoundaries] {
+    set room [expr {$room + [$box getDX] * double([$box getDY])}]
+  }
+  utl::info FLW 91 [format "region %-8s %5d cells %8.0f um2, %4.1f%% of its area" $name \
+    [llength [$group getInsts]] [expr {$area / 1e6}] [expr {100.0 * $area / $room}]]
+}
+set blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+}
+
 # GLOBAL PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
 
-# BOUNDARY CELLS BESIDE THEIR PADS
+foreach box $blockages {
+  odb::dbBlockage_create $block {*}$box
+}
+
+# The timing-driven passes keep the buffers of their design repair, which
+# belong to no group, so the placer pushed those of a region's nets out of
+# it, often across a bank: in a trial, the placement repair's buffers of a
+# lane 2 multiplier stood south of H2 and its path read -6.9 ns at the
+# global route. Each such buffer takes the unit of its neighbours and moves
+# to the nearest point of that unit's region. Kept out of the timing-driven
+# passes instead, the buffers came from the repair after placement as
+# chains of buf_1, and the design read -3.4 ns after the clock trees.
+set strays 0
+set labels [unit_labels $block 16]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getGroup] ne "NULL" || ![dict exists $labels $name]
+      || ![dict exists $unit_regions [dict get $labels $name]]} {
+    continue
+  }
+  set region [[dict get $groups [dict get $unit_regions [dict get $labels $name]]] getRegion]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  foreach boundary [$region getBoundaries] {
+    set near_x [expr {min(max($x, [$boundary xMin]), [$boundary xMax])}]
+    set near_y [expr {min(max($y, [$boundary yMin]), [$boundary yMax])}]
+    set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $near_x $near_y]
+    }
+  }
+  if {[lindex $best 0] > 0} {
+    $inst setLocation [expr {[lindex $best 1] - [$box getDX] / 2}] [expr {[lindex $best 2] - [$box getDY] / 2}]
+    incr strays
+  }
+}
+utl::info FLW 93 "$strays cells of the regions' units moved into their region"
+
+# The regions guide the global placer only. Kept as fences, they would hold
+# the pad clusters below out of the channels' west ends, and later repair
+# and clock buffers out of every region.
+foreach domain [$block getPowerDomains] {
+  odb::dbPowerDomain_destroy $domain
+}
+dict for {name group} $groups {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# BOUNDARY CELLS AND PAD REGISTERS BESIDE THEIR PADS
 # The chain and the TAP's controls pulled the boundary cells towards the TAP,
 # and SAMPLE's capture of adc_data then took 2.1 to 4.1 ns more than its
 # bound on the routed database (runs/signoff-1). Each pad's boundary flops,
-# and the gates between them and the pad, are moved to the core edge in front
-# of the pad. Nets of more than five loads, such as the TAP's controls, are
-# not followed, so nothing beyond the cell is pulled along. The TAP's own
+# the register that takes or drives its pin, and the gates between them and
+# the pad are moved to the core edge in front of the pad. A pad register is
+# one whose data input or output is at most two gates from the pad, so a
+# clock gate or a reset behind scan_en or spi_cs_n stays. Nets of more than
+# five loads, such as the TAP's controls, are not followed, so nothing beyond
+# the cell is pulled along. The pad's own net and the one behind its first
+# gate may have eleven, since the pin's inverter feeds the boundary cell, the
+# pad register and the scan logic. A register that two pads share, such as
+# the word clock's divider, stays where the placer put it. The TAP's own
 # pins have no boundary cell and are left out, since TDI would otherwise pull
-# the last cell of the register away from its pad. The legalizer
-# gives every moved cell a site in the next stage.
+# the last cell of the register away from its pad. The legalizer gives every
+# moved cell a site below.
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set inset [expr {15 * $unit}]
 
-proc boundary_cluster {pad} {
+proc boundary_cluster {pad shared} {
   set found {}
+  set registers {}
   set frontier {}
   foreach iterm [$pad getITerms] {
     set net [$iterm getNet]
@@ -47,7 +149,8 @@ proc boundary_cluster {pad} {
   while {[llength $frontier]} {
     set frontier [lassign $frontier item]
     lassign $item net depth
-    if {[dict exists $seen [$net getName]] || [llength [$net getITerms]] > 6} {
+    set most [expr {$depth <= 1 ? 12 : 6}]
+    if {[dict exists $seen [$net getName]] || [llength [$net getITerms]] > $most} {
       continue
     }
     dict set seen [$net getName] 1
@@ -59,7 +162,12 @@ proc boundary_cluster {pad} {
       }
       if {[string match g_bsr_* [$inst getName]]} {
         dict set found [$inst getName] $inst
-      } elseif {![$master isSequential] && $depth < 4} {
+      } elseif {[$master isSequential]} {
+        if {$depth <= 2 && [[$iterm getMTerm] getName] in {D Q} && ![dict exists $shared [$inst getName]]} {
+          dict set found [$inst getName] $inst
+          dict set registers [$inst getName] $inst
+        }
+      } elseif {$depth < 4} {
         dict set found [$inst getName] $inst
         foreach other [$inst getITerms] {
           set next [$other getNet]
@@ -71,15 +179,16 @@ proc boundary_cluster {pad} {
     }
   }
 
-  # Combinational cells count only where they lead to a boundary flop.
+  # Combinational cells count only where they lead to a boundary flop or to
+  # the pad register.
   set cluster {}
   dict for {name inst} $found {
-    if {[string match g_bsr_* $name]} {
+    if {[string match g_bsr_* $name] || [dict exists $registers $name]} {
       lappend cluster $inst
     }
   }
   if {[llength $cluster] == 0} {
-    return {}
+    return [list {} {}]
   }
   set kept [dict create]
   foreach inst $cluster {
@@ -108,15 +217,31 @@ proc boundary_cluster {pad} {
       }
     }
   }
-  return [lsort -unique $cluster]
+  return [list [lsort -unique $cluster] [dict keys $registers]]
+}
+
+set pads {}
+foreach pad [$block getInsts] {
+  if {[[$pad getMaster] isPad] && ![string match u_pad_jtag_* [$pad getName]]} {
+    lappend pads $pad
+  }
+}
+set claims {}
+foreach pad $pads {
+  foreach name [lindex [boundary_cluster $pad {}] 1] {
+    dict incr claims $name
+  }
+}
+set shared {}
+dict for {name count} $claims {
+  if {$count > 1} {
+    dict set shared $name 1
+  }
 }
 
 set moved 0
-foreach pad [$block getInsts] {
-  if {![[$pad getMaster] isPad] || [string match u_pad_jtag_* [$pad getName]]} {
-    continue
-  }
-  set cluster [boundary_cluster $pad]
+foreach pad $pads {
+  lassign [boundary_cluster $pad $shared] cluster registers
   if {[llength $cluster] == 0} {
     continue
   }
@@ -136,7 +261,7 @@ foreach pad [$block getInsts] {
     $inst setLocation $x $y
     incr moved
   }
-  puts "boundary cells: [$pad getName] [llength $cluster] cells to ([expr {$x / $unit}], [expr {$y / $unit}])"
+  puts "boundary cells: [$pad getName] [llength $cluster] cells with registers {$registers} to ([expr {$x / $unit}], [expr {$y / $unit}])"
 }
 utl::info FLW 40 "$moved boundary cells and gates moved beside their pads"
 

@@ -14,8 +14,12 @@ set target_column_x 225.0
 set target_flank 25.0
 set target_halo 10.0
 set target_gap 10.0
-set target_corridor 140.0
-set target_channel 200.0
+# Channels and corridor are 50 and 60 um higher than the first plan's, since
+# a lane at three lanes has about 110,000 um2 of cells and the update engine
+# with the adder tree about 98,000, and each now stays on its own side of
+# every bank.
+set target_corridor 200.0
+set target_channel 250.0
 set target_order {T0 H0 H1 T1 T2 H2}
 set target_orient {T0 R0 H0 MX H1 R0 T1 MX T2 R0 H2 MX}
 set target_channels {T0 H0 H1 T1 T2 H2}
@@ -311,6 +315,45 @@ foreach net [$block getNets] {
     if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
       fail "net [$net getName] is routed above $target_top_layer"
       break
+    }
+  }
+}
+
+# UNITS ON ONE SIDE OF EVERY BANK
+# Under the column, each lane stands in its channel's band and the update
+# engine and the adder tree in the corridor's, between the banks above and
+# below. The placer's repair buffers are left out, since those on the nets
+# between units stand along the route, and up to one cell in fifty may
+# stand outside, where two units' gates meet.
+set unit_tolerance 0.02
+set repair_buffers {^(place|fanout|wire|split|rebuffer|max_cap|max_length|load_slew)[0-9]}
+if {[info exists column_x]} {
+  source flow/units.tcl
+  proc band {upper lower} {
+    return [list [lindex [box_um [dict get $::banks $lower]] 3] [lindex [box_um [dict get $::banks $upper]] 1]]
+  }
+  set bands [dict create lane0 [band T0 H0] lane1 [band H1 T1] lane2 [band T2 H2] \
+    tap_update [band T1 T2] fir_sum [band T1 T2]]
+  set totals {}
+  set outside {}
+  dict for {name owner} [unit_labels $block 16] {
+    if {![dict exists $bands $owner] || [regexp $repair_buffers $name]} {
+      continue
+    }
+    lassign [dict get $bands $owner] low high
+    set box [[$block findInst $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+    dict incr totals $owner
+    if {$x > $column_x && $x < $column_end && ($y < $low || $y > $high)} {
+      dict incr outside $owner
+    }
+  }
+  dict for {owner total} $totals {
+    set count [expr {[dict exists $outside $owner] ? [dict get $outside $owner] : 0}]
+    puts [format "unit %-10s %5d cells, %4d under the column outside its band" $owner $total $count]
+    if {$count > $unit_tolerance * $total} {
+      fail "$count of $total cells of $owner stand outside its band between the banks"
     }
   }
 }
