@@ -315,7 +315,9 @@ proc order_band {units} {
   }
 
   # Two falling-edge flops in a row cost a shift cycle that a lone one does
-  # not, so a nearby rising flop of the same domain is moved in between. It
+  # not, so a nearby rising flop of the same domain is moved in between,
+  # unless it leads a synchroniser (u_tap.u_ack_sync lost its leader so in a
+  # trial of the unit floorplan). It
   # must lie within a column's width, or the chain steps back west: with the
   # boundary cells beside their pads, one was taken from 85 um east
   # (runs/backend-5). Without such a flop the cycle is spent.
@@ -336,6 +338,7 @@ proc order_band {units} {
       if {$falling_of($candidate) || $domain_of($candidate) ne $domain_of($name)
           || abs($x($candidate) - $x($name)) > $::column_width
           || [info exists second_stage($candidate)] || [info exists paired($candidate)]
+          || [info exists second_stage([lindex $order [expr {$look + 1}]])]
           || ($falling_of([lindex $order [expr {$look - 1}]]) && $falling_of([lindex $order [expr {$look + 1}]]))} {
         continue
       }
