@@ -69,37 +69,56 @@ foreach box $blockages {
 # belong to no group, so the placer pushed those of a region's nets out of
 # it, often across a bank: in a trial, the placement repair's buffers of a
 # lane 2 multiplier stood south of H2 and its path read -6.9 ns at the
-# global route. Each such buffer takes the unit of its neighbours and moves
-# to the nearest point of that unit's region. Kept out of the timing-driven
+# global route. A cell outside every group whose neighbours all belong to
+# one group moves to the nearest point of that group's region; one that
+# serves several stays where the placer put it. Kept out of the timing-driven
 # passes instead, the buffers came from the repair after placement as
 # chains of buf_1, and the design read -3.4 ns after the clock trees.
 set strays 0
-set labels [unit_labels $block 16]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getGroup] ne "NULL" || ![dict exists $labels $name]
-      || ![dict exists $unit_regions [dict get $labels $name]]} {
-    continue
-  }
-  set region [[dict get $groups [dict get $unit_regions [dict get $labels $name]]] getRegion]
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best {}
-  foreach boundary [$region getBoundaries] {
-    set near_x [expr {min(max($x, [$boundary xMin]), [$boundary xMax])}]
-    set near_y [expr {min(max($y, [$boundary yMin]), [$boundary yMax])}]
-    set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
-    if {$best eq {} || $distance < [lindex $best 0]} {
-      set best [list $distance $near_x $near_y]
+foreach pass {1 2 3} {
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
     }
-  }
-  if {[lindex $best 0] > 0} {
-    $inst setLocation [expr {[lindex $best 1] - [$box getDX] / 2}] [expr {[lindex $best 2] - [$box getDY] / 2}]
-    incr strays
+    set owners {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set group [[$other getInst] getGroup]
+        if {[$other getInst] ne $inst} {
+          lappend owners [expr {$group eq "NULL" ? "" : [$group getName]}]
+        }
+      }
+    }
+    set owners [lsort -unique $owners]
+    if {[llength $owners] != 1 || [lindex $owners 0] eq ""} {
+      continue
+    }
+    set group [dict get $groups [lindex $owners 0]]
+    set region [$group getRegion]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    foreach boundary [$region getBoundaries] {
+      set near_x [expr {min(max($x, [$boundary xMin]), [$boundary xMax])}]
+      set near_y [expr {min(max($y, [$boundary yMin]), [$boundary yMax])}]
+      set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $near_x $near_y]
+      }
+    }
+    if {[lindex $best 0] > 0} {
+      $inst setLocation [expr {[lindex $best 1] - [$box getDX] / 2}] [expr {[lindex $best 2] - [$box getDY] / 2}]
+      incr strays
+    }
+    $group addInst $inst
   }
 }
-utl::info FLW 93 "$strays cells of the regions' units moved into their region"
+utl::info FLW 93 "$strays cells outside the groups moved into the region of their neighbours"
 
 # The regions guide the global placer only. Kept as fences, they would hold
 # the pad clusters below out of the channels' west ends, and later repair

@@ -3,7 +3,10 @@
 # their unit. Every other cell takes the unit that most of its neighbours on
 # nets of at most max_pins pins have, round after round from the named
 # registers outwards, so a gate lands in the unit whose registers it serves.
-# Wider nets (clocks, resets, enables) carry no vote.
+# Wider nets (clocks, resets, enables) carry no vote. A gate that serves
+# several units, none with two thirds of its votes, is shared: the memory
+# test's compare logic, whose registers synthesis merged across the
+# collars, is placed between the lanes rather than in one of them.
 
 # unit_of_name: the unit that an instance name belongs to, or "" for none.
 # The adder tree's half sums belong to the lanes where they meet, lanes 0
@@ -91,11 +94,16 @@ proc unit_labels {block max_pins} {
     dict for {name tally} $votes {
       set pick ""
       set most 0
+      set total 0
       foreach unit [lsort [dict keys $tally]] {
+        incr total [dict get $tally $unit]
         if {[dict get $tally $unit] > $most} {
           set pick $unit
           set most [dict get $tally $unit]
         }
+      }
+      if {[dict size $tally] > 1 && 3 * $most < 2 * $total} {
+        set pick shared
       }
       dict set label $name $pick
     }
