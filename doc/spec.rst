@@ -883,14 +883,27 @@ the 1,520 um beside the core.
   that face a channel put their pins on it (R0 above the channel, MX
   below). H0 and H1 meet back to back, 10 um apart under a placement
   blockage.
-* Six banks take 386 um, the back-to-back gap 10 um, the corridor 140 um
-  and three channels of 200 um, 1,136 um in all, which leaves about 380 um
-  below H2. With a 10 um halo at each pin edge a channel has 180 um of rows
-  (141,000 um2) for a lane of about 80,000 um2 with its scan flops, 57% full.
+* Six banks take 386 um, the back-to-back gap 10 um, the corridor 200 um
+  and three channels of 250 um, 1,346 um in all, which leaves about 200 um
+  below H2. With a 10 um halo at each pin edge a channel has 230 um of rows,
+  180,000 um2 under the column and 46,000 um2 more in the west strip, for a
+  lane of about 110,000 um2 after synthesis, so about 50% full. The first
+  plan's channels of 200 um and corridor of 140 um were sized for a lane of
+  80,000 um2.
+* Each unit stands on one side of every bank, since the router can't cross
+  a bank below TopMetal1. Regions hold each lane in its channel, the update
+  engine and the adder tree's last stage in the corridor, the receive front
+  end in the west strip beside the ADC pads and the output stage in the
+  east strip where the corridor meets it, while the cells are globally
+  placed. The half sum of lanes 0 and 1 is formed in lane 1's channel and
+  that of lane 2 in its own. The buses between the lanes and the update
+  engine are registered at both ends.
 * The corridor runs the full width of the core, between lanes 1 and 2 near
   mid height. It carries the subtractor path from the ADC registers on the
   west edge through the adder tree and the update engine at the centre of
   the column to the output stage and the DAC registers on the east edge.
+* Boundary cells, the input and output pad registers and the gates between
+  them and the pad stand at the core edge in front of their pad.
 * A 25 um flank on each side of the column stays free of cells for routes
   along it.
 * The west strip, 200 um wide, holds the receive front end, the SPI target

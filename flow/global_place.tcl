@@ -69,9 +69,10 @@ foreach box $blockages {
 # belong to no group, so the placer pushed those of a region's nets out of
 # it, often across a bank: in a trial, the placement repair's buffers of a
 # lane 2 multiplier stood south of H2 and its path read -6.9 ns at the
-# global route. A cell outside every group whose neighbours all belong to
-# one group moves to the nearest point of that group's region; one that
-# serves several stays where the placer put it. Kept out of the timing-driven
+# global route. A cell outside every group whose grouped neighbours all
+# belong to one group moves to the nearest point of that group's region,
+# and joins the group, so a run of such buffers follows in the next pass;
+# one that serves several groups stays where the placer put it. Kept out of the timing-driven
 # passes instead, the buffers came from the repair after placement as
 # chains of buf_1, and the design read -3.4 ns after the clock trees.
 set strays 0
@@ -88,13 +89,13 @@ foreach pass {1 2 3} {
       }
       foreach other [$net getITerms] {
         set group [[$other getInst] getGroup]
-        if {[$other getInst] ne $inst} {
-          lappend owners [expr {$group eq "NULL" ? "" : [$group getName]}]
+        if {[$other getInst] ne $inst && $group ne "NULL"} {
+          lappend owners [$group getName]
         }
       }
     }
     set owners [lsort -unique $owners]
-    if {[llength $owners] != 1 || [lindex $owners 0] eq ""} {
+    if {[llength $owners] != 1} {
       continue
     }
     set group [dict get $groups [lindex $owners 0]]
