@@ -69,16 +69,17 @@ foreach box $blockages {
 # belong to no group, so the placer pushed those of a region's nets out of
 # it, often across a bank: in a trial, the placement repair's buffers of a
 # lane 2 multiplier stood south of H2 and its path read -6.9 ns at the
-# global route. A cell outside every group whose grouped neighbours all
-# belong to one group moves to the nearest point of that group's region,
-# and joins the group, so a run of such buffers follows in the next pass;
-# one that serves several groups stays where the placer put it. Kept out of the timing-driven
+# global route. A buffer that the placer added, whose grouped neighbours
+# all belong to one group, moves to the nearest point of that group's
+# region and joins the group, so a run of such buffers follows in the next
+# pass; one that serves several groups stays where the placer put it. Kept out of the timing-driven
 # passes instead, the buffers came from the repair after placement as
 # chains of buf_1, and the design read -3.4 ns after the clock trees.
 set strays 0
 foreach pass {1 2 3} {
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+    if {[$inst getGroup] ne "NULL" || [dict exists $labels [$inst getName]]
+        || [[$inst getMaster] getType] ne "CORE"} {
       continue
     }
     set owners {}
@@ -119,7 +120,7 @@ foreach pass {1 2 3} {
     $group addInst $inst
   }
 }
-utl::info FLW 93 "$strays cells outside the groups moved into the region of their neighbours"
+utl::info FLW 93 "$strays buffers of the placer moved into the region of their neighbours"
 
 # The regions guide the global placer only. Kept as fences, they would hold
 # the pad clusters below out of the channels' west ends, and later repair
