@@ -251,3 +251,12 @@ constraints.
      - 
      - no marker
      - 53.34% (own check, signoff-7)
+   * - :doc:`floorplan-1`
+     - ``3e4c6bc`` to ``7bbf865`` (trials D to F; A to C uncommitted)
+     - global route before repair, six floorplans
+     - -2.857 (F; release 1.0 -7.476)
+     - -385.1 (F)
+     - -1.190 (F, before repair)
+     - 0
+     - not run
+     - 596 detoured nets (F; release 1.0 1,247), 49.9% at placement
