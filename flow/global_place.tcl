@@ -158,6 +158,7 @@ set inset [expr {15 * $unit}]
 
 proc boundary_cluster {pad shared} {
   set found {}
+  set reached {}
   set registers {}
   set frontier {}
   foreach iterm [$pad getITerms] {
@@ -181,6 +182,7 @@ proc boundary_cluster {pad shared} {
       if {[$master isPad] || [$master isBlock] || [dict exists $found [$inst getName]]} {
         continue
       }
+      dict set reached [$inst getName] $depth
       if {[string match g_bsr_* [$inst getName]]} {
         dict set found [$inst getName] $inst
       } elseif {[$master isSequential]} {
@@ -238,7 +240,11 @@ proc boundary_cluster {pad shared} {
       }
     }
   }
-  return [list [lsort -unique $cluster] [dict keys $registers]]
+  set depths {}
+  foreach inst [lsort -unique $cluster] {
+    dict set depths [$inst getName] [dict get $reached [$inst getName]]
+  }
+  return [list [lsort -unique $cluster] [dict keys $registers] $depths]
 }
 
 set pads {}
@@ -260,10 +266,51 @@ dict for {name count} $claims {
   }
 }
 
-set moved 0
+# A boundary cell goes with the pad whose pin net carries its name, and any
+# other cell that two pads' clusters take with the pad that reaches it
+# through fewer gates: in run backend-11 the boundary cell of adc_data[2]
+# also lay within the test_mode pad's cluster, which gates every input
+# cell's capture, was moved last and took it to the south edge.
+set owner {}
+set clusters {}
+set pad_of_cell {}
+set cell_pattern {^(g_bsr_(input|output)\\\[[0-9]+\\\])\.}
 foreach pad $pads {
-  lassign [boundary_cluster $pad $shared] cluster registers
-  if {[llength $cluster] == 0} {
+  lassign [boundary_cluster $pad $shared] cluster registers depths
+  dict set clusters [$pad getName] [list $pad $cluster $registers]
+  dict for {name depth} $depths {
+    if {![dict exists $owner $name] || [lindex [dict get $owner $name] 0] > $depth} {
+      dict set owner $name [list $depth [$pad getName]]
+    }
+  }
+  foreach iterm [$pad getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [regexp $cell_pattern [$net getName] -> cell]} {
+      dict set pad_of_cell $cell [$pad getName]
+    }
+  }
+}
+dict for {name entry} $owner {
+  if {[regexp $cell_pattern $name -> cell] && [dict exists $pad_of_cell $cell]} {
+    dict set owner $name [list 0 [dict get $pad_of_cell $cell]]
+  }
+}
+
+set members {}
+dict for {pad_name entry} $clusters {
+  foreach inst [lindex $entry 1] {
+    dict set members [lindex [dict get $owner [$inst getName]] 1] [$inst getName] $inst
+  }
+}
+
+set moved 0
+dict for {pad_name entry} $clusters {
+  lassign $entry pad cluster registers
+  set kept {}
+  if {[dict exists $members $pad_name]} {
+    set kept [dict values [dict get $members $pad_name]]
+  }
+  if {[llength $kept] == 0} {
     continue
   }
   set box [$pad getBBox]
@@ -278,11 +325,11 @@ foreach pad $pads {
   } else {
     set y [expr {[$core yMax] - $inset}]
   }
-  foreach inst $cluster {
+  foreach inst $kept {
     $inst setLocation $x $y
     incr moved
   }
-  puts "boundary cells: [$pad getName] [llength $cluster] cells with registers {$registers} to ([expr {$x / $unit}], [expr {$y / $unit}])"
+  puts "boundary cells: $pad_name [llength $kept] cells with registers {$registers} to ([expr {$x / $unit}], [expr {$y / $unit}])"
 }
 utl::info FLW 40 "$moved boundary cells and gates moved beside their pads"
 
