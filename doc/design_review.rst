@@ -485,3 +485,85 @@ that shows the fix. Figures are at the slow corner unless given otherwise.
        slow -0.393 to -0.158 ns on the extraction, hold at fast +0.027 to
        +0.025 ns; a second pass, 6 more, -0.104 ns. The next run takes it
        as an ECO step. Open
+
+Review of release 1.0
+---------------------
+
+Release 1.0 and its records were reviewed, together with a clean
+``make signoff`` of ``eaf388a`` (findings 23 to 28). The trials are in
+runs/floorplan-1 and the full run in runs/backend-11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 30 22 20
+
+   * - #
+     - finding
+     - cause
+     - fix
+     - shown by
+   * - 23
+     - Release 1.0 met setup on placement estimates (+0.06 ns) but read
+       -7.48 ns at the global route before repair, with 1,247 nets routed
+       more than twice their estimate (136.6 pF against 41.9 pF).
+     - The placer counts a 64 um bank as 64 um of wire, and it spread
+       each unit over both sides of its banks (20 to 88% of each lane's
+       and the update engine's cells outside their band); below TopMetal1
+       the router goes round the end of the column.
+     - Regions hold each lane in its channel (250 um), the update engine
+       and the adder tree's last stage in the corridor (200 um), the
+       receive front end and the output stage beside their pads, while the
+       cells are globally placed; the half sums meet in lanes 1 and 2;
+       gates shared by several units, such as the memory test's compare
+       logic behind registers that synthesis merged across the collars,
+       are left to the placer. The own floorplan check holds the units to
+       their bands.
+     - runs/floorplan-1 (trials A to E) and runs/backend-11: the own floorplan check passes with 0 to 3 cells of each unit under the column outside its band; 596 detoured nets at the global route (56.6 pF against 20.2 pF), setup before repair -2.857 ns against -7.476.
+       Not met: a tenth of release 1.0's detoured nets (125) and setup within 1 ns of the clock-tree figure (-0.106 ns). The remaining detours are mostly the buses between units: 169 nets cross T1 under the column, within its 239 TopMetal1 tracks in all but gathered where the bus registers stand. Open
+   * - 24
+     - The worst paths of release 1.0 carried runs of repair buffers, each
+       driving the next alone (finding 22).
+     - The timing repairs rebuffer on the global-route estimate.
+     - The ECO counts the chains at the end of each round (FLW-0092); the
+       removal by hand of finding 22 is not yet an ECO step.
+     - runs/backend-11: the global route's rebuffer rounds found 214 and 181 chained cells and left 130 (release 1.0: 182, 106, 74); the ECO rounds' counts are not reached in this run. Open
+   * - 25
+     - EXTEST missed by 0.825 ns at ``g_bsr_input[4]`` (``adc_data[2]``)
+       and 0.720 ns at ``g_bsr_input[18]`` (``spi_mosi``).
+     - Term by term on release 1.0's database: pad 0.934 ns, three delay
+       cells 3.220 ns, other gates 3.065 ns and wire 0.285 ns against
+       6.68 ns from pin to flop; the boundary flop stood 715 um east and
+       1,118 um north of its pad, since the inverter behind the pad has
+       six loads and the clustering followed nets of five. For
+       ``spi_mosi`` five delay cells (4.218 ns) sit on the stem that the
+       boundary cell shares with the SPI shift register, whose func hold
+       they serve (+0.304 ns at fast). Capture hold at fast kept +0.776 and
+       +0.805 ns.
+     - The pad's own net and the net behind its first gate may have eleven
+       loads in the clustering, and the pad registers (data input or
+       output within two gates of the pad) join the boundary cells at the
+       core edge in front of the pad.
+     - runs/backend-11: the pad registers of ``adc_data`` and of nine ``dac_data`` bits, and ``mosi_shift[0]``, stand beside their pads; the boundary cell of ``adc_data[2]`` went with the ``test_mode`` pad's cluster to the south edge, so clusters now give each boundary cell to the pad whose pin net carries its name (``1d3054a``, on backend-11's placement it stands at (385, 764) um beside its pad). EXTEST timing is not reached in this run. Open
+   * - 26
+     - The area recovery of backend-10 freed 98 um2 (RSZ-0142).
+     - It ran in the first ECO round, before the setup repair, with 23
+       endpoints failing.
+     - It runs in the second round after the setup repair.
+     - not reached in runs/backend-11. Open
+   * - 27
+     - The output pads read 10.25 pF at slow.
+     - The timer's net report counts the pad's own pin on its net: pin
+       capacitance 10.2470 to 10.2505 pF, wire 0, driver pin 0.2470 to
+       0.2505 pF, port 10.0000 pF; the kit's Liberty gives the pin
+       ``max_capacitance : 2.21523`` (slack -8.035 pF, -7.785 pF without
+       the pad's own pin). The kit's LEF declares the pin INOUT, its
+       Liberty an output.
+     - None: the converter buses keep their 10 pF board load, and every
+       tristate pad of the kit has the same limit.
+     - release 1.0's final database at slow (``report_net -digits 4``,
+       ``report_check_types -max_capacitance``); pending row. Open
+   * - 28
+     - The SDC evaluates the instruction decode itself (finding 10).
+     - The RTL has no named point to hold the case analysis on.
+     - Not changed, since the RTL did not change in this round.
+     - Open

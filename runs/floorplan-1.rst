@@ -185,11 +185,13 @@ and the memory test's shared signals). Only TopMetal1 runs north-south over
 a bank, about two tracks in each 7.2 um global-route cell, and the global
 route put 4.8% of its TopMetal1 capacity to use: the crossings gather where
 the bus registers stand, and the router takes them round the column's end.
-The first plan counted about 170 crossing wires for one update bus per
-half. The RTL has an update bus out of each lane (56 wires), so lanes 0
-and 1 send 112 across T1, with the top half's return bus (42), the top
-half sum (52) and the hand-over (24), about 230 against some 220
-TopMetal1 tracks.
+On the clock-tree database of run backend-11, 169 nets have every pin
+under the column and pins on both sides of T1, and 140 of T2, against 239
+TopMetal1 tracks over a bank (about 219 clear of the grid's straps). The
+crossings are within the tracks in all, but they gather where the bus
+registers stand, at two tracks in each global-route cell. The first plan
+counted about 170 crossing wires for one update bus per half; the RTL has
+an update bus out of each lane (56 wires).
 
 .. image:: floorplan-1-trial-d-units.png
    :width: 420

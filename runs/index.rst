@@ -260,3 +260,12 @@ constraints.
      - 0
      - not run
      - 596 detoured nets (F; release 1.0 1,247), 49.9% at placement
+   * - :doc:`backend-11`
+     - ``7bbf865``
+     - detailed route; stopped in the ECO's first round
+     - -2.451 on the route (-2.857 at the global route before repair)
+     - -25.6 on the route
+     - -0.641 (fast, route)
+     - 0
+     - 0 router markers
+     - 49.9% at placement

@@ -27,6 +27,34 @@ backend-10 (`runs/backend-10.rst`): flow stages of backend-8 up to the
 test-mode hold (commits `23d1fbe`, `c77caff`; their inputs did not change)
 and the route and ECO session of `140ddab`. **SIGNOFF FAIL: 27 checks pass; electrical fails on a pending row with nothing left under it (slew, met at every pin; the row is gone from `1ab3a06`) and on the output pads' capacitance, a limit of the kit; slack is open on setup at slow, -0.103 ns in func and mbist and -0.825 ns in EXTEST.** Hold, clocks, DRC, LVS, antennas and every check that reads the final netlist pass.
 
+A clean `make signoff` of `eaf388a`, the commit that names release 1.0,
+without the lock beside the clone, ends with `SIGNOFF OPEN gfec (not signed
+off): 26 passed; open: slack, electrical`, and make exits 0: the command
+exits 0 on an OPEN verdict, when everything that failed stands in the
+pending list, and 1 on FAIL (`signoff help`), and the `signoff` target
+passes its status on.
+
+**Since release 1.0 the floorplan holds every unit on one side of every
+bank** (commits `3e4c6bc` to `7bbf865`, runs/floorplan-1): the lanes stay
+in their channels, now 250 um high, the update engine and the adder tree's
+last stage in the corridor, now 200 um, and the receive front end and the
+output stage beside their pads, while the cells are globally placed; the
+pad registers stand beside their pads with the boundary cells. At the
+global route before repair the design reads -2.857 ns against release
+1.0's -7.476 ns, and 596 nets are routed more than twice their placement
+estimate against 1,247. Run backend-11 (`runs/backend-11.rst`), `make
+signoff` in a clean clone at `7bbf865`, reached the detailed route (no router marker) before this commit: its
+setup at slow reads -2.451 ns on the extraction against release 1.0's
+-2.526 ns, and EXTEST -1.347 ns against -4.153 ns at the same stage. Its
+ECO, final database and sign-off run had not finished, so every figure in
+the table below still comes from release 1.0. **Release 1.1 is not
+made.**
+
+![cells by unit in the placement of run backend-11](runs/backend-11-units.png)
+
+The picture is made by `make unit-picture` from the placed database of run
+backend-11.
+
 Against signoff-6 on backend-9: setup at slow -0.103 ns at 2 endpoints
 (-0.393 at 10), EXTEST -0.825 ns (-1.386), hold met in every mode and
 corner (+0.009 ns at fast), slew met at every pin (2 pins over in signoff-6), and the
@@ -100,6 +128,12 @@ Closed:
 * Hand-off views from the final database (`make handoff`), with the BSDL
   checked against the netlist, written and read back for backend-10's
   database by the make of signoff-7.
+* Every lane and the update engine stand on their sides of the banks
+  (runs/floorplan-1): regions guide the global placer, and the own
+  floorplan check holds each unit to its band between the banks (0 to 3
+  cells outside in backend-11's placement; release 1.0's placement fails
+  it with 20 to 88%). The pad registers stand beside their pads with the
+  boundary cells.
 
 Open (run backend-10 and sign-off run signoff-7 unless named):
 
@@ -112,22 +146,40 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   That step is not yet in the flow. Six attempts (backend-5 to -10) stand
   behind the row: chains of rebuffer cells at the global route, rebuffering
   in the ECO, sizing and driver buffers on the extraction, and sizing alone
-  in the ECO's second round.
+  in the ECO's second round. A seventh goes at the cause, the floorplan
+  (runs/floorplan-1, run backend-11): -2.857 ns at the global route before
+  repair against -7.476, -2.451 ns on the route against -2.526; its ECO
+  had not finished at this commit.
 * EXTEST (jtag at slow): -0.825 ns at `g_bsr_input[4]` from `adc_data[2]`,
   -0.720 ns at `g_bsr_input[18]` from `spi_mosi`. The func hold repairs put
   delay cells in front of a branch that feeds both func loads and the
   boundary cell's capture logic, the ECO moves such loads off the cells
   once, on the routed database, and capture hold at fast asks for delay
-  on these same paths. Four attempts (backend-7 to -10).
+  on these same paths. Four attempts (backend-7 to -10). The boundary
+  cells and the pad registers now stand beside their pads; in backend-11
+  EXTEST read -1.347 ns on the route (-4.153 in release 1.0 at that
+  stage), but the boundary cell of `adc_data[2]` went with the `test_mode`
+  pad's cluster to the south edge, which `1d3054a` corrects.
 * Capacitance: every output pad at 10.25 pF, the board's 10 pF plus the
   pad's own pin, a limit of the kit, since no tristate pad is
-  characterized beyond 10 pF. The internal pins are met.
+  characterized beyond 10 pF. The timer's own net report counts the pad's
+  pin (0.2470 to 0.2505 pF) on its net beside the 10 pF port, with no
+  wire, and the kit's Liberty gives that pin a `max_capacitance` of
+  2.215 pF (pending row). The internal pins are met.
 * The ECO's area recovery stopped at once in backend-10 (98 um2, RSZ-0142)
   because it ran before the setup repair, where many endpoints failed; the
-  utilization was met by the clock leaves and a smaller setup repair.
-* Detours round the bank column (finding 9): a north-south channel through
-  the column is the step left; the ECO's driver buffers work round their
-  effect.
+  utilization was met by the clock leaves and a smaller setup repair. It
+  now runs in the second round after the setup repair, which no run has
+  reached yet.
+* Detours round the bank column (finding 9): with the units held on their
+  sides, 596 nets are still routed more than twice their placement
+  estimate (runs/floorplan-1, the aim is 125), mostly the buses between
+  the lanes and the update engine in the corridor: 169 nets cross T1 under
+  the column, within its 239 TopMetal1 tracks in all, but gathered where
+  the bus registers stand. An update engine in the east
+  strip, fed along the channels, needs no bank crossing, but the
+  timing-driven placer stops in its design repair there (RSZ-2008, three
+  set-ups), a fault of the tool.
 * The SDC finds the pads' instruction decode with an evaluator of Liberty
   functions; holding named points instead was not done.
 * Release 1.0 is not signed off. Its record is runs/signoff-8, its
@@ -153,10 +205,11 @@ PASS from `signoff run signoff/gfec.toml` counts as signed off.
 | `make model` | regenerates the bench's vectors in `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, pad ring, grid, scan and placement into `build/flow/` |
 | `make final` | every stage to the routed database and the filled GDS (about 3 h from the floorplan at eight threads, two of them in the route and ECO session) |
-| `make route`, `make eco` | the test-mode hold session on calibrated global-route wires, then the route and ECO session: global route, detailed route, every mode timed on the routed database, then two ECO rounds, each with sizing on the extraction, a `buf_8` for weak drivers on failing paths and for the drivers of nets with slew or capacitance misses, repair on the calibrated global-route estimate (rebuffering, no buffer removal, sizing within each cell's footprint so delay cells stay delay cells), an incremental route of the changed nets, antenna rounds and every mode timed; the first round also moves EXTEST loads off other modes' hold delay cells, makes clock leaf buffers `buf_8` where every clock pin stays within 130 ps at slow and recovers area by downsizing, the second repairs setup by sizing alone and gives data and scan inputs near their hold check in shift or capture delay cells within the setup room of every mode, and slow register and latch clock pins a buffer |
+| `make route`, `make eco` | the test-mode hold session on calibrated global-route wires, then the route and ECO session: global route, detailed route, every mode timed on the routed database, then two ECO rounds, each with sizing on the extraction, a `buf_8` for weak drivers on failing paths and for the drivers of nets with slew or capacitance misses, repair on the calibrated global-route estimate (rebuffering, no buffer removal, sizing within each cell's footprint so delay cells stay delay cells), an incremental route of the changed nets, antenna rounds and every mode timed; the first round also moves EXTEST loads off other modes' hold delay cells and makes clock leaf buffers `buf_8` where every clock pin stays within 130 ps at slow, the second repairs setup by sizing alone, then recovers area by downsizing, and gives data and scan inputs near their hold check in shift or capture delay cells within the setup room of every mode, and slow register and latch clock pins a buffer; each round ends with a count of the chains of repair buffers |
 | `make signoff` | `make final`, then the full sign-off run with `--record`, with the hand-off views and the own checks beside it: `four-state`, `scan-shift`, `physical` |
 | `make timing-report` | the final database's worst setup and hold in each mode and corner, one session each, for comparison with sign-off, and the forwarded word clock's delay at each corner against the 10 ns that the SAMPLE bound allows |
 | `make floor-picture` | the summary picture of the final database (pads, macros, cell density) |
+| `make unit-picture` | the placed cells coloured by unit (`UNIT_DB`, by default the placed database), for judging a floorplan |
 | `make handoff` | the hand-off views of the final database into `build/handoff/`, each read back |
 | `make mbist-faults` | the BIST run with a stuck-at and then a coupling fault planted in each macro in turn (about 15 minutes, outside CI) |
 
