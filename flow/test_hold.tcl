@@ -57,6 +57,163 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) 1
 }
 
+# CLOCK PINS' NETS
+# The shift and capture constraints clock core_clk alone, so the func
+# clocks spi_sck and jtag_tck are data there, and the boundary cell of each
+# samples its pad's net ahead of that clock's tree. In run backend-12 the
+# hold repairs of this session put three delay cells on the spi_sck pad's
+# net in front of its tree (2.5 ns of insertion at slow), for the boundary
+# cell beside the pad, and func hold at the SPI target read -1.287 ns at
+# slow on the route.
+# The nets from each clock pin through buffers, inverters and delay cells
+# to the first other cell are kept from the repairs of this session; the
+# boundary cells' own branches get their delay below. In the trial named
+# below, 763 nets, the clock trees included, were kept.
+proc clock_pin_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {core_clk spi_sck jtag_tck} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 94 "test hold: no clock pin $port"
+    }
+    set waiting {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      set pad [$iterm getInst]
+      if {[string match sg13g2_IOPad* [[$pad getMaster] getName]]} {
+        lappend waiting [[$pad findITerm p2c] getNet]
+      }
+    }
+    if {$waiting eq ""} {
+      utl::error FLW 95 "test hold: no pad on clock pin $port"
+    }
+    while {[llength $waiting]} {
+      set waiting [lassign $waiting net]
+      if {$net eq "NULL" || [lsearch -exact $nets $net] >= 0} {
+        continue
+      }
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend waiting [$output getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc keep_nets {nets keep} {
+  foreach net $nets {
+    $net setDoNotTouch $keep
+  }
+}
+
+# DELAY ON THE PAD'S BRANCH
+# Hold from a pin, with the tester's input at the clock's edge, asks for
+# delay on the path from the pad. A cell in front of the register's D pin
+# delays every path into it as well: in run backend-12 the shift and
+# capture repairs put four delay cells in front of the receive front end's
+# pad_word[0] (2.6 ns at slow), and its func enable from
+# u_core.live missed setup by 2.622 ns on the route. The shift and capture
+# constraints can't tell such a pin, since their period is 40 ns. Here each
+# failing hold path from an input pin to a D pin gets its delay cell in
+# front of the pin nearest its end whose whole fan-in comes from input
+# pins, which is the pad's own branch, one more a round, before the
+# repairs. Reset and scan pins keep the repairs' own treatment: with every
+# endpoint, the shift constraints gave 406 cells, most of them in front
+# of the reset's RESET_B pins. With D pins alone, in a trial session of
+# this stage on backend-12's global route database, 333 delay cells went
+# on pads' branches and, timed in func on placement estimates, hold at
+# slow read +0.033 ns against -1.675 ns and pad_word[0]'s setup +0.801 ns
+# against -1.745 ns on backend-12's own test-mode hold database.
+
+# A pin's fan-in comes from input pins alone when no register, latch or
+# macro drives it through gates; a cone of over 100 gates counts as not.
+proc from_pins_only {iterm} {
+  set waiting [list $iterm]
+  set seen {}
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting iterm]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    set master [[$inst getMaster] getName]
+    if {[dict size $seen] > 100 || [regexp {^(RM_|sg13g2_(s?df|dl[lh]|s?lgcp))} $master]} {
+      return 0
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend waiting $input
+      }
+    }
+  }
+  return 1
+}
+
+proc branch_delays {prefix margin limit} {
+  set count 0
+  for {set round 1} {$round <= $limit} {incr round} {
+    # The paths are read out first: a pin's search frees them.
+    set paths {}
+    foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
+      set endpoint [get_property $end endpoint]
+      if {![[get_property $end startpoint] is_top_level_port] || [$endpoint is_top_level_port]
+          || [get_property $endpoint lib_pin_name] ne "D"} {
+        continue
+      }
+      set names {}
+      foreach point [lreverse [get_property $end points]] {
+        set pin [get_property $point pin]
+        if {![$pin is_top_level_port] && [get_property $pin direction] eq "input"} {
+          lappend names [get_full_name $pin]
+        }
+      }
+      lappend paths $names
+    }
+    set pins {}
+    foreach names $paths {
+      foreach name $names {
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+        if {[from_pins_only [sta::sta_to_db_pin $pin]]} {
+          lappend pins $name
+          break
+        }
+      }
+    }
+    set pins [lsort -unique $pins]
+    if {$pins eq ""} {
+      break
+    }
+    foreach name $pins {
+      incr count
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    }
+    utl::info FLW 96 "$prefix round $round: delay cells on the pad's branch of [llength $pins] hold paths from a pin"
+  }
+  utl::info FLW 97 "$prefix: $count delay cells on pads' branches"
+}
+
+set clock_nets [clock_pin_nets]
+utl::info FLW 98 "test hold: [llength $clock_nets] nets from the clock pins kept from the repairs"
+keep_nets $clock_nets 1
+
 # SCAN INPUTS
 # The test modes' hold is repaired ahead of the route, in a session of its
 # own, because the func SDC and the shift SDC can't be loaded one after the
@@ -65,6 +222,10 @@ foreach inst [$block getInsts] {
 # the repair buffered the shared net instead, and the func round's setup
 # repair later swapped those cells for buffers.
 scan_input_delays scan_delay 0.05
+
+keep_nets $clock_nets 0
+branch_delays shift_branch 0.05 12
+keep_nets $clock_nets 1
 
 # RESETS AND LOCKUP LATCHES
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
@@ -75,7 +236,11 @@ repair_timing -hold -hold_margin 0.05 -max_utilization 70
 # check starts on the clock tree, where the repair puts no buffer: delay
 # cells go in front of its D pin.
 read_sdc flow/sdc/gfec_capture.sdc
+keep_nets $clock_nets 0
+branch_delays capture_branch 0.05 12
+keep_nets $clock_nets 1
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
+keep_nets $clock_nets 0
 endpoint_delays capture_delay 0.05 12
 
 # LEGALIZE
