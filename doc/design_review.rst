@@ -491,7 +491,8 @@ Review of release 1.0
 
 Release 1.0 and its records were reviewed, together with a clean
 ``make signoff`` of ``eaf388a`` (findings 23 to 28). The trials are in
-runs/floorplan-1 and the full run in runs/backend-11.
+runs/floorplan-1 and the full runs in runs/backend-11 and runs/backend-12,
+which found 29 and 30.
 
 .. list-table::
    :header-rows: 1
@@ -519,14 +520,14 @@ runs/floorplan-1 and the full run in runs/backend-11.
        are left to the placer. The own floorplan check holds the units to
        their bands.
      - runs/floorplan-1 (trials A to E) and runs/backend-11: the own floorplan check passes with 0 to 3 cells of each unit under the column outside its band; 596 detoured nets at the global route (56.6 pF against 20.2 pF), setup before repair -2.857 ns against -7.476.
-       Not met: a tenth of release 1.0's detoured nets (125) and setup within 1 ns of the clock-tree figure (-0.106 ns). The remaining detours are mostly the buses between units: 169 nets cross T1 under the column, within its 239 TopMetal1 tracks in all but gathered where the bus registers stand. Open
+       Not met: a tenth of release 1.0's detoured nets (125) and setup within 1 ns of the clock-tree figure (-0.106 ns). The remaining detours are mostly the buses between units: 169 nets cross T1 under the column, within its 239 TopMetal1 tracks in all but gathered where the bus registers stand. runs/backend-12, a clean ``make signoff`` at ``1b33328``: 598 detoured nets, setup -0.090 ns after the clock trees and -3.409 ns at the global route before repair. Open
    * - 24
      - The worst paths of release 1.0 carried runs of repair buffers, each
        driving the next alone (finding 22).
      - The timing repairs rebuffer on the global-route estimate.
      - The ECO counts the chains at the end of each round (FLW-0092); the
        removal by hand of finding 22 is not yet an ECO step.
-     - runs/backend-11: the global route's rebuffer rounds found 214 and 181 chained cells and left 130 (release 1.0: 182, 106, 74); the ECO rounds' counts are not reached in this run. Open
+     - runs/backend-11: the global route's rebuffer rounds found 214 and 181 chained cells and left 130 (release 1.0: 182, 106, 74); the ECO rounds' counts are not reached in this run. runs/backend-12: 211, 201 and 182 left at the global route, and 652 after the ECO's first round, whose setup repair strung 25 ``buf_1`` cells in a row on the worst path (-1.370 ns at ``top_im[7]``). Taking the chained cells out inside the ECO's incremental route was tried on backend-11's routed database and failed (a segmentation fault in the repair that followed, or an estimate without wires). Open
    * - 25
      - EXTEST missed by 0.825 ns at ``g_bsr_input[4]`` (``adc_data[2]``)
        and 0.720 ns at ``g_bsr_input[18]`` (``spi_mosi``).
@@ -543,13 +544,13 @@ runs/floorplan-1 and the full run in runs/backend-11.
        loads in the clustering, and the pad registers (data input or
        output within two gates of the pad) join the boundary cells at the
        core edge in front of the pad.
-     - runs/backend-11: the pad registers of ``adc_data`` and of nine ``dac_data`` bits, and ``mosi_shift[0]``, stand beside their pads; the boundary cell of ``adc_data[2]`` went with the ``test_mode`` pad's cluster to the south edge, so clusters now give each boundary cell to the pad whose pin net carries its name (``1d3054a``, on backend-11's placement it stands at (385, 764) um beside its pad). EXTEST timing is not reached in this run. Open
+     - runs/backend-11: the pad registers of ``adc_data`` and of nine ``dac_data`` bits, and ``mosi_shift[0]``, stand beside their pads; the boundary cell of ``adc_data[2]`` went with the ``test_mode`` pad's cluster to the south edge, so clusters now give each boundary cell to the pad whose pin net carries its name (``1d3054a``, on backend-11's placement it stands at (385, 764) um beside its pad). EXTEST timing is not reached in this run. runs/backend-12: the boundary cells of ``adc_data[2]`` and ``spi_mosi`` stand beside their pads, and neither path is among the EXTEST misses on the route (-0.935 ns at ``g_bsr_output[17]``, -0.678 ns at ``g_bsr_input[15]``); after the ECO's first round ``g_bsr_input[18]`` read -1.253 ns. Findings 29 and 30 came from the same move. Open
    * - 26
      - The area recovery of backend-10 freed 98 um2 (RSZ-0142).
      - It ran in the first ECO round, before the setup repair, with 23
        endpoints failing.
      - It runs in the second round after the setup repair.
-     - not reached in runs/backend-11. Open
+     - not reached in runs/backend-11. runs/backend-12: 7,579 um2 freed in the second round, after its setup repair (FLW-0089), on an estimate that read the design 0.6 ns worse than the extraction; the round ended at -1.888 ns against -0.559 ns after its sizing on the extraction, and the recovery's share of that loss was not separated. Open
    * - 27
      - The output pads read 10.25 pF at slow.
      - The timer's net report counts the pad's own pin on its net: pin
@@ -567,3 +568,32 @@ runs/floorplan-1 and the full run in runs/backend-11.
      - The RTL has no named point to hold the case analysis on.
      - Not changed, since the RTL did not change in this round.
      - Open
+   * - 29
+     - Func hold at slow read -1.287 ns at the SPI target on the route
+       (``mosi_shift[0]``).
+     - The shift and capture constraints clock ``core_clk`` alone. The
+       boundary cell of ``spi_sck``, now beside its pad, samples the
+       pad's net, and the test-mode hold stage's repair mended its
+       capture hold with three delay cells on that net, in front of the
+       SPI clock tree (2.5 ns of insertion at slow).
+     - The test-mode hold stage keeps the nets from the clock pins, trees
+       included, from its repairs; the boundary cell's own branch takes the
+       delay (``c17bd3d``).
+     - Trial of the stage on backend-12's global route database: func hold
+       at slow +0.033 ns against -1.675 ns on placement estimates. No full
+       run yet. Open
+   * - 30
+     - The receive front end's ``pad_word[0]`` missed setup by 2.622 ns on
+       the route.
+     - Capture and shift hold from ``adc_data[0]``, with the tester's input
+       at the clock's edge, got four delay cells in front of the
+       register's D pin, where its enable from ``u_core.live`` passes too.
+       With the register beside its pad, the data path is short against
+       ``core_clk``'s 1.6 ns of insertion at fast.
+     - Each hold miss from an input pin to a D pin gets its delay cells in
+       front of the pin nearest the register whose whole fan-in comes from
+       input pins, the pad's own branch, before the stage's repairs
+       (``c17bd3d``).
+     - Same trial: ``pad_word[0]`` setup +0.801 ns against -1.745 ns on
+       placement estimates, 333 delay cells on pads' branches. No full run
+       yet. Open

@@ -269,3 +269,12 @@ constraints.
      - 0
      - 0 router markers
      - 49.9% at placement
+   * - :doc:`backend-12`
+     - ``1b33328``
+     - ECO, second round; final database, hand-off and sign-off not recorded
+     - -1.888 after the ECO (-2.622 on the route, -3.409 at the global route before repair)
+     - -100.4 after the ECO
+     - -0.079 (fast), -0.125 (slow) after the ECO
+     - 0
+     - 0 router markers on the route
+     - 54% on the route

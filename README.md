@@ -40,20 +40,30 @@ in their channels, now 250 um high, the update engine and the adder tree's
 last stage in the corridor, now 200 um, and the receive front end and the
 output stage beside their pads, while the cells are globally placed; the
 pad registers stand beside their pads with the boundary cells. At the
-global route before repair the design reads -2.857 ns against release
+global route before repair run backend-11 read -2.857 ns against release
 1.0's -7.476 ns, and 596 nets are routed more than twice their placement
-estimate against 1,247. Run backend-11 (`runs/backend-11.rst`), `make
-signoff` in a clean clone at `7bbf865`, reached the detailed route (no router marker) before this commit: its
-setup at slow reads -2.451 ns on the extraction against release 1.0's
--2.526 ns, and EXTEST -1.347 ns against -4.153 ns at the same stage. Its
-ECO, final database and sign-off run had not finished, so every figure in
-the table below still comes from release 1.0. **Release 1.1 is not
-made.**
+estimate against 1,247. Run backend-12 (`runs/backend-12.rst`), a clean
+`make signoff` at `1b33328`, ended its ECO at -1.888 ns of setup at slow in func and mbist (release
+1.0: -0.103 ns) and -0.079 ns of hold at fast; its final database, hand-off
+views and sign-off run had not finished at this commit. Its route and ECO are worse than
+release 1.0's: the test-mode hold stage put delay cells in front of the
+`spi_sck` clock tree (func hold -1.287 ns at slow on the route) and in
+front of a pad register's D pin (`pad_word[0]`, -2.622 ns of setup), and
+the ECO's first round strung 25 repair buffers in a row on its worst path
+(-1.370 ns after that round, -0.118 ns in release 1.0). Commit `c17bd3d`
+keeps the clock pins' nets from that stage's repairs and puts the input
+pins' hold delay on the pads' own branches; in a trial of that stage on
+backend-12's global route database, func hold at slow reads +0.033 ns
+against -1.675 ns and `pad_word[0]`'s setup +0.801 ns against -1.745 ns
+on placement estimates. No full run has taken it through the route. Every
+figure in the table below still comes from release 1.0. **Release 1.1 is
+not made.**
 
 ![cells by unit in the placement of run backend-11](runs/backend-11-units.png)
 
 The picture is made by `make unit-picture` from the placed database of run
-backend-11.
+backend-11; backend-12 places with the same floorplan, and its picture was
+not made.
 
 Against signoff-6 on backend-9: setup at slow -0.103 ns at 2 endpoints
 (-0.393 at 10), EXTEST -0.825 ns (-1.386), hold met in every mode and
@@ -147,9 +157,12 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   behind the row: chains of rebuffer cells at the global route, rebuffering
   in the ECO, sizing and driver buffers on the extraction, and sizing alone
   in the ECO's second round. A seventh goes at the cause, the floorplan
-  (runs/floorplan-1, run backend-11): -2.857 ns at the global route before
-  repair against -7.476, -2.451 ns on the route against -2.526; its ECO
-  had not finished at this commit.
+  (runs/floorplan-1, runs backend-11 and backend-12): -2.857 and -3.409 ns
+  at the global route before repair against -7.476, -2.451 and -2.622 ns
+  on the route against -2.526. In backend-12 the ECO's first round left
+  -1.370 ns, its worst path behind 25 of that round's own `buf_1` repair
+  buffers in a row (652 chained repair buffers in all), and its second round ended at -1.888 ns with 250 failing endpoints,
+  mostly the memory test's compare and background paths across the lanes.
 * EXTEST (jtag at slow): -0.825 ns at `g_bsr_input[4]` from `adc_data[2]`,
   -0.720 ns at `g_bsr_input[18]` from `spi_mosi`. The func hold repairs put
   delay cells in front of a branch that feeds both func loads and the
@@ -159,27 +172,36 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   cells and the pad registers now stand beside their pads; in backend-11
   EXTEST read -1.347 ns on the route (-4.153 in release 1.0 at that
   stage), but the boundary cell of `adc_data[2]` went with the `test_mode`
-  pad's cluster to the south edge, which `1d3054a` corrects.
+  pad's cluster to the south edge, which `1d3054a` corrects. In
+  backend-12 both cells stand beside their pads and neither path misses
+  on the route; EXTEST reads -0.935 ns there at `g_bsr_output[17]` and
+  -0.678 ns at `g_bsr_input[15]` (`rst_n`), and -1.253 ns at
+  `g_bsr_input[18]` after the ECO's first round. After the second round it reads -1.382 ns there.
 * Capacitance: every output pad at 10.25 pF, the board's 10 pF plus the
   pad's own pin, a limit of the kit, since no tristate pad is
   characterized beyond 10 pF. The timer's own net report counts the pad's
   pin (0.2470 to 0.2505 pF) on its net beside the 10 pF port, with no
   wire, and the kit's Liberty gives that pin a `max_capacitance` of
   2.215 pF (pending row). The internal pins are met.
-* The ECO's area recovery stopped at once in backend-10 (98 um2, RSZ-0142)
-  because it ran before the setup repair, where many endpoints failed; the
-  utilization was met by the clock leaves and a smaller setup repair. It
-  now runs in the second round after the setup repair, which no run has
-  reached yet.
+* The ECO's area recovery stopped at once in backend-10 (98 um2,
+  RSZ-0142), because it ran before the setup repair. It now runs in the
+  second round after the setup repair, and freed 7,579 um2 there in
+  backend-12, whose second round then ended 1.3 ns worse than after its
+  sizing on the extraction; the recovery's share of that was not
+  separated.
 * Detours round the bank column (finding 9): with the units held on their
-  sides, 596 nets are still routed more than twice their placement
-  estimate (runs/floorplan-1, the aim is 125), mostly the buses between
+  sides, 596 and 598 nets (backend-11, backend-12) are still routed more
+  than twice their placement estimate (runs/floorplan-1, the aim is 125),
+  mostly the buses between
   the lanes and the update engine in the corridor: 169 nets cross T1 under
   the column, within its 239 TopMetal1 tracks in all, but gathered where
   the bus registers stand. An update engine in the east
   strip, fed along the channels, needs no bank crossing, but the
   timing-driven placer stops in its design repair there (RSZ-2008, three
   set-ups), a fault of the tool.
+* The test-mode hold stage's fix for the clock pins' nets and the pads'
+  branches (`c17bd3d`, design review findings 29 and 30) has run only as a
+  trial of that stage; no run has routed it.
 * The SDC finds the pads' instruction decode with an evaluator of Liberty
   functions; holding named points instead was not done.
 * Release 1.0 is not signed off. Its record is runs/signoff-8, its
