@@ -544,7 +544,7 @@ which found 29 and 30.
        loads in the clustering, and the pad registers (data input or
        output within two gates of the pad) join the boundary cells at the
        core edge in front of the pad.
-     - runs/backend-11: the pad registers of ``adc_data`` and of nine ``dac_data`` bits, and ``mosi_shift[0]``, stand beside their pads; the boundary cell of ``adc_data[2]`` went with the ``test_mode`` pad's cluster to the south edge, so clusters now give each boundary cell to the pad whose pin net carries its name (``1d3054a``, on backend-11's placement it stands at (385, 764) um beside its pad). EXTEST timing is not reached in this run. runs/backend-12: the boundary cells of ``adc_data[2]`` and ``spi_mosi`` stand beside their pads, and neither path is among the EXTEST misses on the route (-0.935 ns at ``g_bsr_output[17]``, -0.678 ns at ``g_bsr_input[15]``); after the ECO's first round ``g_bsr_input[18]`` read -1.253 ns. Findings 29 and 30 came from the same move. Open
+     - runs/backend-11: the pad registers of ``adc_data`` and of nine ``dac_data`` bits, and ``mosi_shift[0]``, stand beside their pads; the boundary cell of ``adc_data[2]`` went with the ``test_mode`` pad's cluster to the south edge, so clusters now give each boundary cell to the pad whose pin net carries its name (``1d3054a``, on backend-11's placement it stands at (385, 764) um beside its pad). EXTEST timing is not reached in this run. runs/backend-12: the boundary cells of ``adc_data[2]`` and ``spi_mosi`` stand beside their pads, and neither path is among the EXTEST misses on the route (-0.935 ns at ``g_bsr_output[17]``, -0.678 ns at ``g_bsr_input[15]``); on the final database of the route session, term by term, ``adc_data[2]`` meets EXTEST (+0.393 ns at slow; gates and wire 0.31 ns against 3.35) and ``spi_mosi`` misses by 1.382 ns behind eight delay cells on the stem shared with ``mosi_shift[0]``, whose hold finding 29 had broken; capture hold at fast keeps +0.678 and +1.116 ns. Findings 29 and 30 came from the same move. Open
    * - 26
      - The area recovery of backend-10 freed 98 um2 (RSZ-0142).
      - It ran in the first ECO round, before the setup repair, with 23

@@ -13,9 +13,10 @@ route with its repair and two rebuffer rounds 65, the test-mode hold 7,
 and the route session wrote its routed database 51 minutes later, the
 detailed route converged to no violation. The ECO's two rounds took 2
 hours 16 minutes, and the timing of every mode after the second ended at
-20:43, 4 hours 42 minutes after the start. The final database, the
-hand-off views, the own checks and the sign-off run were still running
-when this record was written; no figure here comes from them.
+20:43, 4 hours 42 minutes after the start. The hand-off views,
+the own checks and the sign-off run were still running when this record
+was written; no figure here comes from them. The EXTEST paths below were
+read on the final database that the route session wrote.
 
 Stage by stage
 --------------
@@ -236,6 +237,136 @@ Findings
   route yet.
 
 
+EXTEST term by term
+-------------------
+
+The two paths of design review finding 25, on this run's final database
+(``final.odb`` with its SPEF at the corner named, one mode and one corner a
+session, as ``flow/report_timing.tcl`` loads them), by
+``report_checks -through`` the pad's ``p2c`` pin ``-to`` the boundary
+cell's D pin ``-format full_clock_expanded``. The data path is split into
+the board driver on the port, the pad, the delay cells, the other gates
+and the wire; the capture clock is the arrival at the boundary cell's CLK
+less the edge. Release 1.0's figures are from the same reports on its
+final database. Times in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, check
+     - database
+     - driver
+     - pad
+     - delay cells
+     - other gates
+     - wire
+     - capture clock
+     - slack
+   * - ``adc_data[2]``, jtag setup at slow
+     - release 1.0
+     - 0.246
+     - 0.934
+     - 3.220 (3)
+     - 3.065
+     - 0.285
+     - 2.599
+     - -0.825
+   * - 
+     - backend-12
+     - 0.246
+     - 0.804
+     - 5.210 (8)
+     - 0.308
+     - 0.001
+     - 2.561
+     - +0.393
+   * - ``spi_mosi``, jtag setup at slow
+     - release 1.0
+     - 0.246
+     - 0.856
+     - 4.218 (5)
+     - 2.038
+     - 0.040
+     - 2.345
+     - -0.720
+   * - 
+     - backend-12
+     - 0.246
+     - 0.838
+     - 5.499 (8)
+     - 1.553
+     - 0.035
+     - 2.558
+     - -1.382
+   * - ``adc_data[2]``, capture hold at fast
+     - release 1.0
+     - 0.091
+     - 0.072
+     - 1.099 (3)
+     - 0.799
+     - 0.201
+     - 1.566
+     - +0.776
+   * - 
+     - backend-12
+     - 0.091
+     - 0.045
+     - 1.904 (8)
+     - 0.115
+     - 0.001
+     - 1.528
+     - +0.678
+   * - ``spi_mosi``, capture hold at fast
+     - release 1.0
+     - 0.091
+     - 0.054
+     - 1.474 (5)
+     - 0.529
+     - 0.030
+     - 1.424
+     - +0.805
+   * - 
+     - backend-12
+     - 0.091
+     - 0.051
+     - 1.979 (8)
+     - 0.431
+     - 0.025
+     - 1.539
+     - +1.116
+
+* ``adc_data[2]`` meets EXTEST now: with its boundary cell beside the pad
+  the gates and wire take 0.31 ns against 3.35 ns. Its eight delay cells
+  (``hold22492`` to ``hold22496`` and ``hold22514`` to ``hold22516``, of
+  the test-mode hold stage) sit on the boundary cell's own branch, but
+  capture hold keeps 0.678 ns at fast that they give beyond the need, two
+  to three cells.
+* ``spi_mosi`` misses by 1.382 ns: eight delay cells on the stem that the
+  boundary cell shares with the SPI target's ``mosi_shift[0]``, three of
+  the ECO's func hold repair (``hold23642`` to ``hold23644``) and five of
+  the global route's (``hold18937`` to ``hold18943``), and an
+  ``o21ai_1`` with 1.0 ns of slew. ``mosi_shift[0]``'s hold had been
+  broken by the delay cells in front of the ``spi_sck`` tree (finding 29),
+  which the fix at ``c17bd3d`` keeps out.
+
+The jtag setup path of ``spi_mosi`` at slow::
+
+     2    0.035    0.224    0.838   96.084 v u_pad_spi_mosi.u_cell/p2c (sg13g2_IOPadIn)
+     1    0.013    0.108    0.756   96.844 v hold23642/X (sg13g2_dlygate4sd3_1)
+     1    0.007    0.077    0.685   97.530 v hold18942/X (sg13g2_dlygate4sd3_1)
+     1    0.013    0.111    0.704   98.235 v hold23643/X (sg13g2_dlygate4sd3_1)
+     1    0.011    0.099    0.712   98.949 v hold18938/X (sg13g2_dlygate4sd3_1)
+     1    0.005    0.067    0.668   99.618 v hold23644/X (sg13g2_dlygate4sd3_1)
+     1    0.003    0.059    0.638  100.256 v hold18943/X (sg13g2_dlygate4sd3_1)
+     1    0.004    0.064    0.639  100.896 v hold18937/X (sg13g2_dlygate4sd3_1)
+     2    0.013    0.111    0.697  101.593 v hold18939/X (sg13g2_dlygate4sd3_1)
+     2    0.017    0.131    0.154  101.748 ^ _163523_/Y (sg13g2_inv_1)
+     1    0.017    0.131    0.166  101.915 v _163526_/Y (sg13g2_a21oi_2)
+     1    0.058    1.008    0.410  102.328 ^ _163527_/Y (sg13g2_o21ai_1)
+     1    0.048    0.651    0.823  103.163 v _163529_/Y (sg13g2_o21ai_1)
+                   0.651    0.008  103.171 v g_bsr_input[18].u_cell.scan_out$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)
+                                    -1.382   slack (VIOLATED)
+
 Report lines
 ------------
 
@@ -356,10 +487,9 @@ What failed or went unchecked
   after the ECO's first round, at the scan input of
   ``g_bsr_output[1].u_data.g_drive.updated`` (a falling-edge cell); its
   cause was not traced in this run.
-* The EXTEST paths of ``adc_data[2]`` and ``spi_mosi`` were not written
-  out term by term on this run's database, since it has no final
-  database at this commit; release 1.0's term-by-term figures stand in
-  design review finding 25.
+* The EXTEST term-by-term reports were read on the final database that
+  the route session wrote; the sign-off run's own EXTEST figures on it
+  were not available when this record was written.
 * The chain removal in the ECO was tried only in a trial session and
   failed there; the ECO's own repair makes the chains.
 * The fix of findings 29 and 30 ran only as a trial of the test-mode hold

@@ -176,7 +176,11 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   backend-12 both cells stand beside their pads and neither path misses
   on the route; EXTEST reads -0.935 ns there at `g_bsr_output[17]` and
   -0.678 ns at `g_bsr_input[15]` (`rst_n`), and -1.253 ns at
-  `g_bsr_input[18]` after the ECO's first round. After the second round it reads -1.382 ns there.
+  `g_bsr_input[18]` after the ECO's first round. Term by term on its final
+  database, `adc_data[2]` meets EXTEST (+0.393 ns) and `spi_mosi` misses
+  by 1.382 ns behind eight delay cells that mend the SPI target's hold,
+  which the delay cells in front of the `spi_sck` tree had broken
+  (design review finding 29).
 * Capacitance: every output pad at 10.25 pF, the board's 10 pF plus the
   pad's own pin, a limit of the kit, since no tristate pad is
   characterized beyond 10 pF. The timer's own net report counts the pad's
