@@ -13,10 +13,10 @@ route with its repair and two rebuffer rounds 65, the test-mode hold 7,
 and the route session wrote its routed database 51 minutes later, the
 detailed route converged to no violation. The ECO's two rounds took 2
 hours 16 minutes, and the timing of every mode after the second ended at
-20:43, 4 hours 42 minutes after the start. The hand-off views,
-the own checks and the sign-off run were still running when this record
-was written; no figure here comes from them. The EXTEST paths below were
-read on the final database that the route session wrote.
+20:43, 4 hours 42 minutes after the start. The final database and filled GDS
+followed; the hand-off views and own checks finished, and the sign-off
+run had not ended when this record was written (its lines so far are
+below).
 
 Stage by stage
 --------------
@@ -236,6 +236,90 @@ Findings
   +0.052 ns against -1.342 and -0.071. No run has taken it through the
   route yet.
 
+
+Sign-off
+--------
+
+The ``signoff run signoff/gfec.toml --record`` that ``make signoff``
+started on the final database and filled GDS at 20:43 had printed these
+lines when this record was written (times left out)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  size         2 of 2 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  grid         11 of 11 items passed
+    PASS  crossings    21 of 21 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   16 of 46 items passed
+    FAIL  slack        80 of 105 items passed
+    PASS  corners      21 of 21 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        5 of 5 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  constrained  40 of 40 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       37 of 37 items passed
+    PASS  sdc          54 of 54 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          25 of 25 items passed
+    PASS  gatesim      24 of 24 items passed
+
+The kit's DRC, the mutants, goals and record checks had not printed, and
+nor had the verdict. With electrical and slack failing on items that no
+pending row covers, the run can't end OPEN or PASS.
+
+* Electrical: slew over the Liberty limits at 531 pins at slow (231 at
+  fast), the worst at the memory test's background data into the history
+  bank of lane 0 (``A_BIST_DIN[36]``, 2.224 ns against 0.595); release 1.0
+  met slew at every pin. The second ECO round's area recovery ran after
+  its design repair, and nothing repaired slew after it. The output pads'
+  capacitance fails as in release 1.0 (pending row).
+* Slack: besides setup, hold fails at slow, typical and fast in func,
+  shift and capture at 5 to 15 endpoints (-0.125 ns at slow, ``tap_din[33]`` into lane
+  2's tap bank), recovery in shift and capture at slow by 1.543 ns at the
+  boundary output cells' falling-edge update stages from ``rst_n``, and in
+  func by 0.436 ns from ``jtag_trst_n``; removal in shift at fast by
+  0.102 ns at the reset synchroniser. None of these has a pending row.
+
+Own checks and clocks
+---------------------
+
+The make target ran the hand-off views and the own checks beside the
+sign-off command (``build/checks/own_checks.log``). ``four-state`` and
+``scan-shift`` pass on the final netlist (``chain 7 length 702: 1420 bits
+compared, 0 wrong``), and the hand-off views were written. The own
+``physical`` check fails in every mode on utilization alone::
+
+    utilization: 53.86 % target 53.0 % FAIL
+    FAIL: utilization 53.86 % is more than half a point from the 53.0 % target
+
+Release 1.0 passed it at 53.34%. ``core_clk`` insertion delay and skew at
+the registers, from the same check in func (no limit is specified, so the
+check gives no verdict on them)::
+
+    clock: func slow core_clk registers 5392 insertion min 2.512 mean 2.817 max 3.451 ns skew 0.940 ns limit none INFO
+    clock: func typ core_clk registers 5392 insertion min 1.604 mean 1.803 max 2.201 ns skew 0.597 ns limit none INFO
+    clock: func fast core_clk registers 5392 insertion min 1.131 mean 1.283 max 1.569 ns skew 0.438 ns limit none INFO
+    clock: func slow spi_sck registers 70 insertion min 4.525 mean 4.563 max 4.905 ns skew 0.380 ns limit none INFO
+
+The ``spi_sck`` line shows the delay cells of finding 29 in that tree.
+
+The forwarded clock's delay at each corner, by ``make timing-report`` in
+the run's clone on its final database, one corner a session
+(``forwarded_clock.txt``; release 1.0 read 9.73, 6.07 and 4.19 ns on
+backend-7)::
+
+    slow  adc_clk delay from core_clk   9.885 ns (allowed 10.000), SAMPLE slack    1.448 ns
+    typ   adc_clk delay from core_clk   6.158 ns (allowed 10.000), SAMPLE slack    7.988 ns
+    fast  adc_clk delay from core_clk   4.245 ns (allowed 10.000), SAMPLE slack   11.460 ns
 
 EXTEST term by term
 -------------------
@@ -468,9 +552,10 @@ The worst func endpoints at slow after it (``5_5_eco_func_slow_setup_ends.txt``,
 What failed or went unchecked
 -----------------------------
 
-* The run's sign-off, hand-off views and own checks had not finished
-  when this record was written, so nothing here is signed off and no
-  sign-off figure of this floorplan is known.
+* The sign-off run had not ended when this record was written: its DRC,
+  mutants, goals and record checks and its verdict are not recorded.
+  Electrical and slack fail on items outside the pending rows, so the
+  floorplan is not signed off in this run.
 * Setup after the second round (-1.888 ns, 250 endpoints, mostly the
   memory test's compare and background paths) is worse than after the
   first (-1.370 ns) and than the second round's sizing on the extraction
@@ -494,8 +579,6 @@ What failed or went unchecked
   failed there; the ECO's own repair makes the chains.
 * The fix of findings 29 and 30 ran only as a trial of the test-mode hold
   stage, timed in func on placement estimates, not through the route.
-* No hand-off views, sign-off run or own ``four-state``, ``scan-shift``
-  and ``physical`` checks are recorded for this run, so the forwarded
-  clock's delay at each corner and the ``core_clk`` insertion delay and
-  skew of the own check are not measured on this floorplan.
+* The own ``physical`` check fails on utilization (53.86% against
+  53.0% and half a point).
 

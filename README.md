@@ -44,8 +44,12 @@ global route before repair run backend-11 read -2.857 ns against release
 1.0's -7.476 ns, and 596 nets are routed more than twice their placement
 estimate against 1,247. Run backend-12 (`runs/backend-12.rst`), a clean
 `make signoff` at `1b33328`, ended its ECO at -1.888 ns of setup at slow in func and mbist (release
-1.0: -0.103 ns) and -0.079 ns of hold at fast; its final database, hand-off
-views and sign-off run had not finished at this commit. Its route and ECO are worse than
+1.0: -0.103 ns) and -0.079 ns of hold at fast. Its sign-off run had not
+ended at this commit, but had failed electrical (slew over the limits at
+531 pins, met in release 1.0) and slack (setup, hold at 5 to 15 endpoints,
+recovery and removal) on items outside the pending rows; the own
+`physical` check fails on utilization (53.86%), and `four-state` and
+`scan-shift` pass. Its route and ECO are worse than
 release 1.0's: the test-mode hold stage put delay cells in front of the
 `spi_sck` clock tree (func hold -1.287 ns at slow on the route) and in
 front of a pad register's D pin (`pad_word[0]`, -2.622 ns of setup), and
