@@ -550,7 +550,7 @@ which found 29 and 30.
      - It ran in the first ECO round, before the setup repair, with 23
        endpoints failing.
      - It runs in the second round after the setup repair.
-     - not reached in runs/backend-11. runs/backend-12: 7,579 um2 freed in the second round, after its setup repair (FLW-0089), on an estimate that read the design 0.6 ns worse than the extraction; the round ended at -1.888 ns against -0.559 ns after its sizing on the extraction, and the recovery's share of that loss was not separated. Open
+     - not reached in runs/backend-11. runs/backend-12: 7,579 um2 freed in the second round, after its setup repair (FLW-0089), on an estimate that read the design 0.6 ns worse than the extraction; the round ended at -1.888 ns against -0.559 ns after its sizing on the extraction, and the recovery's share of that loss was not separated; it also runs after the round's design repair, and sign-off read slew over the limits at 531 pins on that database (the worst at the memory test's background data, 2.224 ns at slow). Open
    * - 27
      - The output pads read 10.25 pF at slow.
      - The timer's net report counts the pad's own pin on its net: pin

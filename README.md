@@ -196,7 +196,8 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   second round after the setup repair, and freed 7,579 um2 there in
   backend-12, whose second round then ended 1.3 ns worse than after its
   sizing on the extraction; the recovery's share of that was not
-  separated.
+  separated. It runs after the round's design repair, and sign-off read
+  slew over the limits at 531 pins on that database.
 * Detours round the bank column (finding 9): with the units held on their
   sides, 596 and 598 nets (backend-11, backend-12) are still routed more
   than twice their placement estimate (runs/floorplan-1, the aim is 125),
