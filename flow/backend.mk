@@ -45,7 +45,7 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb $(STAMPS)/cts.sha256
 # nets that it changes: every mode timed on the route, then in each round
 # sizing and driver buffers on the extraction (in the first, clock leaf
 # buffers made buf_8 where their slew allows), slew, capacitance, setup and
-# hold in func on the calibrated estimate (the first without rebuffering, the
+# hold in func on the calibrated estimate (the first with rebuffering, the
 # second by sizing alone), antenna rounds, every mode timed, the chains of repair
 # buffers counted, and delay cells for any data or scan input that the func
 # round left near its hold check in shift or capture.

@@ -476,15 +476,17 @@ set drivers [find_slow_drivers 5_4_eco]
 repair_wires 5_4_eco
 buffer_drivers 5_4_eco $drivers
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
-# No rebuffering on the routed database: in runs backend-12 and backend-13
-# this repair's rebuffer moves strung over 25 buffers in one chain, each driving
-# the next alone, on a path from lane 1's sum_im[0] to the adder tree's
-# top_im[7] that had 2.36 and 2.59 ns of slack on the route: about 4 ns of
-# buffers, -1.370 and -0.737 ns after the round, and 652 and 604 repair
-# buffers in chains after it. Weak drivers of long wires get their buffers from
-# buffer_drivers above; the repair sizes and clones (RSZ-0100).
+# The setup repair rebuffers. In runs backend-12 and backend-13 its rebuffer
+# moves strung over 25 buffers in one chain, each driving the next alone, on
+# a path from lane 1's sum_im[0] to the adder tree's top_im[7] that had 2.36
+# and 2.59 ns of slack on the route (-1.370 and -0.737 ns after the round),
+# and run backend-14 repaired without them: its round gained 0.067 ns (route
+# -1.867, round -1.800 ns) where backend-13's with them gained 1.192 ns
+# (-2.048 to -0.856 ns). Sizing and cloning alone can't mend a long wire of
+# a weak driver that buffer_drivers above did not pick, so the rebuffering
+# is kept, and the chains are counted at the end of the round.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70 -skip_pin_swap -match_cell_footprint \
-  -skip_buffer_removal -skip_buffering
+  -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 report_stage 5_4_eco_repaired
 route_changes 5_4_eco

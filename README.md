@@ -271,7 +271,7 @@ PASS from `signoff run signoff/gfec.toml` counts as signed off.
 | `make model` | regenerates the bench's vectors in `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, pad ring, grid, scan and placement into `build/flow/` |
 | `make final` | every stage to the routed database and the filled GDS (the backend at twelve threads; backend-13 took 5 h 50 min from synthesis to the final database at eight) |
-| `make route`, `make eco` | the test-mode hold session on calibrated global-route wires, then the route and ECO session: global route, detailed route, every mode timed on the routed database, then two ECO rounds, each with sizing on the extraction, a `buf_8` for weak drivers on failing paths and for the drivers of nets with slew or capacitance misses, repair on the calibrated global-route estimate (no rebuffering and no buffer removal, sizing within each cell's footprint so delay cells stay delay cells), an incremental route of the changed nets, antenna rounds and every mode timed; the first round also moves EXTEST loads off other modes' hold delay cells, makes clock leaf buffers `buf_8` where every clock pin stays within 130 ps at slow, and clones gates; the second repairs setup by sizing alone, recovers no area, and gives data and scan inputs near their hold check in shift or capture delay cells within the setup room of every mode, and slow register and latch clock pins a buffer; each round ends with a count of the chains of repair buffers |
+| `make route`, `make eco` | the test-mode hold session on calibrated global-route wires, then the route and ECO session: global route, detailed route, every mode timed on the routed database, then two ECO rounds, each with sizing on the extraction, a `buf_8` for weak drivers on failing paths and for the drivers of nets with slew or capacitance misses, repair on the calibrated global-route estimate (rebuffering in the first round only, no buffer removal, sizing within each cell's footprint so delay cells stay delay cells), an incremental route of the changed nets, antenna rounds and every mode timed; the first round also moves EXTEST loads off other modes' hold delay cells, makes clock leaf buffers `buf_8` where every clock pin stays within 130 ps at slow, and clones gates; the second repairs setup by sizing alone, recovers no area, and gives data and scan inputs near their hold check in shift or capture delay cells within the setup room of every mode, and slow register and latch clock pins a buffer; each round ends with a count of the chains of repair buffers |
 | `make signoff` | `make final`, then the full sign-off run with `--record`, with the hand-off views and the own checks beside it: `four-state`, `scan-shift`, `physical` |
 | `make timing-report` | the final database's worst setup and hold in each mode and corner, one session each, for comparison with sign-off, and the forwarded word clock's delay at each corner against the 10 ns that the SAMPLE bound allows |
 | `make floor-picture` | the summary picture of the final database (pads, macros, cell density) |
