@@ -634,3 +634,25 @@ which found 29 and 30, 31 (runs/collar-1) and 32 (runs/cts-1).
      - runs/cts-1: the clock tree stage reads -1.127 ns against -0.941,
        the global route -3.845 ns before repair against -4.750 and
        -1.563 ns after it against -1.848. No full run yet. Open
+   * - 33
+     - The TAP's ``state[13]`` missed the jtag mode's setup by 0.245 ns
+       after backend-14's first ECO round, behind eight delay cells on
+       ``jtag_tms`` (5.5 ns at slow), with 0.849 ns of capture hold to
+       spare at fast on the route; in backend-15 the boundary cells'
+       resets from ``jtag_trst_n`` missed it by 0.953 ns, and shift and
+       capture recovery from ``rst_n`` by 1.372 ns, behind the same
+       stage's delay cells.
+     - The test-mode hold stage repairs on the global route's estimate,
+       which reads ``core_clk``'s trunk from its pad far heavier than the
+       route (0.206 pF against 0.121 pF on one net), so the scan clock
+       reaches the TAP 0.46 ns later at fast (1.820 against 1.360 ns) and
+       0.76 ns later at slow than on the route, and the stage delays the
+       pins' paths by that much more than the routed design needs.
+     - The ECO's first round swaps delay cells on pins' paths that fail
+       the jtag mode's setup for ``buf_1`` where every endpoint behind
+       the cell keeps 0.1 ns of hold in every mode at every corner on the
+       route's extraction (``trim_delay_runs``). The estimate itself is
+       not corrected.
+     - runs/trim-1, on backend-15's route: jtag paths from pins -0.953 to
+       +0.186 ns, shift and capture recovery -1.372 to +0.211 ns, hold
+       unchanged at every corner timed. No full run yet. Open

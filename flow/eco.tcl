@@ -237,6 +237,147 @@ proc bypass_delay_chains {file} {
     }
   }
   utl::info FLW 79 "[llength $moved] loads moved off other modes' delay cells"
+  return $moved
+}
+
+# DELAY CELLS THAT THE JTAG MODE CAN'T AFFORD
+# The test-mode hold stage times its repairs on the global route's estimate,
+# which reads core_clk's trunk from its pad heavier than the route does (a
+# net of 1.1 mm on Metal2 and Metal3: 0.206 pF estimated, 0.121 pF
+# extracted, design review finding 33), so the scan clock reaches the TAP
+# 0.46 ns later at fast there than on the route, and the stage gives the
+# pins' paths more delay than the route needs: on run backend-14's route
+# the TAP's state[13] missed the jtag mode's setup by 0.021 ns (0.245 after
+# the first round) behind eight delay cells on jtag_tms, with 0.849 ns of
+# capture hold to spare at fast. A load moved off a branch above keeps its
+# own delay cells. On each path from a pin that still fails setup in the
+# jtag mode, the delay cells are swapped for buf_1 from the endpoint back
+# until the swaps cover the miss and 0.15 ns more, counting 0.55 ns a swap
+# at slow (0.59 to 0.65 ns on that route). A cell is swapped only where
+# every endpoint in its fan-out keeps 0.1 ns of hold in every mode at every
+# corner on the route's extraction, counting 0.2 ns a swap at fast and
+# 0.6 ns at slow and typical (0.19 to 0.22 and 0.54 to 0.60 ns there). An
+# endpoint that the hold room lists do not name has 2 ns of room or more.
+proc trim_delay_runs {file stage moved} {
+  global reports
+  set room {}
+  foreach {mode corners} {func {slow typ fast} shift {slow fast} capture {slow fast} mbist {slow fast} jtag {slow fast}} {
+    foreach corner $corners {
+      set kind [expr {$corner eq "fast" ? "fast" : "slow"}]
+      set name $reports/${stage}_${mode}_${corner}_hold_room.txt
+      if {![file exists $name]} {
+        utl::error FLW 99 "$name: no hold room of the mode written"
+      }
+      set in [open $name]
+      foreach line [split [string trim [read $in]] "\n"] {
+        if {$line eq ""} {
+          continue
+        }
+        lassign [split $line " "] pin slack
+        if {![dict exists $room $kind $pin] || [dict get $room $kind $pin] > $slack} {
+          dict set room $kind $pin $slack
+        }
+      }
+      close $in
+    }
+  }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster sg13g2_buf_1]
+  set in [open $file]
+  set lines [split [string trim [read $in]] "\n"]
+  close $in
+  set used {}
+  set swapped 0
+  set short 0
+  foreach line $lines {
+    if {$line eq ""} {
+      continue
+    }
+    set items [split $line " "]
+    set need [expr {0.15 - [lindex $items 0]}]
+    set endpoint [string map {\\ ""} [lindex $items end]]
+    # A register's path starts at its clock's pin.
+    set start [lindex $items 1]
+    if {[string first "/" $start] >= 0 || [lsearch -exact $clock_ports $start] >= 0} {
+      continue
+    }
+    # A path one of whose loads was moved off a branch's delay cells above
+    # is left as the move made it.
+    set touched 0
+    foreach pin $moved {
+      if {[lsearch -exact $items $pin] >= 0} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      continue
+    }
+    set cells {}
+    foreach name [lreverse [lrange $items 1 end]] {
+      set cut [string last "/" $name]
+      set inst [expr {$cut > 0 ? [$block findInst [string range $name 0 [expr {$cut - 1}]]] : "NULL"}]
+      if {$inst ne "NULL" && [string range $name [expr {$cut + 1}] end] eq "X" && [lsearch -exact $cells $inst] < 0
+          && [regexp {^sg13g2_(dlygate|buf_1$)} [[$inst getMaster] getName]]} {
+        lappend cells $inst
+      }
+    }
+    set gain 0.0
+    foreach inst $cells {
+      if {$gain >= $need} {
+        break
+      }
+      if {[[$inst getMaster] getName] eq "sg13g2_buf_1"} {
+        # Swapped for an earlier path, or a buffer of the run already.
+        if {[dict exists $used swapped [$inst getName]]} {
+          set gain [expr {$gain + 0.55}]
+        }
+        continue
+      }
+      set ends {}
+      foreach pin [get_fanout -from [get_pins [$inst getName]/X] -endpoints_only -flat -trace_arcs all] {
+        lappend ends [get_full_name $pin]
+      }
+      # A cell that a moved load left behind is off this path now.
+      if {[lsearch -exact $ends $endpoint] < 0} {
+        continue
+      }
+      set fits 1
+      foreach end $ends {
+        set fast [expr {[dict exists $room fast $end] ? [dict get $room fast $end] : 2.0}]
+        set slow [expr {[dict exists $room slow $end] ? [dict get $room slow $end] : 2.0}]
+        set taken_fast [expr {[dict exists $used fast $end] ? [dict get $used fast $end] : 0.0}]
+        set taken_slow [expr {[dict exists $used slow $end] ? [dict get $used slow $end] : 0.0}]
+        if {$fast - $taken_fast - 0.2 < 0.1 || $slow - $taken_slow - 0.6 < 0.1} {
+          set fits 0
+          break
+        }
+      }
+      if {!$fits} {
+        continue
+      }
+      foreach end $ends {
+        dict set used fast $end [expr {([dict exists $used fast $end] ? [dict get $used fast $end] : 0.0) + 0.2}]
+        dict set used slow $end [expr {([dict exists $used slow $end] ? [dict get $used slow $end] : 0.0) + 0.6}]
+      }
+      utl::info FLW 100 "$stage: [$inst getName] ([[$inst getMaster] getName]) made buf_1 on the jtag path to\
+        $endpoint ([lindex $items 0] ns), [llength $ends] endpoints behind it"
+      $inst swapMaster $buffer
+      dict set used swapped [$inst getName] 1
+      set gain [expr {$gain + 0.55}]
+      incr swapped
+    }
+    if {$gain < $need} {
+      incr short
+    }
+  }
+  utl::info FLW 101 "$stage: $swapped delay cells made buf_1 on the failing jtag paths from pins,\
+    $short of them short of their setup"
 }
 
 # RESIZING ON EXTRACTED WIRES
@@ -469,7 +610,8 @@ time_modes 5_3_route $out/5_3_route
 take_states
 global_route -start_incremental
 remove_fillers
-bypass_delay_chains $reports/5_3_route_jtag_slow_setup_paths.txt
+set moved [bypass_delay_chains $reports/5_3_route_jtag_slow_setup_paths.txt]
+trim_delay_runs $reports/5_3_route_jtag_slow_setup_paths.txt 5_3_route $moved
 downsize_clock_leaves 5_4_eco
 resize_on_extraction 5_4_eco
 set drivers [find_slow_drivers 5_4_eco]

@@ -40,6 +40,17 @@ foreach end [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count
 }
 close $ends
 
+# HOLD ROOM
+# Every endpoint within 2 ns of its hold check, for the ECO, which swaps a
+# delay cell on a pin's path that misses the jtag mode's setup for a buffer
+# only where every endpoint behind the cell keeps its hold in every mode at
+# every corner.
+set room [open $reports/${tag}_${mode}_${corner}_hold_room.txt w]
+foreach end [find_timing_paths -path_delay min -slack_max 2.0 -group_path_count 100000 -endpoint_path_count 1] {
+  puts $room [format "%s %.4f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+}
+close $room
+
 # SETUP ENDPOINTS AND FAILING PATHS
 # At the slow corner, the ECO reads the setup slack of every endpoint within
 # 3 ns, so that its delay cells for one mode's hold stay within the setup

@@ -314,3 +314,12 @@ constraints.
      - 
      - not run
      - 734 detoured nets
+   * - :doc:`trim-1`
+     - backend-15's route with the ECO step ``trim_delay_runs`` (trial, no reroute)
+     - route, delay cells swapped on it
+     - -2.270 (func, unchanged); jtag paths from pins -0.953 to +0.186; shift and capture recovery -1.372 to +0.211
+     - 
+     - -0.084 (fast, shift and capture, unchanged)
+     - 
+     - not run
+     - 3 delay cells made ``buf_1``
