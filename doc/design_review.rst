@@ -640,8 +640,8 @@ which found 29 and 30, 31 (runs/collar-1) and 32 (runs/cts-1).
        ``jtag_tms`` (5.5 ns at slow), with 0.849 ns of capture hold to
        spare at fast on the route; in backend-15 the boundary cells'
        resets from ``jtag_trst_n`` missed it by 0.953 ns, and shift and
-       capture recovery from ``rst_n`` by 1.372 ns, behind the same
-       stage's delay cells.
+       capture recovery from ``rst_n`` by 1.372 ns, behind delay cells
+       of the global route's and the test-mode hold stage's hold repairs.
      - The test-mode hold stage repairs on the global route's estimate,
        which reads ``core_clk``'s trunk from its pad far heavier than the
        route (0.206 pF against 0.121 pF on one net), so the scan clock

@@ -323,3 +323,12 @@ constraints.
      - 
      - not run
      - 3 delay cells made ``buf_1``
+   * - :doc:`backend-15`
+     - ``5ae18c9`` (clock tree repair without rebuffering, ECO's first round with it) on ``0fcfa2e``'s stages to the global route
+     - ECO, second round (not finished; final database and sign-off not reached)
+     - -2.270 on the route, -1.464 after the first round, -1.286 after the second round's sizing on the extraction
+     - -19.4 after the first round
+     - -0.029 (fast) after the first round
+     - 0
+     - route clean (DRT-0199: 0)
+     - 734 detoured nets

@@ -75,8 +75,8 @@ Result
 
 On backend-15's route, the paths from pins that fail the jtag mode's
 setup are those from ``jtag_trst_n`` to the boundary cells' resets,
--0.953 ns at worst (``g_bsr_input[15]``), through eleven of the
-test-mode hold stage's delay cells (``hold*``). The step swapped three
+-0.953 ns at worst (``g_bsr_input[15]``), through six delay cells of
+the hold repairs (``hold*``). The step swapped three
 (``hold21889``, ``hold21888``, ``hold22500``; FLW-0100, 16 to 67 endpoints
 behind each). Timed on the route's extraction (the flow's
 ``report_timing.tcl``, one session a mode and corner):

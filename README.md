@@ -74,14 +74,29 @@ yet. Its ECO's first round, which no longer rebuffers, took setup only
 to -1.800 ns (backend-13's round with rebuffering: -0.856 ns on another
 route), and the TAP's `jtag_tms` path misses the jtag mode's setup by
 0.245 ns behind eight delay cells of the test-mode hold stage; its second
-round, final database and sign-off were not reached. Every figure in the table below still
-comes from release 1.0. **Release 1.1 is
-not made.**
+round, final database and sign-off were not reached.
+
+Run backend-15 (`runs/backend-15.rst`), a `make signoff` at `5ae18c9`
+on the stages up to the global route of a clean run at `0fcfa2e` (the
+same inputs), takes the clock tree stage's repair without rebuffering and
+the ECO's first round with rebuffering again: the route reads -2.270 ns
+(the output stage's `residual` behind a cone that crosses the core four
+times), and the first round -1.464 ns with 43 failing endpoints, the
+update engine's products and the adder tree's sums, while every jtag path
+from a pin is met after it. Its second round's sizing on the extraction read -1.286 ns; that round
+did not finish, and its final database and sign-off were not reached.
+The ECO step of `a75baca`
+(runs/trim-1, design review finding 33) swaps the hold repairs' delay
+cells on pins' paths that miss the jtag mode for buffers where the route
+leaves the hold room; on backend-15's route it took those paths
+from -0.953 to +0.186 ns and shift and capture recovery from -1.372 to
++0.211 ns, and no full run has taken it yet. Every figure in the table
+below still comes from release 1.0. **Release 1.1 is not made.**
 
 ![cells by unit in the placement of run backend-11](runs/backend-11-units.png)
 
 The picture is made by `make unit-picture` from the placed database of run
-backend-11; backends 12 to 14 place with the same floorplan, and their
+backend-11; backends 12 to 15 place with the same floorplan, and their
 pictures were not made.
 
 Against signoff-6 on backend-9: setup at slow -0.103 ns at 2 endpoints
@@ -188,9 +203,14 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   the first round without rebuffering, `bd32b59`) the route reads
   -1.867 ns and the first round -1.800 ns; the worst paths are the update
   engine's products and the adder tree's `yhat_re`, ending on single-size
-  `xnor2_1` and `xor2_1` cells that drive long wires. The clock tree
-  stage's repair without rebuffering (`25274c6`, runs/cts-1) has not run
-  through the route.
+  `xnor2_1` and `xor2_1` cells that drive long wires. In backend-15 (the
+  clock tree stage's repair without rebuffering, `25274c6`, and the first
+  round with rebuffering again, `5ae18c9`) the route reads -2.270 ns and
+  the first round -1.464 ns (727 chained repair buffers after it); the
+  worst path after it is the update engine's product, 30 cells deep
+  through the Booth multiplier.
+  The second round did not finish (-1.286 ns after its sizing on the
+  extraction).
 * EXTEST (jtag at slow): -0.825 ns at `g_bsr_input[4]` from `adc_data[2]`,
   -0.720 ns at `g_bsr_input[18]` from `spi_mosi`. The func hold repairs put
   delay cells in front of a branch that feeds both func loads and the
@@ -214,7 +234,11 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   `spi_mosi` reads +0.187 ns after the first round, and the TAP's
   `state[13]` misses by 0.245 ns from `jtag_tms`, behind eight delay
   cells (5.5 ns at slow) that the test-mode hold stage put on that pad's
-  branch under the shift constraints.
+  branch under the shift constraints. That stage over-delays pins' paths
+  because its estimate reads `core_clk`'s trunk too heavy: 1.820 ns of
+  insertion at the TAP at fast against 1.360 ns on the route (design
+  review finding 33). In backend-15 every jtag path from a pin is met
+  after the ECO's first round (the TAP's `state[5]` +0.172 ns).
 * Capacitance: every output pad at 10.25 pF, the board's 10 pF plus the
   pad's own pin, a limit of the kit, since no tristate pad is
   characterized beyond 10 pF. The timer's own net report counts the pad's
@@ -232,7 +256,7 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   failed at 53.86% utilization in backend-12 (53.34% in release 1.0); with no area recovery, the next run may read higher. No run since backend-12 has reached the own check.
 * Detours round the bank column (finding 9): with the units held on their
   sides, 596, 598 and 730 nets (backend-11, backend-12, backend-14) are
-  still routed more than twice their placement estimate (runs/floorplan-1, the aim is 125),
+  still routed more than twice their placement estimate (734 in backend-15; runs/floorplan-1, the aim is 125),
   mostly the buses between
   the lanes and the update engine in the corridor: 169 nets cross T1 under
   the column, within its 239 TopMetal1 tracks in all, but gathered where
@@ -245,7 +269,8 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   route in backend-13: func hold +0.202 ns at slow on the route, and
   `pad_word[0]` no longer among the worst paths. Shift and capture hold at
   fast read -0.075 ns after the ECO's first round (`g_bsr_input[18]`),
-  and -0.106 ns in backend-14 (the TAP's `status_shift`).
+  -0.106 ns in backend-14 (the TAP's `status_shift`) and -0.078 ns in
+  backend-15.
 * The SDC finds the pads' instruction decode with an evaluator of Liberty
   functions; holding named points instead was not done.
 * Release 1.0 is not signed off. Its record is runs/signoff-8, its
