@@ -24,12 +24,17 @@ run's start and is not in it.
 The test-mode hold stage wrote its database at 09:36, the route at 10:21,
 the ECO's first round ended at 12:45 (its incremental route of 2,263
 changed nets took 75 minutes at twelve threads, its four antenna rounds
-another 40). When this record was written (14:30) the second round had
-rerouted its 793 changed nets with no violation and was rerouting for its
-first antenna round (13 nets over the ratio), in the detailed router's
-later passes with ten violations left. The make was stopped there, before
-that round, the final database, the hand-off views, the own checks and
-the sign-off run could finish, so their figures are not in this record.
+another 40). The second round ended at 14:27 (793 changed nets, two
+antenna rounds), the final database was written at 14:30 and the filled
+GDS at 14:41, and the own checks and the sign-off run started beside the
+hand-off views. When this record was written (14:55) the own checks had
+ended and the sign-off run had not; the make was stopped before it could
+finish, so no sign-off line of this run is recorded.
+
+.. image:: backend-15-layout.png
+
+The final database's layout, written by the final stage
+(``flow/layout_picture.py``, ``build/flow/reports/final.png``).
 
 Stage by stage
 --------------
@@ -109,15 +114,14 @@ Release 1.0 is run backend-10.
      - 
      - -1.800, -0.015, +0.11, +0.49
      - -0.118, -0.023
-   * - ECO, second round (not finished)
-     - -1.286 after its sizing on the extraction; -1.536 on the estimate
-       after its setup repair (sizing alone, 196 cells)
-     - not timed
+   * - ECO, second round
+     - -1.386 (-1.286 after its sizing on the extraction)
+     - -0.047 (-0.005 at slow)
+     - +0.24
+     - +0.32
      - 
      - 
-     - 
-     - 
-     - 
+     - -0.103 in sign-off (signoff-7), hold +0.009
 
 Before and after by class
 -------------------------
@@ -225,10 +229,39 @@ Findings
 Own checks and clocks
 ---------------------
 
-Not reached: the own ``physical``, ``four-state`` and ``scan-shift``
-checks, ``core_clk``'s insertion delay and skew, and the forwarded clock's
-delay at each corner come from the final database, which this run did not
-write. Backend-12's figures stand in its record.
+The own checks on the final database (``build/checks``), in func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` at its 5,540 registers: insertion min, mean, max
+     - skew
+     - at its 14 macros
+   * - slow
+     - 2.523, 2.829, 3.492 ns
+     - 0.969 ns
+     - 2.329 to 2.669 ns
+   * - typical
+     - 1.616, 1.808, 2.219 ns
+     - 0.603 ns
+     - 1.498 to 1.707 ns
+   * - fast
+     - 1.149, 1.286, 1.579 ns
+     - 0.431 ns
+     - 1.076 to 1.220 ns
+
+The check gives these figures no verdict, since no limit is specified.
+Clock slew passes at every clock pin in every mode and corner. The
+``physical`` check fails in every mode on utilization alone::
+
+    utilization: 54.44 % target 53.0 % FAIL
+    FAIL: utilization 54.44 % is more than half a point from the 53.0 % target
+    PHYSICAL CHECK FAILED: 1 faults in mode func
+
+``four-state: PASS on build/flow/final.v`` and ``SCAN-SHIFT PASS``. The
+forwarded clock's delay at each corner comes from ``make timing-report``,
+which this run did not run.
 
 Report lines
 ------------
@@ -283,6 +316,13 @@ The route and the ECO (``5_3_route.log``)::
     [INFO FLW-0072] 5_5_eco: setup WNS -1.286 ns extracted, -1.566 ns on the global route's estimate; setup margin 0.10 ns
     [INFO FLW-0030] 5_5_eco: 793 nets changed
     [INFO FLW-0035] 5_5_eco: antenna round 1, 13 nets over the ratio
+    [INFO FLW-0035] 5_5_eco: antenna round 2, 0 nets over the ratio
+    [INFO FLW-0042] 5_5_eco func     slow  setup   -1.386 hold   -0.005
+    [INFO FLW-0042] 5_5_eco func     fast  setup    2.868 hold   -0.047
+    [INFO FLW-0042] 5_5_eco shift    slow  setup    1.111 hold   -0.005
+    [INFO FLW-0042] 5_5_eco shift    fast  setup    6.017 hold   -0.047
+    [INFO FLW-0042] 5_5_eco jtag     slow  setup   -1.386 hold   -2.514
+    [INFO FLW-0092] 5_5_eco: 730 repair buffers in chains, each driven by another and driving one load
 
 The detailed route ended with no violation (DRT-0199), and so did the
 incremental routes of both rounds' changed nets.
@@ -290,17 +330,24 @@ incremental routes of both rounds' changed nets.
 What failed or went unchecked
 -----------------------------
 
-* The second ECO round did not finish, and the final database, the
-  hand-off views, the own checks and the sign-off run were not reached;
-  no sign-off line of this run is recorded, and the run does not make
-  release 1.1.
-* Setup at slow misses by 1.464 ns after the first round (43 endpoints);
-  the second round's sizing on the extraction read -1.286 ns before its
-  reroute.
-* Func hold reads -0.029 ns at fast and -0.049 ns at slow after the first
-  round, and shift and capture hold -0.078 ns at fast; the second round
-  repairs such misses, but its result is not known.
-* The jtag mode's hold at slow reads -2.562 ns in the flow's report at
+* The sign-off run did not finish before the make was stopped; no
+  sign-off line of this run is recorded, and the run does not make
+  release 1.1. The forwarded clock's delay (``make timing-report``) was
+  not run.
+* Setup at slow misses by 1.386 ns after the second round (38 endpoints:
+  the update engine's ``product_ir`` and ``product_rr`` (16), the adder
+  tree's ``yhat_re`` and ``top_re`` (14), the delay estimator's
+  ``product_rr`` (5), lane 2's ``product_rr`` (3)); 730 chained repair
+  buffers stand after it.
+* Hold after the second round: -0.047 ns at fast in func, mbist, shift
+  and capture, at lane 2's history bank's ``A_DIN[26]``, and -0.005 ns at
+  slow. Every jtag path from a pin is met (the TAP's ``state[5]``
+  +0.107 ns).
+* The own ``physical`` check fails on utilization: 54.44% against the
+  target of 53.0% and its half point, with no area recovery in the ECO
+  (release 1.0: 53.34%). The own ``four-state`` and ``scan-shift`` checks
+  pass on the final netlist.
+* The jtag mode's hold at slow reads -2.514 ns in the flow's report at
   the boundary output cells' update stages' ``SCD`` pins from
   ``adc_data[7]`` (-2.758 ns on the route), a scan input that the jtag
   mode's scan enable, held low, does not select, and the flow's report

@@ -313,7 +313,7 @@ constraints.
      - -0.032 (fast)
      - 
      - not run
-     - 734 detoured nets
+     - 734 detoured nets; 54.44% utilization (own check fails)
    * - :doc:`trim-1`
      - backend-15's route with the ECO step ``trim_delay_runs`` (trial, no reroute)
      - route, delay cells swapped on it
@@ -325,10 +325,10 @@ constraints.
      - 3 delay cells made ``buf_1``
    * - :doc:`backend-15`
      - ``5ae18c9`` (clock tree repair without rebuffering, ECO's first round with it) on ``0fcfa2e``'s stages to the global route
-     - ECO, second round (not finished; final database and sign-off not reached)
-     - -2.270 on the route, -1.464 after the first round, -1.286 after the second round's sizing on the extraction
-     - -19.4 after the first round
-     - -0.029 (fast) after the first round
+     - final database and own checks (sign-off run not finished)
+     - -2.270 on the route, -1.464 after the first round, -1.386 after the second
+     - -20.6 after the second round
+     - -0.047 (fast) after the second round
      - 0
      - route clean (DRT-0199: 0)
-     - 734 detoured nets
+     - 734 detoured nets; 54.44% utilization (own check fails)

@@ -83,8 +83,11 @@ the ECO's first round with rebuffering again: the route reads -2.270 ns
 (the output stage's `residual` behind a cone that crosses the core four
 times), and the first round -1.464 ns with 43 failing endpoints, the
 update engine's products and the adder tree's sums, while every jtag path
-from a pin is met after it. Its second round's sizing on the extraction read -1.286 ns; that round
-did not finish, and its final database and sign-off were not reached.
+from a pin is met after it. After its second round setup reads -1.386 ns (38 endpoints) and hold
+-0.047 ns at fast; on its final database the own `four-state` and
+`scan-shift` checks pass and the own `physical` check fails on
+utilization alone (54.44%, with no area recovery). Its sign-off run had
+not finished when the make was stopped.
 The ECO step of `a75baca`
 (runs/trim-1, design review finding 33) swaps the hold repairs' delay
 cells on pins' paths that miss the jtag mode for buffers where the route
@@ -209,8 +212,8 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   the first round -1.464 ns (727 chained repair buffers after it); the
   worst path after it is the update engine's product, 30 cells deep
   through the Booth multiplier.
-  The second round did not finish (-1.286 ns after its sizing on the
-  extraction).
+  After the second round setup reads -1.386 ns; its sign-off run did not
+  finish.
 * EXTEST (jtag at slow): -0.825 ns at `g_bsr_input[4]` from `adc_data[2]`,
   -0.720 ns at `g_bsr_input[18]` from `spi_mosi`. The func hold repairs put
   delay cells in front of a branch that feeds both func loads and the
@@ -253,7 +256,7 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   cells. The ECO now recovers no area. A recovery in the global route
   stage was tried and is not taken (runs/collar-1, attempt A: 4,160 um2,
   that stage at -2.109 ns against -1.848). The own `physical` check
-  failed at 53.86% utilization in backend-12 (53.34% in release 1.0); with no area recovery, the next run may read higher. No run since backend-12 has reached the own check.
+  failed at 53.86% utilization in backend-12 (53.34% in release 1.0), and at 54.44% in backend-15, the first run without area recovery to reach it.
 * Detours round the bank column (finding 9): with the units held on their
   sides, 596, 598 and 730 nets (backend-11, backend-12, backend-14) are
   still routed more than twice their placement estimate (734 in backend-15; runs/floorplan-1, the aim is 125),
