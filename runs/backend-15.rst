@@ -27,9 +27,10 @@ changed nets took 75 minutes at twelve threads, its four antenna rounds
 another 40). The second round ended at 14:27 (793 changed nets, two
 antenna rounds), the final database was written at 14:30 and the filled
 GDS at 14:41, and the own checks and the sign-off run started beside the
-hand-off views. When this record was written (14:55) the own checks had
-ended and the sign-off run had not; the make was stopped before it could
-finish, so no sign-off line of this run is recorded.
+hand-off views. When this record was written (15:05) the own checks had
+ended and the sign-off run had reported 20 of its checks (below); the
+make was stopped before it could finish, so no verdict of this run is
+recorded.
 
 .. image:: backend-15-layout.png
 
@@ -327,12 +328,56 @@ The route and the ECO (``5_3_route.log``)::
 The detailed route ended with no violation (DRT-0199), and so did the
 incremental routes of both rounds' changed nets.
 
+The sign-off run, unfinished
+----------------------------
+
+``signoff run signoff/gfec.toml -j 8 --record``, started by the make at
+14:41, had printed these check lines by 15:05 (the make's output; the
+run's ``report.json`` is written at its end and was not)::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  placement    3 of 3 items passed, 43 s
+    PASS  size         2 of 2 items passed, 62 s
+    PASS  structure    7 of 7 items passed, 62 s
+    PASS  antenna      1 of 1 items passed, 100 s
+    PASS  grid         11 of 11 items passed, 305 s
+    PASS  bench        17 of 17 items passed, 495 s
+    PASS  equiv        6 of 6 items passed, 499 s
+    PASS  crossings    21 of 21 items passed, 528 s
+    PASS  parasitics   3 of 3 items passed, 675 s
+    PASS  routing      6 of 6 items passed, 778 s
+    FAIL  electrical   26 of 46 items passed, 783 s
+            fail slew/func/slow_1p08V_125C: 17 pins over; worst place15915/A 2.9 ns (at most 2.507), ANTENNA_640/A 2.895 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 22 pins over; worst u_pad_adc_clk.u_cell/pad 1.025e+04 fF (at most 1e+04) [open: kit limit ...]
+    FAIL  slack        87 of 105 items passed, 841 s
+            fail hold/func/slow_1p08V_125C: -0.005422 ns (at least 0), u_core.g_lane[2].u_lane.tap_din[57]$_DFFE_PN0P_/Q to u_core.g_lane[2].u_lane.u_tap_bank.g_64x64.u_sram.u_macro/A_DIN[57]; 2 of 12728 endpoints miss, by 0.009052 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.047036 ns (at least 0), u_core.g_lane[2].u_lane.incoming[22]$_DFFE_PN0P_/Q to u_core.g_lane[2].u_lane.u_history_bank.g_64x64.u_sram.u_macro/A_DIN[26]; 10 of 12728 endpoints miss, by 0.1553 ns in all
+            and 6 more in report.json
+    PASS  corners      21 of 21 items passed, 857 s
+    PASS  coverage     3 of 3 items passed, 879 s
+    PASS  macros       11 of 11 items passed, 907 s
+    PASS  exceptions   3 of 3 items passed, 1097 s
+    PASS  constrained  40 of 40 items passed, 1098 s
+    PASS  clocks       37 of 37 items passed, 1098 s
+    PASS  sdc          54 of 54 items passed, 1099 s
+
+The same slew line stands in shift, capture, mbist and jtag at slow, and
+the hold lines in every mode (-0.0054 ns at slow, -0.0159 ns at typical,
+-0.047 ns at fast). Slew at 17 pins at slow is a new miss with no
+pending row (release 1.0: met at every pin); ``place15915/A`` and the
+antenna diode beside it were not traced. The capacitance lines name 22
+pins at slow against the 19 output pads of the pending row; the other
+three were not read. The setup items, DRC, LVS, the gate-level
+simulations, power and IR drop had not reported.
+
 What failed or went unchecked
 -----------------------------
 
-* The sign-off run did not finish before the make was stopped; no
-  sign-off line of this run is recorded, and the run does not make
-  release 1.1. The forwarded clock's delay (``make timing-report``) was
+* The sign-off run did not finish before the make was stopped: no
+  verdict line and no ``runs/signoff.csv`` figures of this run, and the
+  run does not make release 1.1. Of its checks that reported, electrical
+  fails on slew at 17 pins at slow (no pending row) besides the pads'
+  capacitance, and slack on hold in every mode (-0.047 ns at fast). The forwarded clock's delay (``make timing-report``) was
   not run.
 * Setup at slow misses by 1.386 ns after the second round (38 endpoints:
   the update engine's ``product_ir`` and ``product_rr`` (16), the adder

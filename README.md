@@ -87,7 +87,9 @@ from a pin is met after it. After its second round setup reads -1.386 ns (38 end
 -0.047 ns at fast; on its final database the own `four-state` and
 `scan-shift` checks pass and the own `physical` check fails on
 utilization alone (54.44%, with no area recovery). Its sign-off run had
-not finished when the make was stopped.
+not finished when the make was stopped; of the checks that it had
+reported, electrical fails on slew at 17 pins at slow besides the pads'
+capacitance, and slack on hold in every mode (-0.047 ns at fast).
 The ECO step of `a75baca`
 (runs/trim-1, design review finding 33) swaps the hold repairs' delay
 cells on pins' paths that miss the jtag mode for buffers where the route
@@ -280,6 +282,9 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   hand-off views are backend-10's (`make handoff`, run by the make of
   signoff-7), and on that final netlist the BIST and EXTEST runs and the
   scan shift simulation pass.
+* Slew at slow in backend-15's unfinished sign-off run: 17 pins over
+  their limit (`place15915/A` 2.9 ns against 2.507), with no pending row;
+  not traced.
 * The estimator (about 12,500 cells against the plan's 2,000) is the main
   reason the design is above the planned size.
 
