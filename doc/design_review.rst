@@ -492,7 +492,8 @@ Review of release 1.0
 Release 1.0 and its records were reviewed, together with a clean
 ``make signoff`` of ``eaf388a`` (findings 23 to 28). The trials are in
 runs/floorplan-1 and the full runs in runs/backend-11 and runs/backend-12,
-which found 29 and 30, 31 (runs/collar-1) and 32 (runs/cts-1).
+which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
+(runs/trim-1), 34 (runs/synth-2), and 35 and 36 (runs/backend-15).
 
 .. list-table::
    :header-rows: 1
@@ -656,3 +657,58 @@ which found 29 and 30, 31 (runs/collar-1) and 32 (runs/cts-1).
      - runs/trim-1, on backend-15's route: jtag paths from pins -0.953 to
        +0.186 ns, shift and capture recovery -1.372 to +0.211 ns, hold
        unchanged at every corner timed. No full run yet. Open
+   * - 34
+     - The paths that fail setup after the ECO (the update engine's
+       products, the adder tree's ``yhat_re`` and ``top_re``, the output
+       stage's ``residual``) already fail on the placed database with
+       ideal clocks: -2.459, -0.666, -1.718 and -2.003 ns on backend-15's
+       placement, whose worst path after sign-off runs a carry chain of
+       over 30 gates from ``top_re[0]`` to ``yhat_re[24]``.
+     - Synthesis maps the adders as ripple carry chains. The platform's
+       area script for ABC (``strash; dch; map -B 0.9`` and sizing)
+       recovers area on every path that its own unit delays see as
+       shorter than the deepest, and has no place for the delay target,
+       so ``ABC_CLOCK_PERIOD_IN_PS`` changes nothing: 3000, 4000, 5000
+       and 6000 ps gave the same netlist, 96,509 cells.
+     - Not changed yet. Mapping the arithmetic operators on their own
+       (``SYNTH_WRAPPED_OPERATORS``: Han-Carlson adders through ABC9 with
+       a delay-oriented script, the rest with the platform's speed
+       script) took the placement figures to -1.197, +3.388, +2.976 and
+       +0.948 ns, for 19.5% more cell area (56.76% utilization at
+       placement against 50.09%), which the 53% core does not hold. With
+       Brent-Kung adders, and with the speed script alone, the clock
+       gates' test enable pins no longer shared one net, and the scan
+       stitch stopped ("clock gates disagree on their test enable").
+     - runs/synth-2 (trials to placement). Open
+   * - 35
+     - The ECO's incremental routes take as long as the first route: in
+       backend-15 the first round took 2 h 24 min and the second 1 h
+       42 min at twelve threads.
+     - The detailed router reads every net's guides (507,000) and assigns
+       tracks to every net in each ECO route and antenna round, with
+       17,289 violations after its first pass against 17,168 in the first
+       route, although the route and the ECO share one session for this
+       purpose. A trial in a fresh session on backend-15's route, with 300
+       cells resized and the wires of the 800 changed nets destroyed, read
+       508,664 guides and assigned tracks to every net as well before it
+       was stopped.
+     - None found with this router; the README no longer claims that the
+       ECO reroutes only the nets that it changes.
+     - backend-15's ``5_3_route.log`` (DRT-0157, DRT-0184 and DRT-0199 of
+       each detailed route). Open
+   * - 36
+     - Sign-off reads the jtag mode's hold at -2.514 ns at slow (-1.193
+       at fast) on backend-15, at the scan input ``SCD`` of
+       ``g_bsr_output[1]``'s falling-edge update stage, from
+       ``adc_data[7]``; backend-12's sign-off read it met (+1.731 ns).
+     - The scan chain starts at that pad, whose output drives the pin
+       with 0.018 ns of wire; the jtag constraints launch the pin at
+       TCK's falling edge with no delay, and the cell's clock arrives
+       3.19 ns after that edge at slow. The scan enable is held low in
+       the jtag mode, but the arc is timed. No stage repairs hold under
+       the jtag constraints.
+     - Not changed yet: delay on the ``SCD`` branch alone, within the
+       shift mode's setup room on the same path, or a chain that does not
+       start on a falling-edge cell.
+     - backend-15's sign-off run (``timing/jtag/slow_1p08V_125C/hold.rpt``).
+       Why backend-12's read differs was not traced. Open

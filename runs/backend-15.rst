@@ -27,10 +27,12 @@ changed nets took 75 minutes at twelve threads, its four antenna rounds
 another 40). The second round ended at 14:27 (793 changed nets, two
 antenna rounds), the final database was written at 14:30 and the filled
 GDS at 14:41, and the own checks and the sign-off run started beside the
-hand-off views. When this record was written (15:05) the own checks had
-ended and the sign-off run had reported 20 of its checks (below); the
-make was stopped before it could finish, so no verdict of this run is
-recorded.
+hand-off views. The make was stopped during that sign-off run when the
+machine's session ended. The next day at 15:27 ``make signoff`` ran again
+in the same clone, on the same build folder: every stage's stamps were
+unchanged, so make ran no stage, and only the sign-off command and the
+own checks ran again. Its verdict came at 16:16: **SIGNOFF FAIL**, 26
+checks pass, slack and electrical fail (below).
 
 .. image:: backend-15-layout.png
 
@@ -122,7 +124,18 @@ Release 1.0 is run backend-10.
      - +0.32
      - 
      - 
-     - -0.103 in sign-off (signoff-7), hold +0.009
+     - 
+   * - sign-off (func; hold in jtag below)
+     - -1.386
+     - -0.047 (-0.005 at slow)
+     - +0.243
+     - +0.323
+     - 
+     - not reached
+     - -0.103, +0.009 (signoff-7)
+
+The sign-off row is the run's own ``report.json``; its jtag mode's hold
+misses by 2.514 ns at slow (below).
 
 Before and after by class
 -------------------------
@@ -328,75 +341,144 @@ The route and the ECO (``5_3_route.log``)::
 The detailed route ended with no violation (DRT-0199), and so did the
 incremental routes of both rounds' changed nets.
 
-The sign-off run, unfinished
-----------------------------
+The sign-off run
+----------------
 
-``signoff run signoff/gfec.toml -j 8 --record``, started by the make at
-14:41, had printed these check lines by 15:05 (the make's output; the
-run's ``report.json`` is written at its end and was not)::
+``signoff run signoff/gfec.toml -j 8 --record``, as the make runs it; the
+check lines of the second make (15:27 to 16:16), in the order printed::
 
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 2 s
-    PASS  placement    3 of 3 items passed, 43 s
-    PASS  size         2 of 2 items passed, 62 s
-    PASS  structure    7 of 7 items passed, 62 s
-    PASS  antenna      1 of 1 items passed, 100 s
-    PASS  grid         11 of 11 items passed, 305 s
-    PASS  bench        17 of 17 items passed, 495 s
-    PASS  equiv        6 of 6 items passed, 499 s
-    PASS  crossings    21 of 21 items passed, 528 s
-    PASS  parasitics   3 of 3 items passed, 675 s
-    PASS  routing      6 of 6 items passed, 778 s
-    FAIL  electrical   26 of 46 items passed, 783 s
+    PASS  size         2 of 2 items passed, 54 s
+    PASS  structure    7 of 7 items passed, 54 s
+    PASS  placement    3 of 3 items passed, 116 s
+    PASS  antenna      1 of 1 items passed, 154 s
+    PASS  equiv        6 of 6 items passed, 162 s
+    PASS  grid         11 of 11 items passed, 186 s
+    PASS  bench        17 of 17 items passed, 214 s
+    PASS  crossings    21 of 21 items passed, 278 s
+    PASS  macros       11 of 11 items passed, 389 s
+    PASS  coverage     3 of 3 items passed, 455 s
+    PASS  routing      6 of 6 items passed, 692 s
+    PASS  parasitics   3 of 3 items passed, 742 s
+    FAIL  electrical   26 of 46 items passed, 744 s
             fail slew/func/slow_1p08V_125C: 17 pins over; worst place15915/A 2.9 ns (at most 2.507), ANTENNA_640/A 2.895 ns (at most 2.507)
             fail capacitance/func/slow_1p08V_125C: 22 pins over; worst u_pad_adc_clk.u_cell/pad 1.025e+04 fF (at most 1e+04) [open: kit limit ...]
-    FAIL  slack        87 of 105 items passed, 841 s
+    FAIL  slack        87 of 105 items passed, 749 s
             fail hold/func/slow_1p08V_125C: -0.005422 ns (at least 0), u_core.g_lane[2].u_lane.tap_din[57]$_DFFE_PN0P_/Q to u_core.g_lane[2].u_lane.u_tap_bank.g_64x64.u_sram.u_macro/A_DIN[57]; 2 of 12728 endpoints miss, by 0.009052 ns in all
             fail hold/func/fast_1p32V_m40C: -0.047036 ns (at least 0), u_core.g_lane[2].u_lane.incoming[22]$_DFFE_PN0P_/Q to u_core.g_lane[2].u_lane.u_history_bank.g_64x64.u_sram.u_macro/A_DIN[26]; 10 of 12728 endpoints miss, by 0.1553 ns in all
-            and 6 more in report.json
-    PASS  corners      21 of 21 items passed, 857 s
-    PASS  coverage     3 of 3 items passed, 879 s
-    PASS  macros       11 of 11 items passed, 907 s
-    PASS  exceptions   3 of 3 items passed, 1097 s
-    PASS  constrained  40 of 40 items passed, 1098 s
-    PASS  clocks       37 of 37 items passed, 1098 s
-    PASS  sdc          54 of 54 items passed, 1099 s
+    PASS  corners      21 of 21 items passed, 750 s
+    PASS  exceptions   3 of 3 items passed, 1556 s
+    PASS  constrained  40 of 40 items passed, 1556 s
+    PASS  clocks       37 of 37 items passed, 1556 s
+    PASS  sdc          54 of 54 items passed, 1557 s
+    PASS  power        5 of 5 items passed, 1767 s
+    PASS  lvs          25 of 25 items passed, 1783 s
+    PASS  ir           2 of 2 items passed, 1931 s
+    PASS  rtl          7 of 7 items passed, 2215 s
+    PASS  gatesim      24 of 24 items passed, 2362 s
+    PASS  mutants      2 of 2 items passed, 2775 s
+    PASS  drc          3 of 3 items passed, 2974 s
+    N/A   levels       no macro is a hardened block
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this
+    SIGNOFF FAIL gfec (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The same slew line stands in shift, capture, mbist and jtag at slow, and
-the hold lines in every mode (-0.0054 ns at slow, -0.0159 ns at typical,
--0.047 ns at fast). Slew at 17 pins at slow is a new miss with no
-pending row (release 1.0: met at every pin); ``place15915/A`` and the
-antenna diode beside it were not traced. The capacitance lines name 22
-pins at slow against the 19 output pads of the pending row; the other
-three were not read. The setup items, DRC, LVS, the gate-level
-simulations, power and IR drop had not reported.
+The slew and capacitance lines stand in every mode at slow, the capacitance
+line at typical and fast too (21 pins). The slack items that fail, from the
+run's ``report.json`` (``setup_slack_*`` and ``hold_slack_*`` figures and
+the items' texts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slow
+     - typical
+     - fast
+     - worst path
+   * - setup in func, mbist and jtag
+     - -1.386 ns (38 endpoints, 20.6 ns in all)
+     - +1.895
+     - +2.868
+     - ``u_core.u_fir_sum.top_re[0]`` to ``yhat_re[24]``
+   * - setup in shift and capture
+     - +1.111
+     - +4.314
+     - +6.017
+     - 
+   * - hold in func, mbist, shift and capture
+     - -0.0054 ns (2 endpoints)
+     - -0.0159 ns (6)
+     - -0.0470 ns (10)
+     - lane 2's ``tap_din[57]`` to its tap bank's ``A_DIN[57]`` (slow,
+       typical); lane 2's ``incoming[22]`` to its history bank's
+       ``A_DIN[26]`` (fast)
+   * - hold in jtag
+     - -2.514 ns (3 endpoints)
+     - -1.693 ns (7)
+     - -1.193 ns (11)
+     - ``adc_data[7]`` to ``g_bsr_output[1].u_data.g_drive.updated``'s
+       ``SCD`` pin
+
+Every other item of the two checks passes: recovery +0.243 ns at slow
+(``jtag_trst_n`` to ``g_bsr_input[15]``'s reset), removal, the output
+budgets, clock slew (121.8 ps at worst), and the capacitance and slew of
+every internal pin but those below. DRC (0 violations in the kit's decks),
+LVS, antenna, IR drop (10.5 mV, 0.88%), the gate-level simulations, the
+bench, coverage and mutants all pass on this database.
+
+The electrical misses that are not the pads' (the timer's own
+``max_slew.rpt`` and ``max_capacitance.rpt`` at slow, read in the run's
+folder): ``fanout23146``, a ``buf_1`` that the ECO's first round
+inserted in its design repair (it is in ``5_4_eco.odb`` and not in
+``5_3_route.odb``), at (696, 866) um, drives 458 fF against 300 on a net
+that reaches
+``place15915`` at (1136, 1637) um and ``place15916`` at (697, 1622) um,
+and its loads see 2.87 to 2.90 ns of slew against 2.507; ``fanout23140``
+drives 395 fF, and ``u_core.u_fir_sum.bottom_im[6]``'s ``Q`` 309 fF,
+against 300; the other slew pins (``_140292_/Y``, ``_162234_/A2`` and
+their neighbours) miss by 0.063 ns at most; ``fanout23140`` came from
+the same round. The three capacitance lines
+beyond the 19 output pads of the pending row are these drivers.
+
+The jtag mode's hold misses at the update stage's scan input: the scan
+chain starts at ``adc_data[7]``, whose pad's output drives the ``SCD`` pin
+of ``g_bsr_output[1]``'s falling-edge update stage directly (0.018 ns of
+wire), while the jtag constraints launch the pin at TCK's falling edge with
+no delay and that cell's clock arrives 3.19 ns after the same edge at slow
+(through the TCK pad, the test clock mux, an inverter and seven
+buffers). The
+scan enable is held low in that mode, so the pin is never selected there,
+but sign-off times the arc. Backend-12's sign-off read the same mode's hold
+met (+1.731 ns); the difference was not traced.
 
 What failed or went unchecked
 -----------------------------
 
-* The sign-off run did not finish before the make was stopped: no
-  verdict line and no ``runs/signoff.csv`` figures of this run, and the
-  run does not make release 1.1. Of its checks that reported, electrical
-  fails on slew at 17 pins at slow (no pending row) besides the pads'
-  capacitance, and slack on hold in every mode (-0.047 ns at fast). The forwarded clock's delay (``make timing-report``) was
-  not run.
-* Setup at slow misses by 1.386 ns after the second round (38 endpoints:
-  the update engine's ``product_ir`` and ``product_rr`` (16), the adder
-  tree's ``yhat_re`` and ``top_re`` (14), the delay estimator's
-  ``product_rr`` (5), lane 2's ``product_rr`` (3)); 730 chained repair
-  buffers stand after it.
-* Hold after the second round: -0.047 ns at fast in func, mbist, shift
-  and capture, at lane 2's history bank's ``A_DIN[26]``, and -0.005 ns at
-  slow. Every jtag path from a pin is met (the TAP's ``state[5]``
-  +0.107 ns).
+* SIGNOFF FAIL: slack and electrical fail. Setup at slow misses by
+  1.386 ns in func, mbist and jtag (38 endpoints: the update engine's
+  ``product_ir`` and ``product_rr`` (16), the adder tree's ``yhat_re``
+  and ``top_re`` (14), the delay estimator's ``product_rr`` (5), lane 2's
+  ``product_rr`` (3)); 730 chained repair buffers stand after the second
+  round. The setup row of ``signoff/pending`` covers func and mbist; the
+  run does not make release 1.1.
+* Hold: -0.047 ns at fast in func, mbist, shift and capture at lane 2's
+  history bank's ``A_DIN[26]``, -0.005 ns at slow; no pending row. The
+  jtag mode's hold misses by 2.514 ns at slow at the scan input of an
+  update stage (above); no pending row, not repaired by the flow, whose
+  own report read it as -2.514 ns too.
+* Slew at 17 pins and capacitance at three drivers at slow, behind two
+  ``buf_1`` drivers that the ECO's first round inserted in its design
+  repair on the global route's estimate, on nets that it routed far
+  longer; no pending row.
 * The own ``physical`` check fails on utilization: 54.44% against the
   target of 53.0% and its half point, with no area recovery in the ECO
   (release 1.0: 53.34%). The own ``four-state`` and ``scan-shift`` checks
-  pass on the final netlist.
-* The jtag mode's hold at slow reads -2.514 ns in the flow's report at
-  the boundary output cells' update stages' ``SCD`` pins from
-  ``adc_data[7]`` (-2.758 ns on the route), a scan input that the jtag
-  mode's scan enable, held low, does not select, and the flow's report
-  times it all the same. Sign-off read that mode's hold met on
-  backend-12's final database. Not traced further.
+  pass on the final netlist, and so did the second make's own checks.
+* The forwarded clock's delay at each corner (``make timing-report``) was
+  not run.
 * The aims of runs/floorplan-1 are not met (734 detoured nets against
   125).

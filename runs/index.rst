@@ -325,10 +325,19 @@ constraints.
      - 3 delay cells made ``buf_1``
    * - :doc:`backend-15`
      - ``5ae18c9`` (clock tree repair without rebuffering, ECO's first round with it) on ``0fcfa2e``'s stages to the global route
-     - final database and own checks (sign-off run not finished)
-     - -2.270 on the route, -1.464 after the first round, -1.386 after the second
-     - -20.6 after the second round
-     - -0.047 (fast) after the second round
+     - sign-off: SIGNOFF FAIL (26 checks pass; slack and electrical fail)
+     - -2.270 on the route, -1.464 after the first round, -1.386 after the second and in sign-off
+     - -20.6 after the second round and in sign-off
+     - -0.047 (fast, func); jtag -2.514 (slow) in sign-off
      - 0
-     - route clean (DRT-0199: 0)
+     - 0 in sign-off's decks; LVS passes
      - 734 detoured nets; 54.44% utilization (own check fails)
+   * - :doc:`synth-2`
+     - ``f6fac52`` with synthesis settings on make's command line (trials)
+     - placement; trial W to the clock trees
+     - on placement, ideal clocks: -4.89 (baseline), -1.20 (trial W, wrapped operators); after the clock trees -1.127 against -0.156
+     - -347.3 against -51.1 on placement
+     - 
+     - 
+     - not run
+     - trial W: +19.5% cell area, 56.76% utilization at placement against 50.09%

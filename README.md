@@ -86,10 +86,15 @@ update engine's products and the adder tree's sums, while every jtag path
 from a pin is met after it. After its second round setup reads -1.386 ns (38 endpoints) and hold
 -0.047 ns at fast; on its final database the own `four-state` and
 `scan-shift` checks pass and the own `physical` check fails on
-utilization alone (54.44%, with no area recovery). Its sign-off run had
-not finished when the make was stopped; of the checks that it had
-reported, electrical fails on slew at 17 pins at slow besides the pads'
-capacitance, and slack on hold in every mode (-0.047 ns at fast).
+utilization alone (54.44%, with no area recovery). Its sign-off run,
+finished by a second `make signoff` on the same build folder (no stage
+ran again), gives **SIGNOFF FAIL** with 26 checks passing (DRC, LVS,
+antenna, IR drop, the gate-level simulations among them): slack fails on
+setup at slow (-1.386 ns, 38 endpoints), hold in four modes (-0.047 ns at
+fast) and the jtag mode's hold at an update stage's scan input
+(-2.514 ns at slow), and electrical on slew at 17 pins and capacitance at
+three drivers that the ECO's first round inserted, besides the pads'
+capacitance.
 The ECO step of `a75baca`
 (runs/trim-1, design review finding 33) swaps the hold repairs' delay
 cells on pins' paths that miss the jtag mode for buffers where the route
@@ -163,8 +168,9 @@ Closed:
   pin and the SAMPLE bound of 128.72 ns; sign-off's crossings, sdc,
   constrained and exceptions checks pass.
 * The flow from RTL to a routed, filled GDS in one `make signoff`. The
-  detailed route and the ECO share one session, so the ECO reroutes only the
-  nets that it changes, and each round times all five modes. Antennas,
+  detailed route and the ECO share one session, and each round times all
+  five modes. (The session was meant to let the ECO reroute only the nets
+  that it changes; the router's logs show otherwise, see the open items.) Antennas,
   recovery, `jtag_tdo`, scan-input hold, clock slew and port skew, open
   after signoff-2, are met, and so, in backend-10 (signoff-7), are hold in
   every mode and corner, slew and capacitance at every internal pin, and
@@ -214,8 +220,19 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   the first round -1.464 ns (727 chained repair buffers after it); the
   worst path after it is the update engine's product, 30 cells deep
   through the Booth multiplier.
-  After the second round setup reads -1.386 ns; its sign-off run did not
-  finish.
+  After the second round setup reads -1.386 ns, and so does its sign-off
+  run, at the adder tree's `top_re[0]` to `yhat_re[24]`, a carry chain of
+  over 30 gates. The placement already misses on these paths with ideal
+  clocks (the update engine's products -2.459 ns, the output stage's
+  `residual` -2.003 ns, `yhat_re` -0.666 ns on backend-15's placed
+  database): synthesis maps the adders as ripple carry chains, since
+  the flow's area-oriented ABC script recovers area on every path that
+  its own unit delays see as short, and ignores the clock period
+  (design review finding 34, runs/synth-2). Mapping the operators on
+  their own with a delay-oriented script took those placement figures to
+  -1.197, +0.948 and +3.388 ns and the clock tree stage's figure from
+  -1.127 to -0.156 ns, for 19.5% more cell area, which a die already at
+  its area goal can't hold; it is not in the flow.
 * EXTEST (jtag at slow): -0.825 ns at `g_bsr_input[4]` from `adc_data[2]`,
   -0.720 ns at `g_bsr_input[18]` from `spi_mosi`. The func hold repairs put
   delay cells in front of a branch that feeds both func loads and the
@@ -282,9 +299,27 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   hand-off views are backend-10's (`make handoff`, run by the make of
   signoff-7), and on that final netlist the BIST and EXTEST runs and the
   scan shift simulation pass.
-* Slew at slow in backend-15's unfinished sign-off run: 17 pins over
-  their limit (`place15915/A` 2.9 ns against 2.507), with no pending row;
-  not traced.
+* Slew and capacitance at slow in backend-15's sign-off: 17 pins over
+  their slew limit (`place15915/A` 2.9 ns against 2.507) behind
+  `fanout23146`, a `buf_1` that the ECO's first round inserted on the
+  global route's estimate and routed across 440 by 770 um (458 fF against
+  300), and `fanout23140` (395 fF); no pending row.
+* Hold in backend-15's sign-off: -0.047 ns at fast in func, mbist, shift
+  and capture (lane 2's history bank's `A_DIN[26]`), and -2.514 ns at slow
+  in jtag at `g_bsr_output[1]`'s update stage's scan input, which the pad
+  of `adc_data[7]` drives directly as the start of a scan chain while that
+  cell's falling-edge clock arrives 3.19 ns after TCK's edge; the scan
+  enable is held low in that mode, but sign-off times the arc, and it read
+  the same mode's hold met on backend-12's database (not traced). No
+  pending rows.
+* The ECO's incremental routes are full routes: in backend-15 each of its
+  detailed routes read every net's guides (507,000) and assigned tracks
+  to all of them, with 17,289 violations after the first pass, like the
+  first route's 17,168; a trial in a fresh session, with only the changed
+  nets' wires destroyed, also read every guide and assigned tracks to
+  every net before it was stopped. The first round took 2 h 24 min and
+  the second 1 h 42 min at twelve threads, so a run from the test-mode
+  hold stage reaches sign-off about six hours after its start.
 * The estimator (about 12,500 cells against the plan's 2,000) is the main
   reason the design is above the planned size.
 
