@@ -20,7 +20,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 COMMON_SCRIPTS = flow/config.mk flow/read_liberty.tcl flow/checks.tcl
 SDC_FILES = flow/sdc/gfec_flow.sdc flow/sdc/gfec_func.sdc flow/sdc/gfec_common.tcl
 
-synth_INPUTS      = design.json $(RTL_FILES) flow/synth_keep.tcl
+synth_INPUTS      = design.json $(RTL_FILES) flow/synth_keep.tcl flow/synth_operators.tcl
 synth_SETTINGS    = SYNTH_HDL_FRONTEND ABC_CLOCK_PERIOD_IN_PS ABC_AREA SYNTH_ARGS SYNTH_INSBUF DONT_USE_CELLS \
                     LIB_FILES ADDITIONAL_LEFS
 floorplan_INPUTS  = flow/floorplan.tcl $(COMMON_SCRIPTS)

@@ -19,3 +19,6 @@
 select -assert-min 1 gfec_mbist_collar*/t:\$aldff gfec_mbist_collar*/t:\$adff gfec_mbist_collar*/t:\$dff
 setattr -set keep 1 gfec_mbist_collar*/t:\$aldff gfec_mbist_collar*/t:\$adff gfec_mbist_collar*/t:\$dff
 select -count gfec_mbist_collar*/a:keep
+
+# The adders of the units whose paths fail are mapped on their own.
+source [file join [file dirname [info script]] synth_operators.tcl]
