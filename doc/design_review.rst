@@ -707,8 +707,17 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
        3.19 ns after that edge at slow. The scan enable is held low in
        the jtag mode, but the arc is timed. No stage repairs hold under
        the jtag constraints.
-     - Not changed yet: delay on the ``SCD`` branch alone, within the
-       shift mode's setup room on the same path, or a chain that does not
-       start on a falling-edge cell.
-     - backend-15's sign-off run (``timing/jtag/slow_1p08V_125C/hold.rpt``).
-       Why backend-12's read differs was not traced. Open
+     - The jtag constraints take the hold check off every ``SCD`` pin
+       (``set_false_path -hold -to [get_pins */SCD]``), since with
+       ``test_mode`` low no scan flop selects that pin. The proof is a
+       check of our own, ``scripts/check_scan_enable.tcl``: under the jtag
+       constraints the timer's constant propagation must give 0 at every
+       scan flop's ``SCE`` pin (5,796 on backend-15's final database);
+       CI runs it on the placed database (``make scan-enable-placed``),
+       the full sign-off's make on the final one (``make scan-enable``),
+       and it refuses the same constraints with ``test_mode`` and
+       ``scan_en`` left free (``make scan-enable-bad``: 5,828 of 5,828
+       scan flops on a placed database).
+     - backend-15's sign-off run (``timing/jtag/slow_1p08V_125C/hold.rpt``)
+       for the miss; the fix has not yet been through a sign-off run. Why
+       backend-12's read differs was not traced. Open

@@ -87,3 +87,39 @@ physical-bad:
 
 mbist-faults:
 	tests/unit/run_mbist_faults.sh $(CHECKS_OUT)/mbist_faults
+
+# SCAN ENABLE UNDER THE JTAG CONSTRAINTS
+# The proof behind the jtag mode's false hold path to the scan flops' SCD pins
+# (flow/sdc/gfec_jtag.sdc): every SCE pin is the constant 0 under that mode's
+# constraints. CI runs it on the placed database, and the make of the full
+# sign-off on the final one. A missing database fails the check.
+SCAN_ENABLE_RUN = SCAN_ENABLE_SDC=flow/sdc/gfec_jtag.sdc openroad -exit -no_splash -no_init -threads 1 \
+  scripts/check_scan_enable.tcl
+
+.PHONY: scan-enable scan-enable-placed scan-enable-bad
+
+scan-enable:
+	mkdir -p $(CHECKS_OUT)
+	SCAN_ENABLE_DB=$(FLOW_OUT)/final.odb $(SCAN_ENABLE_RUN) > $(CHECKS_OUT)/scan_enable.log 2>&1; status=$$?; \
+	  grep "^scan-enable:" $(CHECKS_OUT)/scan_enable.log | tail -5; \
+	  test $$status -eq 0 && grep -q "^scan-enable: PASS" $(CHECKS_OUT)/scan_enable.log
+
+scan-enable-placed: $(FLOW_OUT)/3_place.odb
+	mkdir -p $(CHECKS_OUT)
+	SCAN_ENABLE_DB=$(FLOW_OUT)/3_place.odb $(SCAN_ENABLE_RUN) > $(CHECKS_OUT)/scan_enable_placed.log 2>&1; status=$$?; \
+	  grep "^scan-enable:" $(CHECKS_OUT)/scan_enable_placed.log | tail -5; \
+	  test $$status -eq 0 && grep -q "^scan-enable: PASS" $(CHECKS_OUT)/scan_enable_placed.log
+
+# The check must refuse the jtag constraints with test_mode and scan_en left
+# free.
+scan-enable-bad: $(FLOW_OUT)/3_place.odb
+	mkdir -p $(CHECKS_OUT)/scan_enable_bad
+	sed -e '/^set_case_analysis 0 \[get_ports scan_en\]$$/d' -e '/^set_case_analysis 0 \[get_ports test_mode\]$$/d' \
+	  -e 's|\[file join \[file dirname \[info script\]\] gfec_common.tcl\]|$(CURDIR)/flow/sdc/gfec_common.tcl|' \
+	  flow/sdc/gfec_jtag.sdc > $(CHECKS_OUT)/scan_enable_bad/free.sdc
+	grep -q "gfec_common.tcl" $(CHECKS_OUT)/scan_enable_bad/free.sdc
+	! grep -q "set_case_analysis 0 \[get_ports \(scan_en\|test_mode\)\]" $(CHECKS_OUT)/scan_enable_bad/free.sdc
+	SCAN_ENABLE_DB=$(FLOW_OUT)/3_place.odb SCAN_ENABLE_SDC=$(CHECKS_OUT)/scan_enable_bad/free.sdc \
+	  openroad -exit -no_splash -no_init -threads 1 scripts/check_scan_enable.tcl \
+	  > $(CHECKS_OUT)/scan_enable_bad/check.log 2>&1; test $$? -ne 0
+	grep "^scan-enable: FAIL: [0-9]* of [0-9]* scan flops can take SCD" $(CHECKS_OUT)/scan_enable_bad/check.log

@@ -14,6 +14,17 @@ set_case_analysis 0 [get_ports test_mode]
 # scan_en acts only while test_mode is high.
 set_case_analysis 0 [get_ports scan_en]
 
+# SCAN INPUTS
+# With test_mode low every scan flop's SCE pin is the constant 0, so no flop
+# takes its SCD pin, and the scan data paths have no hold check in this mode.
+# scripts/check_scan_enable.tcl proves the constant under these constraints
+# (make scan-enable-placed in CI, make scan-enable on the final database).
+# A chain starts at adc_data[7], whose pad drives the SCD pin of a falling-edge
+# boundary update stage directly, and the pin's budget at TCK's falling edge
+# would hold that unused pin to 3.2 ns of delay at slow (design review
+# finding 36).
+set_false_path -hold -to [get_pins */SCD]
+
 # EXTEST
 # The instruction register holds EXTEST (0000), so the boundary register drives every output pin and TDO shifts it.
 # Each bit is held at its logical value, since a bit that resets high carries its inverse on Q.

@@ -311,7 +311,10 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   cell's falling-edge clock arrives 3.19 ns after TCK's edge; the scan
   enable is held low in that mode, but sign-off times the arc, and it read
   the same mode's hold met on backend-12's database (not traced). No
-  pending rows.
+  pending rows. The jtag constraints now take the hold check off the
+  `SCD` pins, with the proof that every `SCE` pin is 0 in that mode
+  checked on the placed and final databases (`make scan-enable`, design
+  review finding 36); no sign-off run has read it yet.
 * The ECO's incremental routes are full routes: in backend-15 each of its
   detailed routes read every net's guides (507,000) and assigned tracks
   to all of them, with 17,289 violations after the first pass, like the
@@ -335,12 +338,12 @@ PASS from `signoff run signoff/gfec.toml` counts as signed off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command (about 15 minutes on this machine from an empty build folder): model self-test, `signoff run --only lock,design,bench,mutants`, sign-off's coverage check with floors of 99% of lines and 97% of branches, the flow through placement, `signoff run --early` on the placed database, the floorplan and chain check, the bad-input runs of the own checks, and the collar registers' keep on a small design with and without collars |
+| `make ci` | the test command (about 15 minutes on this machine from an empty build folder): model self-test, `signoff run --only lock,design,bench,mutants`, sign-off's coverage check with floors of 99% of lines and 97% of branches, the flow through placement, `signoff run --early` on the placed database, the floorplan and chain check, the bad-input runs of the own checks, the collar registers' keep on a small design with and without collars, and the scan enable's constant under the jtag constraints on the placed database, with its bad-input run |
 | `make model` | regenerates the bench's vectors in `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, pad ring, grid, scan and placement into `build/flow/` |
 | `make final` | every stage to the routed database and the filled GDS (the backend at twelve threads; backend-13 took 5 h 50 min from synthesis to the final database at eight) |
-| `make route`, `make eco` | the test-mode hold session on calibrated global-route wires, then the route and ECO session: global route, detailed route, every mode timed on the routed database, then two ECO rounds, each with sizing on the extraction, a `buf_8` for weak drivers on failing paths and for the drivers of nets with slew or capacitance misses, repair on the calibrated global-route estimate (rebuffering in the first round only, no buffer removal, sizing within each cell's footprint so delay cells stay delay cells), an incremental route of the changed nets, antenna rounds and every mode timed; the first round also moves EXTEST loads off other modes' hold delay cells, makes clock leaf buffers `buf_8` where every clock pin stays within 130 ps at slow, and clones gates; the second repairs setup by sizing alone, recovers no area, and gives data and scan inputs near their hold check in shift or capture delay cells within the setup room of every mode, and slow register and latch clock pins a buffer; each round ends with a count of the chains of repair buffers |
-| `make signoff` | `make final`, then the full sign-off run with `--record`, with the hand-off views and the own checks beside it: `four-state`, `scan-shift`, `physical` |
+| `make route`, `make eco` | the test-mode hold session on calibrated global-route wires, then the route and ECO session: global route, detailed route, every mode timed on the routed database, then two ECO rounds, each with sizing on the extraction, a `buf_8` for weak drivers on failing paths and for the drivers of nets with slew or capacitance misses, repair on the calibrated global-route estimate (rebuffering in the first round only, no buffer removal, sizing within each cell's footprint so delay cells stay delay cells), a route of the changed nets (the router takes up every net again, design review finding 35), antenna rounds and every mode timed; the first round also moves EXTEST loads off other modes' hold delay cells, makes clock leaf buffers `buf_8` where every clock pin stays within 130 ps at slow, and clones gates; the second repairs setup by sizing alone, recovers no area, and gives data and scan inputs near their hold check in shift or capture delay cells within the setup room of every mode, and slow register and latch clock pins a buffer; each round ends with a count of the chains of repair buffers |
+| `make signoff` | `make final`, then the full sign-off run with `--record`, with the hand-off views and the own checks beside it: `four-state`, `scan-shift`, `physical`, `scan-enable` |
 | `make timing-report` | the final database's worst setup and hold in each mode and corner, one session each, for comparison with sign-off, and the forwarded word clock's delay at each corner against the 10 ns that the SAMPLE bound allows |
 | `make floor-picture` | the summary picture of the final database (pads, macros, cell density) |
 | `make unit-picture` | the placed cells coloured by unit (`UNIT_DB`, by default the placed database), for judging a floorplan |
