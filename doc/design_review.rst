@@ -670,7 +670,14 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
        shorter than the deepest, and has no place for the delay target,
        so ``ABC_CLOCK_PERIOD_IN_PS`` changes nothing: 3000, 4000, 5000
        and 6000 ps gave the same netlist, 96,509 cells.
-     - Not changed yet. Mapping the arithmetic operators on their own
+     - Each adder and subtractor of 16 bits and more of the lanes, the
+       adder tree, the update engine, the output stage and the delay
+       estimator becomes a module of its own, kept through flattening, so
+       that ABC maps it alone with the same area script
+       (``flow/synth_operators.tcl``, ``543a1d4``; trial K3: -0.513,
+       +2.609, +3.276 and +1.392 ns on placement, for 6.8% more cell area,
+       52.41% utilization at placement). Before it, mapping the arithmetic
+       operators with ORFS's own setting
        (``SYNTH_WRAPPED_OPERATORS``: Han-Carlson adders through ABC9 with
        a delay-oriented script, the rest with the platform's speed
        script) took the placement figures to -1.197, +3.388, +2.976 and
@@ -679,7 +686,9 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
        Brent-Kung adders, and with the speed script alone, the clock
        gates' test enable pins no longer shared one net, and the scan
        stitch stopped ("clock gates disagree on their test enable").
-     - runs/synth-2 (trials to placement). Open
+     - runs/synth-2 (trials to placement); backend-16 (a clean
+       ``make signoff`` at ``543a1d4``) had not reached the global route
+       when this was written. Open
    * - 35
      - The ECO's incremental routes take as long as the first route: in
        backend-15 the first round took 2 h 24 min and the second 1 h

@@ -1,11 +1,13 @@
 synth-2: how synthesis maps the adders, judged at placement
 ==========================================================
 
-Trials of the synthesis settings on main at ``f6fac52`` (the RTL, the
-floorplan and the flow of backend-15), each in a clone of its own with an
-empty build folder, run with ``make place`` (and for trial W, the clock
-tree and global route stages too) and the setting named on make's command
-line, at three or four threads. No setting is in the flow.
+Trials of the synthesis settings on main at ``f6fac52`` and ``b7809e8``
+(the RTL, the floorplan and the flow of backend-15), each in a clone of its
+own with an empty build folder, run with ``make place`` (and for trial W,
+the clock tree stage too) at three or four threads, with the setting named
+on make's command line or, for trials K1 to K3, lines added to the clone's
+``flow/synth_keep.tcl``. Trial K3 is in the flow since ``543a1d4``
+(``flow/synth_operators.tcl``).
 
 The placed databases were timed in a session of their own with the
 functional constraints (``gfec_func.sdc``), ideal clocks and placement
@@ -63,9 +65,24 @@ Trials
    * - WB
      - as W, with ``SYNTH_WRAPPED_ADDERS = BRENT_KUNG``
      - the scan stitch stopped as in S
+   * - K1
+     - every ``$add`` and ``$sub`` of 16 bits and more (62 in the design as
+       read) made a module of
+       its own by ``wrapcell`` with ``keep_hierarchy``, in the hook after
+       the design is read; ABC then maps each alone with the area script
+     - placed, below
+   * - K2
+     - K1 and every ``$mul`` the same way
+     - placed: 62.89% utilization, the update engine's products -2.073 ns
+       and the lanes' -1.186 ns; not taken
+   * - K3
+     - K1 for the units whose paths fail (lanes, adder tree, update
+       engine, output stage, delay estimator: 47 of the 62); the frame
+       timer, the receive front end and the memory test stay flat
+     - placed, below; taken
 
-Trial W against the baseline
-----------------------------
+Trials W, K1 and K3 against the baseline
+----------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -73,36 +90,58 @@ Trial W against the baseline
    * - placed database, func, slow, ideal clocks
      - baseline (backend-15)
      - trial W
+     - trial K1
+     - trial K3
    * - update engine's ``product_*`` (112 endpoints)
      - -2.459 ns
      - -1.197 ns
+     - +0.248 ns
+     - -0.513 ns
    * - output stage's ``residual*`` (32)
      - -2.003 ns
      - +0.948 ns
+     - +0.178 ns
+     - +1.392 ns
    * - adder tree's ``top_*`` half sums
      - -1.718 ns
      - +2.976 ns
+     - +3.356 ns
+     - +3.276 ns
    * - adder tree's ``yhat_re`` (26)
      - -0.666 ns
      - +3.388 ns
+     - +2.818 ns
+     - +2.609 ns
    * - lanes' ``product_*`` (336)
      - -0.461 ns
      - -0.669 ns
+     - +0.366 ns
+     - +0.313 ns
    * - delay estimator's ``product_*`` (96)
      - +0.187 ns
      - +0.766 ns
+     - +0.220 ns
+     - -0.416 ns
    * - ``core_clk`` group, worst
      - -4.89 ns (the frame timer's ``null_samples[9]``)
      - -1.20 ns (the update engine's ``product_ri[26]``)
+     - -3.54 ns (the frame timer's ``null_samples[3]``)
+     - -1.57 ns (the frame timer's ``predicted[10]``)
    * - TNS, every group
      - -347.32 ns
      - -51.06 ns
+     - -150.85 ns
+     - -34.63 ns
    * - placed standard cells
      - 52,793, 820,454 um2
      - 66,494, 980,768 um2 (+19.5%)
+     - 63,137, 912,796 um2 (+11.3%)
+     - 59,549, 876,172 um2 (+6.8%)
    * - utilization at placement (cells and macros over the core)
      - 50.09%
      - 56.76%
+     - 53.93%
+     - 52.41%
 
 The clock tree stage (the flow's ``4_cts_before_repair.rpt`` and
 ``4_cts_figures.rpt``):
@@ -126,6 +165,19 @@ left out above; it was not traced here.
 
 Verdict
 -------
+
+Trial K3 is taken (``543a1d4``): it keeps the area script for the rest
+of the design, maps each adder of the failing units alone, and costs 6.8%
+of cell area (52.41% utilization at placement against 50.09%). The
+update engine's products still miss on its placement (-0.513 ns, against
++0.248 ns in K1, which wraps the same adders of that unit: the two
+placements differ), and the delay estimator's products read -0.416 ns
+(+0.187 in the baseline). On K1's placed database, standing in for a
+final one, sign-off's equivalence and structure checks pass with the
+wrapped modules in the synthesized netlist (``--only equiv,structure``).
+A full run with it started at 17:04 (backend-16).
+
+The first trials:
 
 The ripple adders are a main cause of the setup misses that the
 floorplan could not close: mapped on their own, the adder tree and the

@@ -228,11 +228,13 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   database): synthesis maps the adders as ripple carry chains, since
   the flow's area-oriented ABC script recovers area on every path that
   its own unit delays see as short, and ignores the clock period
-  (design review finding 34, runs/synth-2). Mapping the operators on
-  their own with a delay-oriented script took those placement figures to
-  -1.197, +0.948 and +3.388 ns and the clock tree stage's figure from
-  -1.127 to -0.156 ns, for 19.5% more cell area, which a die already at
-  its area goal can't hold; it is not in the flow.
+  (design review finding 34, runs/synth-2). Since `543a1d4` synthesis
+  maps each adder of 16 bits and more of the failing units in a module of
+  its own, with the same area script (trial K3): on placement the
+  products read -0.513 ns, `residual` +1.392 ns and `yhat_re` +2.609 ns,
+  for 6.8% more cell area (52.41% utilization at placement against
+  50.09%). Run backend-16, a clean `make signoff` at that commit, started
+  at 17:04 and had not reached the global route when this was written.
 * EXTEST (jtag at slow): -0.825 ns at `g_bsr_input[4]` from `adc_data[2]`,
   -0.720 ns at `g_bsr_input[18]` from `spi_mosi`. The func hold repairs put
   delay cells in front of a branch that feeds both func loads and the
