@@ -459,6 +459,24 @@ proc find_slow_drivers {stage} {
   return $drivers
 }
 
+# DESIGN REPAIR WITHOUT BUF_1
+# The design repair splits and buffers nets on the global route's estimate.
+# In run backend-15 two of its fanout buffers were buf_1 cells (fanout23140
+# and fanout23146), whose nets the route then took across up to 440 by
+# 770 um: 395 and 458 fF against the buf_1's 300 fF limit at slow, and
+# 2.9 ns of slew against 2.507 at 17 pins in sign-off. The ECO's design
+# repair inserts no buf_1 (the buf_2's limit is 600 fF); the other repairs
+# may still choose it.
+proc repair_design_eco {} {
+  set buf_1 [get_lib_cells */sg13g2_buf_1]
+  if {[llength $buf_1] == 0} {
+    utl::error FLW 102 "no sg13g2_buf_1 in the loaded Liberty"
+  }
+  set_dont_use $buf_1
+  repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+  unset_dont_use $buf_1
+}
+
 # CLOCK LEAF BUFFERS
 # The clock tree synthesis clusters eight registers within 100 um on each
 # leaf buffer and chose the buf_16 for all of them: on run backend-9's route,
@@ -617,7 +635,7 @@ resize_on_extraction 5_4_eco
 set drivers [find_slow_drivers 5_4_eco]
 repair_wires 5_4_eco
 buffer_drivers 5_4_eco $drivers
-repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+repair_design_eco
 # The setup repair rebuffers. In runs backend-12 and backend-13 its rebuffer
 # moves strung over 25 buffers in one chain, each driving the next alone, on
 # a path from lane 1's sum_im[0] to the adder tree's top_im[7] that had 2.36
@@ -736,7 +754,7 @@ resize_on_extraction 5_5_eco
 set drivers [find_slow_drivers 5_5_eco]
 repair_wires 5_5_eco
 buffer_drivers 5_5_eco $drivers
-repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+repair_design_eco
 if {$setup < 0.0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70 -skip_pin_swap -match_cell_footprint \
     -skip_buffer_removal -skip_buffering -skip_gate_cloning
