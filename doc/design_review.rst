@@ -686,9 +686,8 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
        Brent-Kung adders, and with the speed script alone, the clock
        gates' test enable pins no longer shared one net, and the scan
        stitch stopped ("clock gates disagree on their test enable").
-     - runs/synth-2 (trials to placement); backend-16 (a clean
-       ``make signoff`` at ``543a1d4``) had not reached the global route
-       when this was written. Open
+     - runs/synth-2 (trials to placement); runs/backend-16 (a clean
+       ``make signoff`` at ``2f6a231``). Open
    * - 35
      - The ECO's incremental routes take as long as the first route: in
        backend-15 the first round took 2 h 24 min and the second 1 h

@@ -92,11 +92,15 @@ proc clock_source {net} {
 
 # SCAN ENABLE
 # The clock gates already take the qualified enable (scan_en and test_mode),
-# and every scan flop gets the same net.
+# and every scan flop gets the same net. The gates' nets are read behind
+# buffers: the timing-driven placer's design repair may buffer that net
+# ahead of some gates (in trial K4 of runs/synth-2 one gate stood on the
+# AND gate's own net and two behind a placement buffer), and the flops then
+# take the net in front of the buffers.
 set scan_enable ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    set net [[$inst findITerm SCE] getNet]
+    set net [behind_buffers [[$inst findITerm SCE] getNet]]
     if {$scan_enable ne "" && $net ne $scan_enable} {
       error "clock gates disagree on their test enable"
     }

@@ -80,6 +80,13 @@ Trials
        engine, output stage, delay estimator: 47 of the 62); the frame
        timer, the receive front end and the memory test stay flat
      - placed, below; taken
+   * - K4
+     - K3, with the same units' ``$mul`` cells put through ``booth`` in the
+       hook, so that their final adders (one ``$add`` each) are wrapped too
+     - the scan stitch stopped as in S (on ``2f6a231``); with the stitch
+       reading the gates' enable behind buffers, placed: 57.03%
+       utilization, the update engine's products -3.535 ns, the lanes'
+       -1.235 ns, the delay estimator's ``square_r`` +0.309 ns; not taken
 
 Trials W, K1 and K3 against the baseline
 ----------------------------------------
@@ -175,7 +182,24 @@ placements differ), and the delay estimator's products read -0.416 ns
 (+0.187 in the baseline). On K1's placed database, standing in for a
 final one, sign-off's equivalence and structure checks pass with the
 wrapped modules in the synthesized netlist (``--only equiv,structure``).
-A full run with it started at 17:04 (backend-16).
+On K3's placed database the failing paths that remain are
+multipliers: the update engine's products, and the delay estimator's
+``square_r`` (``y_re * y_re``, -0.720 ns; +0.990 ns in the baseline) and
+products, each ending in a carry chain of ``a21oi`` and ``nand2b`` cells
+after the partial products. Trial K4, which wraps those final adders by
+running ``booth`` in the hook, first stopped at the scan stitch: one clock
+gate stood on the qualified scan enable's own net (``test_en = scan_en &&
+test_mode`` in ``gfec_core``) and two behind a buffer of the
+timing-driven placer's design repair, and the stitch compared the gates'
+nets as they stood. The stitch now reads them behind buffers
+(``flow/scan_stitch.tcl``), and K4 then placed, but ``booth`` ahead of
+the flow's own synthesis steps made larger and slower multipliers (the
+update engine's products -3.535 ns, 20.3% more cell area), so K4 is not
+taken.
+
+A full run with it, runs/backend-16 at ``2f6a231``, started at 17:09
+(a first one at ``543a1d4`` was stopped in its placement for the later
+commits).
 
 The first trials:
 

@@ -233,8 +233,9 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   its own, with the same area script (trial K3): on placement the
   products read -0.513 ns, `residual` +1.392 ns and `yhat_re` +2.609 ns,
   for 6.8% more cell area (52.41% utilization at placement against
-  50.09%). Run backend-16, a clean `make signoff` at that commit, started
-  at 17:04 and had not reached the global route when this was written.
+  50.09%). Run backend-16, a clean `make signoff` at `2f6a231` (this
+  synthesis, the jtag constraints' `SCD` exception and the ECO's design
+  repair without `buf_1`), started at 17:09 (runs/backend-16).
 * EXTEST (jtag at slow): -0.825 ns at `g_bsr_input[4]` from `adc_data[2]`,
   -0.720 ns at `g_bsr_input[18]` from `spi_mosi`. The func hold repairs put
   delay cells in front of a branch that feeds both func loads and the
