@@ -432,16 +432,17 @@ bench, coverage and mutants all pass on this database.
 
 The electrical misses that are not the pads' (the timer's own
 ``max_slew.rpt`` and ``max_capacitance.rpt`` at slow, read in the run's
-folder): ``fanout23146``, a ``buf_1`` that the ECO's first round
-inserted in its design repair (it is in ``5_4_eco.odb`` and not in
-``5_3_route.odb``), at (696, 866) um, drives 458 fF against 300 on a net
+folder): ``fanout23146``, a ``buf_1`` that the ECO's design repair
+inserted (it is in the ECO's database, ``5_4_eco.odb``, which the second
+round writes over the first's, and not in ``5_3_route.odb``; which round
+was not traced), at (696, 866) um, drives 458 fF against 300 on a net
 that reaches
 ``place15915`` at (1136, 1637) um and ``place15916`` at (697, 1622) um,
 and its loads see 2.87 to 2.90 ns of slew against 2.507; ``fanout23140``
 drives 395 fF, and ``u_core.u_fir_sum.bottom_im[6]``'s ``Q`` 309 fF,
 against 300; the other slew pins (``_140292_/Y``, ``_162234_/A2`` and
 their neighbours) miss by 0.063 ns at most; ``fanout23140`` came from
-the same round. The three capacitance lines
+the ECO too. The three capacitance lines
 beyond the 19 output pads of the pending row are these drivers.
 
 The jtag mode's hold misses at the update stage's scan input: the scan
@@ -471,9 +472,9 @@ What failed or went unchecked
   update stage (above); no pending row, not repaired by the flow, whose
   own report read it as -2.514 ns too.
 * Slew at 17 pins and capacitance at three drivers at slow, behind two
-  ``buf_1`` drivers that the ECO's first round inserted in its design
-  repair on the global route's estimate, on nets that it routed far
-  longer; no pending row.
+  ``buf_1`` drivers that the ECO's design repair inserted on the global
+  route's estimate, on nets that were routed far longer, and at one
+  register's output (309 fF); no pending row.
 * The own ``physical`` check fails on utilization: 54.44% against the
   target of 53.0% and its half point, with no area recovery in the ECO
   (release 1.0: 53.34%). The own ``four-state`` and ``scan-shift`` checks

@@ -1,0 +1,167 @@
+backend-16: adders mapped on their own, from a clean make signoff
+================================================================
+
+``make signoff`` in a clean clone of main at ``2f6a231``, with an empty
+``build/`` linked under ``/var/cache``, no lock beside the clone and the
+README's default thread counts, started at 17:09. No stage was run by hand
+and no stamp was overridden.
+
+Against backend-15 (``5ae18c9`` on ``0fcfa2e``'s stages) it adds:
+
+* the ECO step of ``a75baca`` (runs/trim-1: delay cells on failing jtag
+  paths from pins become ``buf_1`` where the route leaves the hold room);
+* synthesis that maps each adder and subtractor of 16 bits and more of
+  the lanes, the adder tree, the update engine, the output stage and the
+  delay estimator in a module of its own (``543a1d4``, design review
+  finding 34, runs/synth-2 trial K3);
+* no hold check at the scan flops' ``SCD`` pins in the jtag constraints,
+  with its proof (``82ba046``, finding 36);
+* the ECO's design repair without ``buf_1`` (``2f6a231``).
+
+The scan stitch's reading of the clock gates' enable behind buffers
+(``5fc21f1``) came after this run's start and is not in it.
+
+Synthesis ended at 17:11, the placement at 17:18, the clock tree stage at
+17:21, the global route stage at 18:08 (47 minutes; backend-15's took 86),
+the test-mode hold stage at 18:14. The route and ECO session started at
+18:14.
+
+Stage by stage
+--------------
+
+Flow figures (``*_figures.rpt`` of each stage, FLW-0050 for the detoured
+nets, FLW-0042 on the route), at slow for setup and at fast for hold, with
+the functional constraints; the test-mode hold stage's figures are its own
+session's, under the shift and capture constraints. The placement's line
+is the session of runs/synth-2 (ideal clocks, placement estimates), the
+same placed database as trial K3's to the last digit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ns)
+     - TNS (ns)
+     - hold (ns)
+     - detoured nets
+     - backend-15
+     - release 1.0
+   * - placement, ideal clocks
+     - -1.57 (the frame timer); the update engine's products -0.513, the
+       delay estimator's -0.416, ``yhat_re`` +2.609, ``residual``
+       +1.392
+     - -34.6
+     - 
+     - 
+     - -4.89; products -2.459, ``yhat_re`` -0.666, ``residual`` -2.003
+       (TNS -347.3)
+     - not measured
+   * - clock trees, before their repair
+     - -2.638
+     - 
+     - -1.542
+     - 
+     - -4.983
+     - +0.059
+   * - clock trees
+     - -0.757
+     - -18.6
+     - +0.030
+     - 
+     - -1.127 (TNS -14.0)
+     - +0.059
+   * - global route, before repair
+     - -5.524 (the delay estimator's ``square_r[21]``)
+     - -357.7
+     - -0.325 (-1.036 at slow)
+     - 662 (52.2 pF against 18.2 pF estimated)
+     - -3.845, 734
+     - -7.476, 1,247
+   * - global route, after repair
+     - -1.142 (the delay estimator's ``product_rr[22]``)
+     - -19.4
+     - +0.052
+     - 
+     - -1.563 (TNS -43.3)
+     - -1.530
+   * - test-mode hold (its own constraints)
+     - -0.689
+     - -1.7
+     - -0.017
+     - 
+     - -0.683
+     - -0.502
+
+The global route stage's own lines (``5_1_grt.log``)::
+
+    [INFO FLW-0050] 662 nets routed more than twice their placement estimate (52.2 pF routed against 18.2 pF estimated), of 61798 nets measured.
+    [INFO FLW-0070] rebuffer chains, round 1: 142 chained cells
+    [INFO FLW-0074] rebuffer chains, round 1: setup WNS -1.907 ns before
+    [INFO FLW-0075] rebuffer chains, round 1: setup WNS -1.304 ns after
+    [INFO FLW-0070] rebuffer chains, round 2: 161 chained cells
+    [INFO FLW-0074] rebuffer chains, round 2: setup WNS -1.330 ns before
+    [INFO FLW-0075] rebuffer chains, round 2: setup WNS -1.629 ns after
+    [INFO FLW-0071] rebuffer chains left: 136 cells
+
+Its first setup repair took the estimate from -5.524 to -0.280 ns
+(RSZ's own table); each round of the chains then routes the whole design
+again, and the first read -1.907 ns on that new route. The stage's last
+figure is -1.142 ns.
+
+The test-mode hold stage (``5_2_test_hold.log``)::
+
+    [INFO FLW-0064] test hold: EXTEST window held on 20 boundary input cells
+    [INFO FLW-0098] test hold: 798 nets from the clock pins kept from the repairs
+    [INFO FLW-0034] 73 delay cells on scan inputs
+    [INFO FLW-0097] shift_branch: 335 delay cells on pads' branches
+    [INFO FLW-0097] capture_branch: 0 delay cells on pads' branches
+
+The route
+---------
+
+The detailed route ended with no violation (DRT-0199) at 18:45, and every
+mode was timed on its extraction (``5_3_route.log``)::
+
+    [INFO FLW-0042] 5_3_route func     slow  setup   -1.081 hold    0.030
+    [INFO FLW-0042] 5_3_route func     typ   setup    1.963 hold    0.016
+    [INFO FLW-0042] 5_3_route func     fast  setup    2.930 hold   -0.012
+    [INFO FLW-0042] 5_3_route shift    slow  setup    1.431 hold    0.030
+    [INFO FLW-0042] 5_3_route shift    fast  setup    6.172 hold   -0.012
+    [INFO FLW-0042] 5_3_route capture  slow  setup    1.431 hold    0.030
+    [INFO FLW-0042] 5_3_route capture  fast  setup    6.172 hold   -0.012
+    [INFO FLW-0042] 5_3_route mbist    slow  setup   -1.081 hold    0.030
+    [INFO FLW-0042] 5_3_route mbist    fast  setup    2.930 hold   -0.012
+    [INFO FLW-0042] 5_3_route jtag     slow  setup   -1.081 hold    0.030
+    [INFO FLW-0042] 5_3_route jtag     fast  setup    2.930 hold   -0.012
+    [INFO FLW-0101] 5_3_route: 0 delay cells made buf_1 on the failing jtag paths from pins, 0 of them short of their setup
+
+.. list-table::
+   :header-rows: 1
+
+   * - on the route (extracted)
+     - backend-16
+     - backend-15
+     - release 1.0 (backend-10)
+   * - setup, func at slow
+     - -1.081 ns, 33 endpoints, TNS -12.9 ns
+     - -2.270 ns, 206 endpoints
+     - -2.526 ns
+   * - hold, func at fast
+     - -0.012 ns
+     - -0.011 ns
+     - -0.372 ns
+   * - shift and capture at slow (setup, recovery)
+     - +1.431 ns
+     - -1.372 ns (recovery from ``rst_n``)
+     - not in its record
+   * - jtag hold at slow
+     - +0.030 ns
+     - -2.758 ns (the ``SCD`` pin of finding 36)
+     - 
+
+Of the 33 failing endpoints, 28 end multipliers: the delay estimator's
+``product_rr`` (12) and ``square_r`` (8), the update engine's
+``product_ir`` (7) and ``product_rr`` (1); the other five are the update
+engine's ``me_im`` (4) and ``me_re`` (1), its error scaled by a variable
+shift with rounding. No adder tree, output stage or lane endpoint fails,
+and no jtag path from a pin.

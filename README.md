@@ -93,20 +93,32 @@ antenna, IR drop, the gate-level simulations among them): slack fails on
 setup at slow (-1.386 ns, 38 endpoints), hold in four modes (-0.047 ns at
 fast) and the jtag mode's hold at an update stage's scan input
 (-2.514 ns at slow), and electrical on slew at 17 pins and capacitance at
-three drivers that the ECO's first round inserted, besides the pads'
-capacitance.
+three drivers (two `buf_1` of the ECO's design repair and one register),
+besides the pads' capacitance.
 The ECO step of `a75baca`
 (runs/trim-1, design review finding 33) swaps the hold repairs' delay
 cells on pins' paths that miss the jtag mode for buffers where the route
 leaves the hold room; on backend-15's route it took those paths
 from -0.953 to +0.186 ns and shift and capture recovery from -1.372 to
-+0.211 ns, and no full run has taken it yet. Every figure in the table
-below still comes from release 1.0. **Release 1.1 is not made.**
++0.211 ns; backend-16 takes it.
+
+Run backend-16 (`runs/backend-16.rst`), a clean `make signoff` at
+`2f6a231`, takes the synthesis that maps the failing units' adders on
+their own (design review finding 34), the jtag constraints' `SCD`
+exception with its proof (finding 36) and the ECO's design repair without
+`buf_1`. The global route reads -1.142 ns after repair (backend-15:
+-1.563) and the route -1.081 ns with 33 failing endpoints (backend-15:
+-2.270 ns, 206 endpoints; release 1.0: -2.526 ns), all behind the delay
+estimator's and the update engine's multipliers and the update engine's
+scaled error; the adder tree, the output stage and the lanes meet, shift
+and capture read +1.431 ns and the jtag mode's hold +0.030 ns. Its ECO
+was still running when this was written. Every figure in the table below
+still comes from release 1.0. **Release 1.1 is not made.**
 
 ![cells by unit in the placement of run backend-11](runs/backend-11-units.png)
 
 The picture is made by `make unit-picture` from the placed database of run
-backend-11; backends 12 to 15 place with the same floorplan, and their
+backend-11; backends 12 to 16 place with the same floorplan, and their
 pictures were not made.
 
 Against signoff-6 on backend-9: setup at slow -0.103 ns at 2 endpoints
@@ -233,9 +245,10 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   its own, with the same area script (trial K3): on placement the
   products read -0.513 ns, `residual` +1.392 ns and `yhat_re` +2.609 ns,
   for 6.8% more cell area (52.41% utilization at placement against
-  50.09%). Run backend-16, a clean `make signoff` at `2f6a231` (this
-  synthesis, the jtag constraints' `SCD` exception and the ECO's design
-  repair without `buf_1`), started at 17:09 (runs/backend-16).
+  50.09%). In backend-16 (`2f6a231`, runs/backend-16) the route reads
+  -1.081 ns with 33 failing endpoints, all behind multipliers and the
+  update engine's scaled error; the multipliers' own final adders are
+  still ripple chains (trial K4, which wrapped them, made them slower).
 * EXTEST (jtag at slow): -0.825 ns at `g_bsr_input[4]` from `adc_data[2]`,
   -0.720 ns at `g_bsr_input[18]` from `spi_mosi`. The func hold repairs put
   delay cells in front of a branch that feeds both func loads and the
@@ -304,9 +317,10 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   scan shift simulation pass.
 * Slew and capacitance at slow in backend-15's sign-off: 17 pins over
   their slew limit (`place15915/A` 2.9 ns against 2.507) behind
-  `fanout23146`, a `buf_1` that the ECO's first round inserted on the
-  global route's estimate and routed across 440 by 770 um (458 fF against
-  300), and `fanout23140` (395 fF); no pending row.
+  `fanout23146`, a `buf_1` that the ECO's design repair inserted on the
+  global route's estimate and that was routed across 440 by 770 um
+  (458 fF against 300), and `fanout23140` (395 fF); no pending row. The
+  ECO's design repair no longer inserts `buf_1` (`2f6a231`).
 * Hold in backend-15's sign-off: -0.047 ns at fast in func, mbist, shift
   and capture (lane 2's history bank's `A_DIN[26]`), and -2.514 ns at slow
   in jtag at `g_bsr_output[1]`'s update stage's scan input, which the pad
