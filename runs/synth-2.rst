@@ -87,6 +87,13 @@ Trials
        reading the gates' enable behind buffers, placed: 57.03%
        utilization, the update engine's products -3.535 ns, the lanes'
        -1.235 ns, the delay estimator's ``square_r`` +0.309 ns; not taken
+   * - K5
+     - K3 without the delay estimator (on ``5b88629``)
+     - the scan stitch stopped in its chain balancing: "chains could not be
+       balanced: 724 723 725 724 724 724 724 724" after 400 moves, with
+       5,828 scan flops; not evaluated. The balancing's limit of 400
+       moves is a weakness of the stitch that this trial found; it was
+       not changed
 
 Trials W, K1 and K3 against the baseline
 ----------------------------------------

@@ -332,6 +332,11 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   `SCD` pins, with the proof that every `SCE` pin is 0 in that mode
   checked on the placed and final databases (`make scan-enable`, design
   review finding 36); no sign-off run has read it yet.
+* The scan stitch balances its eight chains by moving whole units between
+  neighbouring chains, at most 400 times: in trial K5 of runs/synth-2 (a
+  synthesis variant, 5,828 scan flops) it stopped at 724, 723 and 725
+  shift cycles ("chains could not be balanced"). The flow's own netlist
+  passes it; the heuristic was not changed.
 * The ECO's incremental routes are full routes: in backend-15 each of its
   detailed routes read every net's guides (507,000) and assigned tracks
   to all of them, with 17,289 violations after the first pass, like the
