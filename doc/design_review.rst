@@ -687,7 +687,11 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
        gates' test enable pins no longer shared one net, and the scan
        stitch stopped ("clock gates disagree on their test enable").
      - runs/synth-2 (trials to placement); runs/backend-16 (a clean
-       ``make signoff`` at ``2f6a231``). Open
+       ``make signoff`` at ``2f6a231``): the global route -1.142 ns after
+       repair (backend-15: -1.563), the route -1.081 ns with 33 failing
+       endpoints (-2.270, 206), none of them in the adder tree, the
+       output stage or the lanes; the multipliers' final adders remain
+       ripple chains. Open
    * - 35
      - The ECO's incremental routes take as long as the first route: in
        backend-15 the first round took 2 h 24 min and the second 1 h
