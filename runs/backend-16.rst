@@ -165,3 +165,50 @@ Of the 33 failing endpoints, 28 end multipliers: the delay estimator's
 engine's ``me_im`` (4) and ``me_re`` (1), its error scaled by a variable
 shift with rounding. No adder tree, output stage or lane endpoint fails,
 and no jtag path from a pin.
+
+The ECO's first round
+---------------------
+
+The round's own lines (``5_3_route.log``)::
+
+    [INFO FLW-0088] 5_4_eco: 714 of 745 clock leaf buffers made buf_8, 31 kept at buf_16 for slew over 130 ps; 15546 um2 freed; setup WNS -1.088 ns, hold -0.019
+    [INFO FLW-0080] 5_4_eco: setup WNS -1.088 ns extracted, -1.079 after sizing on the extraction
+    [INFO FLW-0085] 5_4_eco: 33 drivers to buffer, 1 of them on failing paths
+    [INFO FLW-0072] 5_4_eco: setup WNS -1.079 ns extracted, -1.102 ns on the global route's estimate; setup margin 0.10 ns
+    [INFO RSZ-0040] Inserted 150 buffers.
+    [INFO RSZ-0051] Resized 92 instances: 92 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 21 hold buffers.
+    [INFO FLW-0030] 5_4_eco: 1489 nets changed
+    [INFO FLW-0035] 5_4_eco: antenna round 1, 215 nets over the ratio
+    [INFO FLW-0035] 5_4_eco: antenna round 2, 9 nets over the ratio
+    [INFO FLW-0035] 5_4_eco: antenna round 3, 3 nets over the ratio
+    [INFO FLW-0035] 5_4_eco: antenna round 4, 1 nets over the ratio
+    [INFO FLW-0036] 5_4_eco: 0 nets over the antenna ratio after four rounds
+    [INFO FLW-0042] 5_4_eco func     slow  setup   -1.389 hold    0.032
+    [INFO FLW-0042] 5_4_eco func     typ   setup    1.830 hold   -0.005
+    [INFO FLW-0042] 5_4_eco func     fast  setup    2.842 hold   -0.050
+    [INFO FLW-0042] 5_4_eco shift    slow  setup    1.424 hold    0.032
+    [INFO FLW-0042] 5_4_eco shift    fast  setup    6.166 hold   -0.050
+    [INFO FLW-0042] 5_4_eco capture  slow  setup    1.424 hold    0.032
+    [INFO FLW-0042] 5_4_eco capture  fast  setup    6.166 hold   -0.050
+    [INFO FLW-0042] 5_4_eco mbist    slow  setup   -1.389 hold    0.032
+    [INFO FLW-0042] 5_4_eco mbist    fast  setup    2.842 hold   -0.050
+    [INFO FLW-0042] 5_4_eco jtag     slow  setup   -1.389 hold    0.032
+    [INFO FLW-0042] 5_4_eco jtag     fast  setup    2.842 hold   -0.050
+    [INFO FLW-0092] 5_4_eco: 362 repair buffers in chains, each driven by another and driving one load
+
+The round's repair read -0.591 ns on its estimate (``5_4_eco_repaired``,
+TNS -5.6 ns), and its extraction after the route of the 1,489 changed
+nets and four antenna rounds -1.389 ns (24 endpoints, TNS -14.9 ns):
+**the round lost 0.308 ns against the route** (backend-15's first round
+gained 0.806 ns from a route 1.2 ns worse). The worst path runs from the
+update engine's ``top_regressor[3]`` to ``product_ir`` through runs of
+the setup repairs' buffers: ``rebuffer20545``, ``place16154``,
+``rebuffer23171`` and ``rebuffer21625`` in a row, then the placement
+buffers ``place13783`` to ``place13780``, then ``rebuffer23165`` and
+``rebuffer21601``. The failing endpoints are the delay estimator's
+``product_rr`` (12) and ``square_r`` (1), the update engine's
+``product_ir`` (8), and the TAP's ``state[13]``, ``state[1]`` and
+``state[2]`` (-0.035 ns at worst). At the start of the second round the
+extraction showed no slew or capacitance miss to buffer (FLW-0085: 0
+drivers), where backend-15's second round found four.

@@ -111,9 +111,15 @@ exception with its proof (finding 36) and the ECO's design repair without
 -2.270 ns, 206 endpoints; release 1.0: -2.526 ns), all behind the delay
 estimator's and the update engine's multipliers and the update engine's
 scaled error; the adder tree, the output stage and the lanes meet, shift
-and capture read +1.431 ns and the jtag mode's hold +0.030 ns. Its ECO
-was still running when this was written. Every figure in the table below
-still comes from release 1.0. **Release 1.1 is not made.**
+and capture read +1.431 ns and the jtag mode's hold +0.030 ns. Its ECO's
+first round lost ground: -1.389 ns after its route and antenna rounds
+(24 endpoints; -0.591 ns on the round's own estimate), the worst path
+behind runs of the setup repairs' buffers (362 chained repair buffers),
+and hold -0.050 ns at fast; at the start of its second round the
+extraction showed no slew or capacitance miss to repair. The second
+round, the final database and the sign-off run had not finished when
+this was written. Every figure in the table below still comes from
+release 1.0. **Release 1.1 is not made.**
 
 ![cells by unit in the placement of run backend-11](runs/backend-11-units.png)
 
