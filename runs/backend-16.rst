@@ -212,3 +212,38 @@ buffers ``place13783`` to ``place13780``, then ``rebuffer23165`` and
 ``state[2]`` (-0.035 ns at worst). At the start of the second round the
 extraction showed no slew or capacitance miss to buffer (FLW-0085: 0
 drivers), where backend-15's second round found four.
+
+The ECO's second round
+----------------------
+
+The round's own lines (``5_3_route.log``)::
+
+    [INFO FLW-0037] 7 data and scan inputs under their hold check, 16 clock nets over 130 ps and setup -1.389 ns after the func round
+    [INFO FLW-0080] 5_5_eco: setup WNS -1.389 ns extracted, -1.131 after sizing on the extraction
+    [INFO FLW-0085] 5_5_eco: 0 drivers to buffer, 0 of them on failing paths
+    [INFO FLW-0072] 5_5_eco: setup WNS -1.131 ns extracted, -1.022 ns on the global route's estimate; setup margin 0.21 ns
+    [INFO FLW-0030] 5_5_eco: 643 nets changed
+    [INFO FLW-0035] 5_5_eco: antenna round 1, 9 nets over the ratio
+    [INFO FLW-0035] 5_5_eco: antenna round 2, 1 nets over the ratio
+    [INFO FLW-0035] 5_5_eco: antenna round 3, 0 nets over the ratio
+    [INFO FLW-0042] 5_5_eco func     slow  setup   -1.351 hold    0.142
+    [INFO FLW-0042] 5_5_eco func     typ   setup    1.858 hold    0.049
+    [INFO FLW-0042] 5_5_eco func     fast  setup    2.837 hold   -0.015
+    [INFO FLW-0042] 5_5_eco shift    slow  setup    1.431 hold    0.142
+    [INFO FLW-0042] 5_5_eco shift    fast  setup    6.167 hold   -0.015
+    [INFO FLW-0042] 5_5_eco capture  slow  setup    1.431 hold    0.142
+    [INFO FLW-0042] 5_5_eco capture  fast  setup    6.167 hold   -0.015
+    [INFO FLW-0042] 5_5_eco mbist    slow  setup   -1.351 hold    0.142
+    [INFO FLW-0042] 5_5_eco mbist    fast  setup    2.837 hold   -0.015
+    [INFO FLW-0042] 5_5_eco jtag     slow  setup   -1.351 hold    0.142
+    [INFO FLW-0042] 5_5_eco jtag     fast  setup    2.806 hold   -0.015
+    [INFO FLW-0092] 5_5_eco: 363 repair buffers in chains, each driven by another and driving one load
+
+The round gave 16 clock nets a slew buffer (FLW-0038) and ended at
+-1.351 ns (20 endpoints, TNS -14.8 ns): the delay estimator's
+``product_rr`` (12) and the update engine's ``product_ir`` (8), worst
+``top_regressor[3]`` to ``product_ir[23]``. Hold reads -0.015 ns at fast,
+at lane 1's history bank's ``A_ADDR`` pins. The TAP's ``state`` paths
+meet. The final database was written at 20:13 and the filled GDS at 20:20;
+the own checks and the sign-off run then started beside the hand-off
+views.

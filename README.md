@@ -116,9 +116,11 @@ first round lost ground: -1.389 ns after its route and antenna rounds
 (24 endpoints; -0.591 ns on the round's own estimate), the worst path
 behind runs of the setup repairs' buffers (362 chained repair buffers),
 and hold -0.050 ns at fast; at the start of its second round the
-extraction showed no slew or capacitance miss to repair. The second
-round, the final database and the sign-off run had not finished when
-this was written. Every figure in the table below still comes from
+extraction showed no slew or capacitance miss to repair. After the
+second round setup reads -1.351 ns (20 endpoints: the delay estimator's
+and the update engine's products) and hold -0.015 ns at fast; the final
+database and the filled GDS were written at 20:20, and its sign-off run
+had not finished when this was written. Every figure in the table below still comes from
 release 1.0. **Release 1.1 is not made.**
 
 ![cells by unit in the placement of run backend-11](runs/backend-11-units.png)
