@@ -26,6 +26,11 @@ Synthesis ended at 17:11, the placement at 17:18, the clock tree stage at
 the test-mode hold stage at 18:14. The route and ECO session started at
 18:14.
 
+.. image:: backend-16-layout.png
+
+The final database's layout, written by the final stage
+(``flow/layout_picture.py``, ``build/flow/reports/final.png``).
+
 Stage by stage
 --------------
 
