@@ -252,3 +252,89 @@ at lane 1's history bank's ``A_ADDR`` pins. The TAP's ``state`` paths
 meet. The final database was written at 20:13 and the filled GDS at 20:20;
 the own checks and the sign-off run then started beside the hand-off
 views.
+
+The sign-off run, unfinished
+----------------------------
+
+``signoff run signoff/gfec.toml -j 8 --record``, started by the make at
+20:20 beside the own checks and the hand-off views. Its check lines when
+this record was written (20:58), in the order printed::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 72 s
+    PASS  structure    7 of 7 items passed, 76 s
+    PASS  equiv        6 of 6 items passed, 124 s
+    PASS  antenna      1 of 1 items passed, 266 s
+    PASS  grid         11 of 11 items passed, 436 s
+    PASS  crossings    21 of 21 items passed, 444 s
+    PASS  bench        17 of 17 items passed, 445 s
+    PASS  placement    3 of 3 items passed, 452 s
+    PASS  parasitics   3 of 3 items passed, 622 s
+    FAIL  slack        97 of 105 items passed, 664 s
+    PASS  corners      21 of 21 items passed, 666 s
+    PASS  macros       11 of 11 items passed, 679 s
+    PASS  coverage     3 of 3 items passed, 688 s
+    PASS  routing      6 of 6 items passed, 852 s
+    PASS  power        5 of 5 items passed, 1015 s
+    PASS  constrained  40 of 40 items passed, 1218 s
+    PASS  clocks       37 of 37 items passed, 1218 s
+    PASS  exceptions   3 of 3 items passed, 1218 s
+    PASS  sdc          54 of 54 items passed, 1218 s
+    PASS  ir           2 of 2 items passed, 1671 s
+    PASS  gatesim      24 of 24 items passed, 1805 s
+    PASS  rtl          7 of 7 items passed, 1979 s
+    PASS  lvs          25 of 25 items passed, 2110 s
+
+The failing items of slack (the fast corner's hold in every mode, setup
+at slow in func, mbist and jtag)::
+
+            fail hold/func/fast_1p32V_m40C: -0.014526 ns (at least 0), u_core.g_lane[1].u_lane.history_addr[2]$_DFF_PN0_/Q to u_core.g_lane[1].u_lane.u_history_bank.g_64x64.u_sram.u_macro/A_ADDR[2]; 8 of 12788 endpoints miss, by 0.0516 ns in all
+            fail setup/func/slow_1p08V_125C: -1.3508 ns (at least 0), u_core.u_tap_update.top_regressor[3]$_DFF_PN0_/Q to u_core.u_tap_update.product_ir[23]$_DFF_PN0_/D; 20 of 12875 endpoints miss, by 14.8 ns in all [open: the setup row of signoff/pending]
+
+Hold misses by 0.0145 ns at fast at 8 endpoints in every mode, lane 1's
+history bank's ``A_ADDR`` pins; the jtag mode's hold at slow, which failed
+by 2.514 ns in backend-15, now passes (the exceptions check lists the new
+false path at ``flow/sdc/gfec_jtag.sdc:26`` among those that need the
+project's proof, which is ``make scan-enable``). Setup misses by 1.351 ns
+at 20 endpoints (21 in jtag), as the flow's own figure after the second
+round. The electrical, mutants and DRC checks had not reported, and the
+run had written no verdict.
+
+Own checks
+----------
+
+On the final database (``build/checks``, the make's own checks beside the
+sign-off run), in func::
+
+    scan-enable: PASS: SCE is 0 at all 5828 scan flops under flow/sdc/gfec_jtag.sdc
+    utilization: 56.35 % target 53.0 % FAIL
+    clock: func slow core_clk registers 5572 insertion min 2.447 mean 2.854 max 3.849 ns skew 1.402 ns limit none INFO
+    clock: func typ core_clk registers 5572 insertion min 1.560 mean 1.810 max 2.392 ns skew 0.832 ns limit none INFO
+    clock: func fast core_clk registers 5572 insertion min 1.098 mean 1.270 max 1.649 ns skew 0.550 ns limit none INFO
+
+``four-state`` and ``scan-shift`` pass on the final netlist. The
+``physical`` check fails in every mode on utilization alone: 56.35%
+(backend-15: 54.44%), the adders' 6.8% of cell area and no area recovery.
+``core_clk``'s skew at its registers is 1.402 ns at slow against
+backend-15's 0.969 ns; not traced. The forwarded clock's delay
+(``make timing-report``) was not run.
+
+What failed or went unchecked
+-----------------------------
+
+* The sign-off run had not finished when the session ended: no verdict,
+  and electrical, mutants and DRC unreported. Slack fails on setup at
+  slow (-1.351 ns, 20 endpoints, all products of the delay estimator and
+  the update engine) and on hold at fast (-0.0145 ns, 8 endpoints at
+  lane 1's history bank's address pins).
+* The ECO's first round lost 0.308 ns against the route, behind runs of
+  its own rebuffering; its second round took back 0.038 ns. Not traced
+  further.
+* Utilization 56.35%, own physical check fails; the core can't grow, the
+  die being at its area goal.
+* The multipliers' final adders are still ripple chains (runs/synth-2,
+  trial K4).
+* 662 detoured nets at the global route against the aim of 125.

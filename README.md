@@ -119,8 +119,14 @@ and hold -0.050 ns at fast; at the start of its second round the
 extraction showed no slew or capacitance miss to repair. After the
 second round setup reads -1.351 ns (20 endpoints: the delay estimator's
 and the update engine's products) and hold -0.015 ns at fast; the final
-database and the filled GDS were written at 20:20, and its sign-off run
-had not finished when this was written. Every figure in the table below still comes from
+database and the filled GDS were written at 20:20. Its sign-off run had
+not finished when this was written: of its checks that had reported,
+slack fails on setup (-1.351 ns) and on hold at fast (-0.0145 ns at 8
+address pins of lane 1's history bank), the jtag mode's hold now passes,
+and DRC, electrical and mutants had not reported; LVS, IR drop, the
+gate-level simulations, equiv, exceptions and sdc pass. The own
+`physical` check fails on utilization (56.35%), `four-state`,
+`scan-shift` and `scan-enable` pass. Every figure in the table below still comes from
 release 1.0. **Release 1.1 is not made.**
 
 ![cells by unit in the placement of run backend-11](runs/backend-11-units.png)
