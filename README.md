@@ -358,7 +358,9 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   nets' wires destroyed, also read every guide and assigned tracks to
   every net before it was stopped. The first round took 2 h 24 min and
   the second 1 h 42 min at twelve threads, so a run from the test-mode
-  hold stage reaches sign-off about six hours after its start.
+  hold stage reached sign-off about six hours after its start. In
+  backend-16, with fewer changes, the two rounds took about 1 h 30 min,
+  and the run 3 h 11 min from synthesis to the filled GDS.
 * The estimator (about 12,500 cells against the plan's 2,000) is the main
   reason the design is above the planned size.
 
