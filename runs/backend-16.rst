@@ -253,12 +253,12 @@ meet. The final database was written at 20:13 and the filled GDS at 20:20;
 the own checks and the sign-off run then started beside the hand-off
 views.
 
-The sign-off run, unfinished
-----------------------------
+The sign-off run
+----------------
 
 ``signoff run signoff/gfec.toml -j 8 --record``, started by the make at
-20:20 beside the own checks and the hand-off views. Its check lines when
-this record was written (20:58), in the order printed::
+20:20 beside the own checks and the hand-off views; its check lines, in
+the order printed, and its verdict (21:06)::
 
     N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -273,6 +273,7 @@ this record was written (20:58), in the order printed::
     PASS  bench        17 of 17 items passed, 445 s
     PASS  placement    3 of 3 items passed, 452 s
     PASS  parasitics   3 of 3 items passed, 622 s
+    OPEN  electrical   31 of 46 items passed, 632 s
     FAIL  slack        97 of 105 items passed, 664 s
     PASS  corners      21 of 21 items passed, 666 s
     PASS  macros       11 of 11 items passed, 679 s
@@ -287,6 +288,23 @@ this record was written (20:58), in the order printed::
     PASS  gatesim      24 of 24 items passed, 1805 s
     PASS  rtl          7 of 7 items passed, 1979 s
     PASS  lvs          25 of 25 items passed, 2110 s
+    PASS  mutants      2 of 2 items passed, 2330 s
+    PASS  drc          3 of 3 items passed, 2763 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL gfec (not signed off): 26 passed; failed: slack; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, recor
+    FAIL: utilization 56.35 % is more than half a point from the 53.0 % target
+    FAIL: utilization 56.35 % is more than half a point from the 53.0 % target
+    FAIL: utilization 56.35 % is more than half a point from the 53.0 % target
+    FAIL: utilization 56.35 % is more than half a point from the 53.0 % target
+    FAIL: utilization 56.35 % is more than half a point from the 53.0 % target
+
+Electrical is open on the output pads' capacitance alone (19 pins at each
+corner, the pending row): slew and capacitance pass at every internal pin
+(backend-15: 17 pins over their slew limit and two ``buf_1`` drivers over
+their capacitance limit).
 
 The failing items of slack (the fast corner's hold in every mode, setup
 at slow in func, mbist and jtag)::
@@ -300,8 +318,8 @@ by 2.514 ns in backend-15, now passes (the exceptions check lists the new
 false path at ``flow/sdc/gfec_jtag.sdc:26`` among those that need the
 project's proof, which is ``make scan-enable``). Setup misses by 1.351 ns
 at 20 endpoints (21 in jtag), as the flow's own figure after the second
-round. The electrical, mutants and DRC checks had not reported, and the
-run had written no verdict.
+round. DRC (the kit's decks), LVS, antenna, IR drop, the gate-level
+simulations, the bench, coverage and mutants pass.
 
 Own checks
 ----------
@@ -325,11 +343,13 @@ backend-15's 0.969 ns; not traced. The forwarded clock's delay
 What failed or went unchecked
 -----------------------------
 
-* The sign-off run had not finished when the session ended: no verdict,
-  and electrical, mutants and DRC unreported. Slack fails on setup at
-  slow (-1.351 ns, 20 endpoints, all products of the delay estimator and
-  the update engine) and on hold at fast (-0.0145 ns, 8 endpoints at
-  lane 1's history bank's address pins).
+* SIGNOFF FAIL: slack fails on setup at slow (-1.351 ns, 20 endpoints,
+  all products of the delay estimator and the update engine; open on the
+  setup row of ``signoff/pending``) and on hold at fast (-0.0145 ns, 8
+  endpoints at lane 1's history bank's address pins), which has no
+  pending row and makes the check fail. Electrical is open on the
+  pending pad row alone.
+  The run does not make release 1.1.
 * The ECO's first round lost 0.308 ns against the route, behind runs of
   its own rebuffering; its second round took back 0.038 ns. Not traced
   further.

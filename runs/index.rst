@@ -343,10 +343,10 @@ constraints.
      - trial W: +19.5% cell area, 56.76% utilization at placement against 50.09%
    * - :doc:`backend-16`
      - ``2f6a231`` (adders of the failing units mapped on their own, jtag ``SCD`` exception, ECO's design repair without ``buf_1``), clean
-     - sign-off, unfinished (slack fails; electrical, mutants and DRC unreported when recorded)
+     - sign-off: SIGNOFF FAIL (26 checks pass; slack fails on hold at fast, -0.0145; electrical open on the pads' row)
      - -0.757 after the clock trees; -5.524 before and -1.142 after the global route's repair; -1.081 on the route; -1.389 after the ECO's first round, -1.351 after its second
      - -12.9 on the route, -14.9 after the first round, -14.8 after the second
-     - -0.012 (fast) on the route, -0.050 after the first round, -0.015 after the second; jtag +0.030 (slow) on the route
+     - -0.012 (fast) on the route, -0.050 after the first round, -0.015 after the second, -0.0145 in sign-off; jtag +0.030 (slow) on the route
      - 0
-     - route clean (DRT-0199: 0)
+     - 0 in sign-off's decks; LVS passes
      - 662 detoured nets; 52.41% utilization at placement, 56.35% final (own check fails)

@@ -119,13 +119,14 @@ and hold -0.050 ns at fast; at the start of its second round the
 extraction showed no slew or capacitance miss to repair. After the
 second round setup reads -1.351 ns (20 endpoints: the delay estimator's
 and the update engine's products) and hold -0.015 ns at fast; the final
-database and the filled GDS were written at 20:20. Its sign-off run had
-not finished when this was written: of its checks that had reported,
-slack fails on setup (-1.351 ns) and on hold at fast (-0.0145 ns at 8
-address pins of lane 1's history bank), the jtag mode's hold now passes,
-and DRC, electrical and mutants had not reported; LVS, IR drop, the
-gate-level simulations, equiv, exceptions and sdc pass. The own
-`physical` check fails on utilization (56.35%), `four-state`,
+database and the filled GDS were written at 20:20. Its sign-off run gives
+**SIGNOFF FAIL** with 26 checks passing: slack fails on hold at fast
+(-0.0145 ns at 8 address pins of lane 1's history bank, no pending row)
+besides setup (-1.351 ns, open on its pending row); electrical is open on
+the output pads' pending row alone (slew and capacitance pass at every
+internal pin); the jtag mode's hold, DRC, LVS, antenna, IR drop, the
+gate-level simulations, equiv, exceptions, sdc and mutants pass. The own
+`physical` check fails on utilization (56.35%); `four-state`,
 `scan-shift` and `scan-enable` pass. Every figure in the table below still comes from
 release 1.0. **Release 1.1 is not made.**
 
@@ -329,7 +330,8 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   hand-off views are backend-10's (`make handoff`, run by the make of
   signoff-7), and on that final netlist the BIST and EXTEST runs and the
   scan shift simulation pass.
-* Slew and capacitance at slow in backend-15's sign-off: 17 pins over
+* Slew and capacitance at slow in backend-15's sign-off (met at every
+  internal pin in backend-16's): 17 pins over
   their slew limit (`place15915/A` 2.9 ns against 2.507) behind
   `fanout23146`, a `buf_1` that the ECO's design repair inserted on the
   global route's estimate and that was routed across 440 by 770 um
