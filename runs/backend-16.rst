@@ -353,6 +353,12 @@ What failed or went unchecked
 * The ECO's first round lost 0.308 ns against the route, behind runs of
   its own rebuffering; its second round took back 0.038 ns. Not traced
   further.
+* The hand-off views fail their own read-back: ``Error: handoff_check.tcl,
+  43 gfec_slow_1p08V_125C.spef leaves _159411_/_573_/Y unannotated``, a
+  pin of a cell inside one of the wrapped adders, whose flattened names
+  carry a ``/`` (``flow/handoff.mk``, ``make handoff``); the make of the
+  sign-off therefore ends with an error. Not traced further; the
+  synthesis change of ``543a1d4`` brought these names.
 * Utilization 56.35%, own physical check fails; the core can't grow, the
   die being at its area goal.
 * The multipliers' final adders are still ripple chains (runs/synth-2,

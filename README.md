@@ -127,7 +127,10 @@ the output pads' pending row alone (slew and capacitance pass at every
 internal pin); the jtag mode's hold, DRC, LVS, antenna, IR drop, the
 gate-level simulations, equiv, exceptions, sdc and mutants pass. The own
 `physical` check fails on utilization (56.35%); `four-state`,
-`scan-shift` and `scan-enable` pass. Every figure in the table below still comes from
+`scan-shift` and `scan-enable` pass. Its hand-off views fail their own
+read-back: the SPEF leaves a pin of a cell inside a wrapped adder
+unannotated (`_159411_/_573_/Y`, a flattened name with a `/`), which the
+synthesis change of `543a1d4` brought; not yet fixed. Every figure in the table below still comes from
 release 1.0. **Release 1.1 is not made.**
 
 ![cells by unit in the placement of run backend-11](runs/backend-11-units.png)
