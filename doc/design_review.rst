@@ -691,7 +691,10 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
        repair (backend-15: -1.563), the route -1.081 ns with 33 failing
        endpoints (-2.270, 206), none of them in the adder tree, the
        output stage or the lanes; the multipliers' final adders remain
-       ripple chains. Open
+       ripple chains. Its sign-off reads -1.351 ns at 20 endpoints, all
+       products. The wrapped adders' flattened names carry a ``/``, and
+       backend-16's hand-off views fail their read-back at one of their
+       pins (``_159411_/_573_/Y`` unannotated in the slow SPEF). Open
    * - 35
      - The ECO's incremental routes take as long as the first route: in
        backend-15 the first round took 2 h 24 min and the second 1 h
