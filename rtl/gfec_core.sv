@@ -464,7 +464,6 @@ module gfec_core (
     .smp_train     (smp_train),
     .smp_valid     (smp_valid),
     .clear_point   (clear_point),
-    .est_en        (est_en),
     .dac_data      (dac_data),
     .y_re          (y_re),
     .y_im          (y_im),

@@ -45,19 +45,31 @@ module gfec_delay_estimator (
 
   // SAMPLE OF THE WINDOW
   // in_window holds the window flag of sample n through period n+1, when
-  // its lags are read and accumulated.
+  // its lags are read and accumulated. A window that begins while the engine
+  // still works on the last one is skipped whole, because the lag ring can't
+  // take its products while the engine clears it. Its lags are measured again
+  // in the next window.
   logic in_window;
+  logic window_start;
+  logic window_end;
+  logic window_skip;
+  logic window_used;
+  logic engine_busy;
   logic signed [11:0] x_hold_re;
   logic signed [11:0] x_hold_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_window <= 1'b0;
+      window_skip <= 1'b0;
       x_hold_re <= '0;
       x_hold_im <= '0;
     end else begin
       if (smp_valid) begin
         in_window <= smp_window;
+      end
+      if (window_start) begin
+        window_skip <= engine_busy;
       end
       if (x_valid && live) begin
         x_hold_re <= x_re;
@@ -66,21 +78,32 @@ module gfec_delay_estimator (
     end
   end
 
-  logic window_start;
-  logic window_end;
-
   assign window_start = smp_valid && smp_window && !in_window;
-  assign window_end = smp_valid && !smp_window && in_window;
+  assign window_end = smp_valid && !smp_window && in_window && !window_skip;
+  assign window_used = in_window && !window_skip;
 
   // SWEEP POSITION
+  // The lag range is taken at s = 0, as the other register settings are.
+  logic [8:0] lag_min_taken;
+  logic [8:0] lag_max_taken;
   logic [8:0] lag_first;
   logic [8:0] lag_last;
   logic [8:0] base;
   logic [8:0] sweep_last;
   logic       sweep_new;
 
-  assign lag_first = (est_lag_min < LAG_MIN) ? LAG_MIN : est_lag_min;
-  assign lag_last = (est_lag_max < lag_first) ? lag_first : est_lag_max;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_min_taken <= LAG_MIN;
+      lag_max_taken <= LAG_MIN;
+    end else if (phase == LAST_PHASE || !live) begin
+      lag_min_taken <= est_lag_min;
+      lag_max_taken <= est_lag_max;
+    end
+  end
+
+  assign lag_first = (lag_min_taken < LAG_MIN) ? LAG_MIN : lag_min_taken;
+  assign lag_last = (lag_max_taken < lag_first) ? lag_first : lag_max_taken;
 
   // DELAY LINE READS
   logic [2:0] read_slot;
@@ -96,7 +119,7 @@ module gfec_delay_estimator (
       est_rd_en <= 1'b0;
       est_rd_lag <= '0;
     end else begin
-      est_rd_en <= in_window && read_phase && (read_lag <= {1'b0, sweep_last});
+      est_rd_en <= window_used && read_phase && (read_lag <= {1'b0, sweep_last});
       est_rd_lag <= read_lag[8:0];
     end
   end
@@ -164,7 +187,7 @@ module gfec_delay_estimator (
   logic               turn_add;
   logic               turn_clear;
 
-  assign turn_add = in_window && (phase >= ADD_FIRST) && (phase <= ADD_LAST);
+  assign turn_add = window_used && (phase >= ADD_FIRST) && (phase <= ADD_LAST);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -258,6 +281,7 @@ module gfec_delay_estimator (
   assign part_sum = {1'b0, acc_part} + {1'b0, subtract ? ~term_part : term_part} + 24'((segment == 2'd0) ? subtract : carry);
   assign last_cycle = second && (segment == 2'd3) && (step == 5'(STEPS - 1));
   assign turn_clear = state == NEXT;
+  assign engine_busy = state != IDLE;
   assign sweep_done = {1'b0, base} + 10'd8 > {1'b0, sweep_last};
 
   // DECISION TERMS
@@ -308,11 +332,11 @@ module gfec_delay_estimator (
       est_peak <= '0;
     end else begin
       // Frames with a muted window sample are measured again
-      if (y_muted_valid && y_muted && in_window) begin
+      if (y_muted_valid && y_muted && window_used) begin
         discard <= 1'b1;
       end
 
-      if (window_start && sweep_new) begin
+      if (window_start && sweep_new && !engine_busy) begin
         base <= lag_first;
         sweep_last <= lag_last;
         have_best <= 1'b0;

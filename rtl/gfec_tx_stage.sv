@@ -17,7 +17,6 @@ module gfec_tx_stage (
   input  logic        smp_train,
   input  logic        smp_valid,
   input  logic        clear_point,
-  input  logic        est_en,
   output logic [11:0] dac_data,
   output logic [11:0] y_re,
   output logic [11:0] y_im,
@@ -65,15 +64,13 @@ module gfec_tx_stage (
   // Windows exist only while locked, so lock itself needs no test here.
   // The flags of sample n arrive at s = 54, after its I word has left, so the
   // end of a window is seen with the first sample after it and GAIN applies
-  // from the sample after that one.
+  // from the sample after that one. d_accepted already holds EST_EN as taken
+  // at s = 0, so the live register is not read here.
   logic        before_clear;   // next flags belong to the sample ahead of the clear point
   logic        previous_train;
   logic        window_good;
   logic        gain_earned;
-  logic        window_qualifies;
   logic [15:0] gain_effective;
-
-  assign window_qualifies = d_accepted || !est_en;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,9 +88,9 @@ module gfec_tx_stage (
       if (before_clear) begin
         window_good <= 1'b0;
       end else if (smp_train && !previous_train) begin
-        window_good <= window_qualifies;
+        window_good <= d_accepted;
       end else if (smp_train) begin
-        window_good <= window_good && window_qualifies;
+        window_good <= window_good && d_accepted;
       end else if (previous_train && window_good) begin
         gain_earned <= 1'b1;
       end
@@ -243,9 +240,10 @@ module gfec_tx_stage (
   // OUTPUT PAD REGISTER
   // The DAC takes each word 27 cycles after it is loaded, so this register is
   // timed as a multicycle path to the forwarded clock and must load only at
-  // s = 29 and s = 1. It sits on the core reset and loads zero while the
-  // datapath is down, because a datapath reset arrives at any phase and would
-  // change the word inside the DAC setup window.
+  // s = 29 and s = 1. It has no reset and loads zero while the datapath is
+  // down, because a reset arrives at any phase and would change the word
+  // inside the DAC's setup or hold window. In core reset the counter rests at
+  // a load point, so the word is cleared at the first clock edge.
   logic have_sample;    // an I word of a live sample has been sent
   logic load_point;
   logic load_i;
@@ -258,10 +256,8 @@ module gfec_tx_stage (
   assign load_q = (phase == LOAD_Q) && have_sample;
   assign word_sent = (load_i || load_q) && !muted;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      dac_data <= '0;
-    end else if (load_point) begin
+  always_ff @(posedge clk) begin
+    if (load_point) begin
       dac_data <= word_sent ? word : '0;
     end
   end
@@ -327,7 +323,6 @@ module gfec_tx_stage (
   end
 
   // OUTPUT LOAD CHECK
-  // Only the core reset may change a DAC word between its load points.
   always @(posedge clk) begin
     if (core_rst_n) begin
       if (phase != LOAD_I + 6'd1 && phase != LOAD_Q + 6'd1) begin

@@ -13,28 +13,42 @@ module gfec_word_timer (
 
   assign phase_next = (phase == LAST_PHASE) ? 6'd0 : phase + 6'd1;
 
-  // COUNTER AND CLOCK REGISTERS
-  // Both outputs reset to their s = 0 levels, so the pins show the s = 0
-  // state while the core is held in reset and the first cycle after release
-  // already follows the schedule.
+  // COUNTER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 6'd0;
-      word_clk <= 1'b1;
-      iq_sel <= 1'b1;
     end else begin
       phase <= phase_next;
-      word_clk <= (phase_next <= 6'd13) || (phase_next >= 6'd28 && phase_next <= 6'd41);
-      iq_sel <= (phase_next == 6'd0) || (phase_next >= 6'd29);
     end
+  end
+
+  // CONVERTER CLOCK AND WORD SELECT
+  // These registers have no reset and follow the counter, so a reset that
+  // falls at any phase changes the pins only at a core clock edge, one cycle
+  // or more after the last rising edge. In reset both are low. The first
+  // rising edge after release comes at s = 28, which leaves the DAC word that
+  // the reset cleared in place for more than 100 ns before it.
+  logic started;    // past the first s = 0 high half after reset
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else if (phase == 6'd13) begin
+      started <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_clk <= (started && phase_next <= 6'd13) || (phase_next >= 6'd28 && phase_next <= 6'd41);
+    iq_sel <= (phase_next == 6'd0) || (phase_next >= 6'd29);
   end
 
   // SCHEDULE CHECKS
   always @(posedge clk) begin
     if (rst_n) begin
       assert (phase <= LAST_PHASE);
-      assert (word_clk == ((phase <= 6'd13) || (phase >= 6'd28 && phase <= 6'd41)));
-      assert (iq_sel == ((phase == 6'd0) || (phase >= 6'd29)));
+      assert (word_clk == ((started && phase <= 6'd13) || (phase >= 6'd28 && phase <= 6'd41)));
+      assert (iq_sel == ((started && phase == 6'd0) || (phase >= 6'd29)));
     end
   end
 

@@ -54,8 +54,10 @@ set_multicycle_path -setup -start 27 -from [get_clocks core_clk] -to [get_clocks
 set_multicycle_path -hold -start 27 -from [get_clocks core_clk] -to [get_clocks {adc_clk dac_clk}]
 
 # SPI
-set_input_delay -clock spi_sck -max 20.0 [get_ports {spi_cs_n spi_mosi}]
-set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+# A mode-0 host changes CS and MOSI on the falling edge of SCK, so both are
+# held against that edge, as the TAP pins are.
+set_input_delay -clock spi_sck -clock_fall -max 20.0 [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -clock spi_sck -clock_fall -min 0.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay -clock spi_sck -max 25.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
