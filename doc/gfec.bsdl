@@ -169,7 +169,9 @@ entity gfec is
     "power-up, or the instruction register can come up holding EXTEST, " &
     "CLAMP or HIGHZ. TMS must be high or TCK stopped when jtag_trst_n " &
     "rises. MBIST_CTRL and MBIST_STATUS need core_clk running and rst_n " &
-    "high. The IDCODE manufacturer field is zero because no JEDEC code " &
+    "high. Under EXTEST, CLAMP and HIGHZ the core and the SPI target " &
+    "still take the input pins, so the core must be reset with rst_n " &
+    "before it returns to service. The IDCODE manufacturer field is zero because no JEDEC code " &
     "is assigned.";
 
 end gfec;

@@ -231,10 +231,7 @@ every output to 50 ns against the falling edge of ``jtag_tck``. In
 10 ns of the 40 ns ``core_clk``.
 
 Every budget counts from the clock's edge at its own pin, and sign-off's
-``sdc`` check reads them so in every mode (run signoff-2). In ``shift`` and
-``capture`` the scan inputs still miss hold by up to 2.31 ns against a
-tester that changes them at the clock edge, and ``jtag_tdo`` misses the
-tester's 10 ns by 0.76 ns at the slow corner (``signoff/pending``).
+``sdc`` check reads them so in every mode (run signoff-2).
 
 Core clock
 ~~~~~~~~~~
@@ -289,11 +286,10 @@ SPI
 ~~~
 
 The SPI target runs in mode 0 at up to 20 MHz, asynchronous to the core.
-Every budget is held against the rising edge of ``spi_sck``:
 
-* The host drives ``spi_mosi`` and ``spi_cs_n`` from a rising edge and they
-  must be valid 20 ns after it. The chip samples them at the next rising
-  edge, which leaves 30 ns at 20 MHz.
+* The host drives ``spi_mosi`` and ``spi_cs_n`` from a falling edge of
+  ``spi_sck`` and they must be valid 20 ns after it. The chip samples them
+  at the next rising edge, which leaves 5 ns at 20 MHz, as on the TAP pins.
 * The chip launches ``spi_miso`` on a rising edge, valid at most 25 ns
   after it, and the host samples it at the next rising edge.
 * ``spi_cs_n`` must be low 30 ns before the first rising edge and high for
@@ -373,7 +369,8 @@ Test-mode pins
    * - ``rst_n``
      - chip reset
      - reset of every domain, the TAP included
-     - any for EXTEST, high for BIST
+     - any for EXTEST, pulsed low before the core returns to service; high
+       for BIST
    * - ``core_clk``
      - 114.688 MHz
      - scan clock, up to 25 MHz
@@ -443,7 +440,9 @@ cells observe only. Each output has a data cell and a control cell, and a
 control cell at 1 enables its pad. Cell 0 is nearest to ``jtag_tdo``, so it
 is shifted out first, and the first bit shifted in ends in cell 0. The TAP
 runs on TCK alone and ``rst_n`` does not reset it, so EXTEST needs only the
-TAP pins and the core may stay in reset.
+TAP pins and the core may stay in reset. Under EXTEST, CLAMP and HIGHZ the
+core and the SPI target still take the input pins, so the core must be
+reset with ``rst_n`` before it returns to service.
 
 .. list-table::
    :header-rows: 1

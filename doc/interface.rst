@@ -86,13 +86,13 @@ observe-only cell on inputs and a data and a control cell on outputs.
      - N
      - SPI select, active low
      -
-     - 20 ns after the rising ``spi_sck`` edge
+     - 20 ns after the falling ``spi_sck`` edge
    * - ``spi_mosi``
      - in
      - N
      - SPI data to the chip, MSB first
      -
-     - 20 ns after the rising ``spi_sck`` edge
+     - 20 ns after the falling ``spi_sck`` edge
    * - ``spi_miso``
      - out
      - N
@@ -223,14 +223,15 @@ Mute
 next load of the output pad register (s = 1 or 29). A change of the pin at
 least four core cycles before a load edge applies at that load. A DAC word
 never changes between its edges, and a muted word is zero. STATUS.MUTED
-shows the synchronised level.
+shows the synchronised mute as sampled at s = 28 and 0 for the next load,
+and reads 0 while the datapath is held in reset.
 
 SPI target
 ==========
 
 The SPI target runs on ``spi_sck`` in mode 0 (clock idle low), MSB first.
-The chip samples ``spi_mosi`` and ``spi_cs_n`` on the rising edge of
-``spi_sck``. It launches ``spi_miso`` on a rising edge, and the host samples
+The host changes ``spi_mosi`` and ``spi_cs_n`` on the falling edge of
+``spi_sck``, and the chip samples them on the rising edge. It launches ``spi_miso`` on a rising edge, and the host samples
 it on the next rising edge. A frame begins when ``spi_cs_n`` falls and ends
 when it rises.
 
@@ -276,11 +277,12 @@ back from a holding register that the core loads within the turnaround bit.
    * - ``spi_sck`` period
      - 50 ns
      -
-   * - ``spi_mosi``, ``spi_cs_n`` valid after the rising edge before the
+   * - ``spi_mosi``, ``spi_cs_n`` valid after the falling edge before the
        sampling edge
      -
      - 20 ns
-   * - ``spi_mosi`` hold after the sampling edge
+   * - ``spi_mosi``, ``spi_cs_n`` change after the falling edge that
+       follows the sampling edge
      - 0 ns
      -
    * - ``spi_cs_n`` low to the first rising edge
@@ -454,7 +456,12 @@ Status and interrupts
    * - FULL_GAIN
      - the effective gain is GAIN rather than GAIN_START
    * - MUTED
-     - the synchronised ``mute`` is high
+     - the mute applies to the next DAC word load
+
+While the datapath is held in reset (a fill or a BIST run), LOCK, TRAIN,
+D_ACCEPTED, FULL_GAIN and MUTED read 0, D_CUR reads 16 and EST_PEAK 0.
+D_CUR and D_ACCEPTED follow D_REG and EST_EN from the end of the fill. A
+datapath reset sets no IRQ_STATUS bit.
 
 Each IRQ_STATUS bit is set by its event and stays set until the host writes
 1 to it. LOCK_GAINED and LOCK_LOST follow the edges of LOCK, D_CHANGED
@@ -489,13 +496,13 @@ at power-up, because the pads have no pull resistors.
      - during reset
      - after release
    * - ``adc_clk``, ``dac_clk``, ``adc_iq``, ``dac_iq``
-     - held high (their s = 0 levels)
-     - follow the schedule from the first cycle
+     - low from the first ``core_clk`` edge after ``rst_n`` falls
+     - follow the schedule from s = 28 of period 0, the first rising edge
    * - ``adc_data``
      - not captured
      - captured, used from sample 0 in period 10
    * - ``dac_data``
-     - zero
+     - zero from the first ``core_clk`` edge after ``rst_n`` falls
      - zero until the I word of sample 0 at s = 29 of period 10
    * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
      - ignored
@@ -531,8 +538,8 @@ effect in the order in which the frames were sent. Two writes are at least
 same sample period.
 
 A write of D_REG, of CLEAR or of an EST_EN change that changes D is taken
-at the next s = 0, and the clear point is the sample captured in the
-following period. A write of D_REG while the estimator supplies D (EST_EN
+at the next s = 0, which starts period q, and the clear point is sample
+q + 1. A write of D_REG while the estimator supplies D (EST_EN
 is 1 and a delay has been accepted) changes D_REG but not D_CUR.
 
 SPI reads and status changes
@@ -583,8 +590,9 @@ RESTART and CLEAR together
 A CMD write with both bits set restarts the datapath. The clear point that
 CLEAR would make is covered by the restart, because sample 0 after a
 restart is itself a clear point. A write to any register during the fill
-that follows a restart lands at once and is taken when the datapath becomes
-live.
+that follows a reset or a restart lands at once and is taken when the
+datapath becomes live, so it applies from sample 0 and makes no clear point
+of its own.
 
 FIR and update engine on a tap bank
 -----------------------------------
@@ -605,7 +613,9 @@ waits an idle cycle, raises ``A_BIST_EN``, waits another idle cycle and
 runs. It leaves the same way, writes zero to every macro and restarts the
 datapath as after RESTART, so LIVE returns low to high and sample 0 of the
 new run is a clear point. The DAC words are zero from the first load point (s = 1 or 29) after LIVE falls. A
-BIST request that arrives during a fill or a run is served after it. The
+BIST request that arrives during a fill or a run starts its run in the
+cycle after that one ends, so the datapath does not become live in between
+(LIVE reads 1 for one cycle at s = 0 when a run ends at s = 55). The
 register file is not touched by BIST, and SPI accesses work throughout.
 
 Estimator and FIR on the delay line

@@ -100,10 +100,13 @@ Memory BIST
 
 A BIST run is started by a write of 1 to MBIST_CTRL, which raises a request
 towards the core on ``jtag_tck``. The core takes the request through a
-two-flop synchroniser when no fill or BIST is running, acknowledges it, and
-the TAP drops the request once the acknowledge has reached it. A write of 0
-does nothing, and a request that arrives during a fill or a run is served
-after it. Capture-DR of MBIST_CTRL reads back the pending request.
+two-flop synchroniser when no fill or BIST is running and acknowledges it.
+The TAP drops the request at the third rising TCK edge after the
+acknowledge arrives, so while TCK is stopped a served request still stands,
+and a core reset then runs BIST again after the fill. A write of 0 does
+nothing, and a request that arrives during a fill or a run starts its run
+in the cycle after that one ends, so the datapath does not become live in
+between (LIVE reads 1 for one cycle at s = 0 when a run ends at s = 55). Capture-DR of MBIST_CTRL reads back the pending request.
 
 A run stops the datapath, runs March C- with four data backgrounds on all
 seven macros in parallel, writes zero to every word, and restarts the
@@ -395,7 +398,9 @@ core may stay in reset during boundary scan, and a core reset leaves the
 TAP and its instruction untouched. The pads have no pull resistors, so the
 board must hold ``jtag_trst_n`` low at power-up. Otherwise the instruction
 register can power up holding EXTEST, CLAMP or HIGHZ and take the pins away
-from the core in service.
+from the core in service. Under EXTEST, CLAMP and HIGHZ the core and the SPI
+target still take the input pins, so the core must be reset with ``rst_n``
+before it returns to service.
 
 While ``test_mode`` is high, TCK is replaced by ``core_clk``, the TAP is
 reset by ``rst_n`` instead of ``jtag_trst_n``, and the instruction decode is

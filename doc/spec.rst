@@ -141,7 +141,7 @@ and then, per component::
     y   = muted ? 0 : sat_12(rnd_16(e_r * g))
 
 g is the effective gain of the sample (see start-up gain). A DAC word is
-counted as saturated when ``sat_12`` clips it.
+counted as saturated when ``sat_12`` clips it and it is not muted.
 
 LMS update
 ~~~~~~~~~~
@@ -450,8 +450,8 @@ is written, and when D changes. From c on:
 * the effective gain returns to ``GAIN_START`` (see start-up gain).
 
 A ``D_REG`` or ``CLEAR`` write (or an ``EST_EN`` change that changes D) is
-taken at the next s = 0, and the clear point is the sample captured in the
-following period. A delay accepted by the estimator applies at the next
+taken at the next s = 0, which starts period q, and the clear point is
+sample q + 1. A delay accepted by the estimator applies at the next
 frame boundary: the clear point is the first sample of the frame.
 
 Start-up gain
@@ -459,8 +459,8 @@ Start-up gain
 
 A repeater whose gain exceeds its isolation oscillates with zero taps. So
 after every clear point the effective gain is ``GAIN_START`` (reset 1/4,
--12 dB). A training window qualifies when it starts (f = 0) at or after the
-clear point and D is accepted (or ``EST_EN`` is 0) on every sample of it.
+-12 dB). A training window qualifies when its first sample is at or after
+the clear point and D is accepted (or ``EST_EN`` is 0) on every sample of it.
 If n is the first sample after a qualifying window, the gain becomes
 ``GAIN`` from sample n+1. The output stage learns that the window has ended
 from the flag of sample n, after the I word of sample n has left, so sample n
@@ -572,13 +572,25 @@ y before sample 0 and muted words read as zero. Lags are compared in
 increasing order, so the lower lag wins a tie. A frame counts only when
 ``LOCK`` is high and no word is muted on every sample of its window.
 Otherwise it is discarded and its lags are measured again in the next frame.
+The comparison of a window's eight lags takes up to 3,874 core cycles
+(69.2 sample periods) after the flag that ends the window. A window that
+begins before it has finished is discarded in the same way, so a window
+that begins within 70 sample periods of the last one's end may be
+discarded and a later one never is. In locked DAB frames windows are far
+apart, so this happens only to a window that a change of the frame length
+or ``NULL_LEN`` misplaces, or in frames shorter than about ``NULL_LEN`` - 58
+samples, where every other window is measured.
 A loss of lock restarts the sweep from ``EST_LAG_MIN``, forgets the
 previous sweep's peak and drops a delay that is waiting for its frame
 boundary. An accepted delay stays accepted. The lag range is taken at the
-first window sample of each sweep (when ``EST_LAG_MIN`` exceeds
-``EST_LAG_MAX`` the sweep is the single lag ``EST_LAG_MIN``), and the first lag of a sweep is its best
-until another beats it. After the last lag of a sweep the sweep's
-peak p is known. With the guard ``EST_GUARD`` (reset 16) and the hold range
+s = 0 of the first window sample of each sweep (when ``EST_LAG_MIN``
+exceeds ``EST_LAG_MAX`` the sweep is the single lag ``EST_LAG_MIN``), and
+the first lag of a sweep is its best until another beats it. After the last
+lag of a sweep the sweep's peak p is known. The decision is made, and
+``EST_PEAK`` set, within 72 sample periods after the sweep's last window
+sample. A write of ``EST_GUARD`` or ``EST_HOLD`` that lands in those
+periods may or may not apply to it, an earlier one does, and a later one
+does not. With the guard ``EST_GUARD`` (reset 16) and the hold range
 ``EST_HOLD`` (reset 8):
 
 * the candidate delay is ``max(D_MIN, p - EST_GUARD)``, so the window begins
@@ -599,7 +611,9 @@ while ``EST_EN`` is 1. D in use is chosen at every s = 0 and is ``D_REG``
 (clamped to 2 to 512) until a delay is accepted. A pending delay applies at
 the s = 0 of period c-1 while ``LOCK`` is high and f(c-2) is the frame
 length minus 2, so c is the first sample of the next frame. A ``CLEAR``
-write while the datapath is not live is dropped.
+write while the datapath is not live is dropped. A ``RESTART`` is taken at
+the next s = 0 if the datapath is live from that s = 0 on, and is dropped
+otherwise.
 
 Memories, BIST and zero fill
 ----------------------------
@@ -653,7 +667,9 @@ A write of ``RESTART`` restarts the datapath with the register file kept.
 The command is taken at the next s = 0, which starts period q. The datapath
 is held in reset, the fill runs as after a core reset, and the datapath
 becomes live at s = 0 of period q+10 with sample 0 captured in that period.
-A BIST run restarts the datapath in the same way. Frame timing and the
+Sample q-1 is still sent whole: its Q word loads at s = 1 of period q, and
+the DAC words are zero from s = 29 of period q, the first load point after
+LIVE falls. A BIST run restarts the datapath in the same way. Frame timing and the
 estimator restart too, so lock is acquired again.
 
 Clocks
@@ -715,8 +731,8 @@ Resets
      - 2 ``jtag_tck`` periods, or five TCK cycles with TMS high
    * - datapath reset, from ``RESTART`` or a BIST run
      - every datapath unit, from the receive front end to the output stage;
-       the output pad register stays on the core reset and loads zero at
-       its load points while the datapath is down
+       the output pad register has no reset and loads zero at its load
+       points while the datapath is down
      - the zero fill (531 cycles) or the BIST run (21,010 cycles)
 
 ``rst_n`` is asserted asynchronously and released through a two-flop reset
@@ -742,7 +758,7 @@ datapath is live, and the TAP stays in Test-Logic-Reset while
 Each reset alone does the following:
 
 * ``rst_n`` sets the registers to their reset values, stops the word timer
-  with the forwarded clocks high, aborts a BIST run (DONE reads 0 after it)
+  at s = 0, aborts a BIST run (DONE reads 0 after it)
   and holds the datapath in reset until the fill after release has ended.
   The TAP and the boundary register keep their state, so pins under EXTEST
   stay under the TAP.
@@ -758,7 +774,13 @@ Each reset alone does the following:
 
 Every reset is asserted asynchronously on every flop that it clears, the
 synchronisers included, so no clock has to run while it is low and no
-pipeline needs extra cycles. The minimum lengths
+pipeline needs extra cycles. The converter pins are the exception:
+``adc_clk``, ``dac_clk``, ``adc_iq``, ``dac_iq`` and ``dac_data`` come from
+registers without reset, which go low at the first ``core_clk`` edge after
+``rst_n`` falls, so a reset that falls at any phase changes them only one
+core cycle or more after the last converter edge. After the release the
+first converter edge is at s = 28 of period 0, with ``dac_data`` at zero
+since that first edge in reset. The minimum lengths
 cover the reset pads and trees with margin. The release is what carries the
 rules:
 

@@ -44,7 +44,7 @@ reason = "In test_mode every asynchronous reset comes straight from the rst_n pi
 scheme = "other"
 from = ["adc_data", "spi_cs_n", "spi_mosi", "rst_n", "mute"]
 modes = ["jtag"]
-reason = "Under EXTEST the board drives every pin from its own boundary register, and what the core and the SPI logic take from the pins is not used until the next reset. Each such path is bounded by the pin's 45 ns budget plus one core period."
+reason = "Under EXTEST the board drives every pin from its own boundary register. The core and the SPI target still take the input pins, and the interface requires a core reset with rst_n before the core returns to service (gfec interface, section Test access port, Resets and test mode), so nothing they take under EXTEST is used. Each such path is bounded by the pin's 45 ns budget plus one core period."
 
 [[crossing]]
 scheme = "other"
