@@ -8,7 +8,7 @@ FINAL_NETLIST ?= $(FLOW_OUT)/final.v
 four-state:
 	scripts/four_state.sh $(or $(NETLIST),$(FINAL_NETLIST)) $(CHECKS_OUT)/four_state
 
-# The check must refuse a netlist whose word clock register has lost its reset.
+# The check must refuse a netlist whose word clock register has its reset pin left open.
 four-state-bad:
 	mkdir -p $(CHECKS_OUT)/four_state_bad
 	awk '/^ *sg13g2_[a-z0-9_]+ +\\?u_core\.u_word_timer\.word_clk\$$/ { found = 1 } \
@@ -123,3 +123,34 @@ scan-enable-bad: $(FLOW_OUT)/3_place.odb
 	  openroad -exit -no_splash -no_init -threads 1 scripts/check_scan_enable.tcl \
 	  > $(CHECKS_OUT)/scan_enable_bad/check.log 2>&1; test $$? -ne 0
 	grep "^scan-enable: FAIL: [0-9]* of [0-9]* scan flops can take SCD" $(CHECKS_OUT)/scan_enable_bad/check.log
+
+# CAPACITANCE AT INTERNAL PINS
+# Every pin but the output pads' is held to its Liberty max_capacitance in
+# each mode at every corner (scripts/check_capacitance.tcl), since sign-off's
+# capacitance items can't tell the pads, which stand on a pending row, from
+# internal pins. The make of the full sign-off runs it on the final database.
+CAPACITANCE_RUN = RCX_RULES=$(RCX_RULES) openroad -exit -no_splash -no_init -threads 1 scripts/check_capacitance.tcl
+
+.PHONY: capacitance capacitance-bad $(addprefix capacitance-,$(PHYSICAL_MODES))
+
+capacitance: $(addprefix capacitance-,$(PHYSICAL_MODES))
+
+$(addprefix capacitance-,$(PHYSICAL_MODES)): capacitance-%:
+	mkdir -p $(CHECKS_OUT)/capacitance/$*
+	CAPACITANCE_DB=$(FLOW_OUT)/final.odb CAPACITANCE_MODE=$* CAPACITANCE_OUT=$(CHECKS_OUT)/capacitance/$* \
+	  $(CAPACITANCE_RUN) > $(CHECKS_OUT)/capacitance/$*.log 2>&1; status=$$?; \
+	  grep "^capacitance:" $(CHECKS_OUT)/capacitance/$*.log | tail -8; \
+	  test $$status -eq 0 && grep -q "^capacitance: PASS" $(CHECKS_OUT)/capacitance/$*.log
+
+# The check must report 2 pF planted on the output net of a word timer
+# register. CI runs it on the placed database, where the unbuffered clock
+# nets are over their limits too.
+capacitance-bad: $(FLOW_OUT)/3_place.odb
+	mkdir -p $(CHECKS_OUT)/capacitance_bad
+	CAPACITANCE_DB=$(FLOW_OUT)/3_place.odb CAPACITANCE_MODE=func CAPACITANCE_OUT=$(CHECKS_OUT)/capacitance_bad \
+	  CAPACITANCE_EXTRA=tests/cases/capacitance_load.tcl \
+	  $(CAPACITANCE_RUN) > $(CHECKS_OUT)/capacitance_bad/check.log 2>&1; test $$? -ne 0
+	pin=$$(sed -n 's/^capacitance: planted 2 pF at \([^ ]*\)$$/\1/p' $(CHECKS_OUT)/capacitance_bad/check.log); \
+	  test -n "$$pin" && grep -F "capacitance: func slow $$pin " $(CHECKS_OUT)/capacitance_bad/check.log
+	grep "^capacitance: FAIL: [1-9][0-9]* internal pins over their capacitance limit in mode func" \
+	  $(CHECKS_OUT)/capacitance_bad/check.log
