@@ -45,8 +45,7 @@ if {![regexp {\[\[timing\.macro_pin\]\]\s*name\s*=\s*\[([^\]]*)\]} $timing_confi
 set pad_patterns [regexp -all -inline {[^", \n]+} $pad_list]
 
 # CORNERS, DATABASE AND PARASITICS
-# As in the physical check: slow takes the kit's RC rules scaled by 1.12,
-# fast and typical the nominal rules. A placed database gets the placement
+# Extracted as in the physical check. A placed database gets the placement
 # estimate.
 set corners {slow fast}
 if {[info exists ::env(TYP_LIB_FILES)] && $::env(TYP_LIB_FILES) ne ""} {
@@ -70,14 +69,7 @@ foreach net [$block getNets] {
 if {$routed} {
   set spef_dir $::env(CAPACITANCE_OUT)
   file mkdir $spef_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef_dir/nominal.spef
-  adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $spef_dir/slow.spef
-  foreach corner $corners {
-    read_spef -corner $corner $spef_dir/[expr {$corner eq "slow" ? "slow" : "nominal"}].spef
-  }
+  source scripts/extracted_parasitics.tcl
   set parasitics "extracted"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl

@@ -139,14 +139,8 @@ foreach net [$block getNets] {
 }
 guarded {
   if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $out/nominal.spef
-    adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
-    write_spef $out/slow.spef
-    foreach corner $corners {
-      read_spef -corner $corner $out/[expr {$corner eq "slow" ? "slow" : "nominal"}].spef
-    }
+    set spef_dir $out
+    source scripts/extracted_parasitics.tcl
     puts "parasitics: extracted from detailed routes"
   } elseif {[$block getGCellGrid] ne "NULL"} {
     source $::env(PLATFORM_DIR)/setRC.tcl
