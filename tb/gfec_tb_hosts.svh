@@ -119,8 +119,12 @@
   // period of a RESTART or CLEAR exact. Returns the period of that last edge.
   localparam real SPI_WRITE_NS = SPI_LEAD_NS + 23.0 * 2.0 * SPI_HALF_NS;
 
+  function automatic real edge_time_ns(input int edge_period, input real cycles);
+    return period_start_ns + (real'((edge_period - period) * PERIOD_CYCLES) + cycles) * period_ns;
+  endfunction
+
   function automatic real edge_target_ns(input int edge_period);
-    return period_start_ns + real'((edge_period - period) * PERIOD_CYCLES) * period_ns + 8.3 * period_ns;
+    return edge_time_ns(edge_period, 8.3);
   endfunction
 
   task automatic spi_write_aligned(input logic [6:0] address, input logic [15:0] data, output int edge_period);
@@ -151,6 +155,20 @@
     start_ns = edge_target_ns(edge_period) - SPI_WRITE_NS;
     check(start_ns > $realtime + 1.0 && start_ns > spi_cs_rise_ns + SPI_CS_MIN_NS,
           $sformatf("write to %02h called too late for its last edge in period %0d", address, edge_period));
+    if (start_ns > $realtime)
+      #(start_ns - $realtime);
+    spi_write(address, data);
+  endtask
+
+  // The same with the last edge at s = edge_phase of the period that captures stream sample n.
+  task automatic spi_write_at(input logic [6:0] address, input logic [15:0] data, input int n, input int edge_phase);
+    real start_ns;
+
+    while (spi_busy)
+      @(posedge core_clk);
+    start_ns = edge_time_ns(stream_p0 + n, real'(edge_phase) + 0.3) - SPI_WRITE_NS;
+    check(start_ns > $realtime + 1.0 && start_ns > spi_cs_rise_ns + SPI_CS_MIN_NS,
+          $sformatf("write to %02h called too late for its last edge at s = %0d of sample %0d", address, edge_phase, n));
     if (start_ns > $realtime)
       #(start_ns - $realtime);
     spi_write(address, data);

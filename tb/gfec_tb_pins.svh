@@ -36,8 +36,9 @@
   // SCRIPTED INPUT
   // From each listed sample on: random at stream_amplitude, zero, or frames of a null and a
   // full-scale negative body (both ADC words -2048 whatever the echo). The null is zero but
-  // for the real values listed in null_value.
-  typedef enum {SCRIPT_RANDOM, SCRIPT_ZERO, SCRIPT_FRAMES} script_t;
+  // for the real values listed in null_value. Marked frames have a zero null and a random
+  // body whose first sample is full scale, plus the echo throughout.
+  typedef enum {SCRIPT_RANDOM, SCRIPT_ZERO, SCRIPT_FRAMES, SCRIPT_MARKED} script_t;
 
   int      script_from [$];
   script_t script_kind [$];
@@ -188,6 +189,20 @@
             in_null = ((n - script_origin) % script_frame) < script_null;
             s_re[n] = in_null ? (null_value.exists(n) ? null_value[n] : 0) : -8192;
             s_im[n] = in_null ? 0 : -8192;
+          end
+          SCRIPT_MARKED: begin
+            int f;
+            f = (n - script_origin) % script_frame;
+            if (f < script_null) begin
+              s_re[n] = 0;
+              s_im[n] = 0;
+            end else if (f == script_null) begin
+              s_re[n] = -8192;
+              s_im[n] = -8192;
+            end else begin
+              s_re[n] = rand_range(-stream_amplitude, stream_amplitude);
+              s_im[n] = rand_range(-stream_amplitude, stream_amplitude);
+            end
           end
           default: begin
             s_re[n] = rand_range(-stream_amplitude, stream_amplitude);

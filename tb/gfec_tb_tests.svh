@@ -680,6 +680,61 @@
     return best_lag;
   endfunction
 
+  // SHORT LOCKED FRAMES
+  // Frames of 608 samples (FRAME_LEN 76) with a null of 228. Each null ends on one full-scale
+  // sample, so every dip ends there whatever the long-term power, each null end falls at
+  // f = NULL_LEN, and the frame counter stays where lock put it. With NULL_SHIFT 1 the first
+  // null after 380 samples of body already arms the search.
+  localparam int SHORT_FRAME = 608;
+  localparam int SHORT_NULL = 228;
+  localparam int SHORT_BODY_FIRST = 400;     // first null at this sample
+  localparam int SHORT_LOCK_LATEST = 3000;
+  localparam int LATE_WRITE_PHASE = 39;      // s of the last SCK edge of a write inside a period
+
+  // Restarts with zero taps, DC removal off and the DAC words compared at gain_start, and
+  // returns the first sample of the first frame after lock, or -1.
+  task automatic frames_locked(input logic [15:0] gain_start, output int first);
+    first = -1;
+    compare_mode = COMPARE_NONE;
+    spi_write(REG_IRQ_MASK, 16'h0000);
+    spi_write(REG_FRAME_LEN, 16'(SHORT_FRAME / 8));
+    spi_write(REG_NULL_LEN, 16'(SHORT_NULL));
+    spi_write(REG_NULL_SHIFT, 16'd1);
+    stream_amplitude = 700;
+    script_from.delete();
+    script_kind.delete();
+    script_add(0, SCRIPT_MARKED);
+    script_origin = SHORT_BODY_FIRST - SHORT_FRAME;
+    script_frame = SHORT_FRAME;
+    script_null = SHORT_NULL;
+    reference_dcr = 1'b0;
+    reference_taps = 1'b0;
+    reference_gain = gain_start;
+    reference_gain_from = STREAM_MAX;
+    restart_stream(STREAM_MAX - 1, SOURCE_SCRIPT);
+    compare_mode = COMPARE_REFERENCE;
+    compare_first = 0;
+    compare_last = STREAM_MAX - 1;
+    pair_mismatches = 0;
+
+    spi_write(REG_IRQ_STATUS, 16'h000F);
+    spi_write(REG_IRQ_MASK, 16'h0001 << IRQ_LOCK_GAINED);
+    lock_sample = -1;
+    fork
+      watch_lock_irq();
+    join_none
+    while (lock_sample < 0 && current_sample() < SHORT_LOCK_LATEST)
+      @(negedge core_clk);
+    spi_write(REG_IRQ_MASK, 16'h0000);
+    check(lock_sample >= 0, $sformatf("no lock in short frames by sample %0d", SHORT_LOCK_LATEST));
+    if (lock_sample < 0)
+      return;
+    check((lock_sample - script_origin) % SHORT_FRAME == SHORT_NULL,
+          $sformatf("short frames: lock at sample %0d, not on the sample after a null", lock_sample));
+    first = lock_sample - SHORT_NULL + SHORT_FRAME;
+    $display("short frames: lock at sample %0d, first frame after lock at %0d", lock_sample, first);
+  endtask
+
   task automatic test_dchange();
     bit loaded;
     logic [15:0] flags;
@@ -1164,6 +1219,64 @@
       foreach (d_history[i])
         $display("early_path: D_CUR value %0d: %0d", i, d_history[i]);
     end
+
+    est_en_at_window_start();
+  endtask
+
+  // EST_EN WRITTEN IN A WINDOW'S FIRST SAMPLE
+  // With EST_EN 1 and the full lag range no delay is accepted for 64 frames, so no window
+  // qualifies and the gain stays at GAIN_START. EST_EN 0 written with its last edge at s = 39
+  // of the first sample of a window leaves that sample with EST_EN 1, so the window does not
+  // qualify and the gain rises only after the next one. After a CLEAR the same write one
+  // period earlier lets its window qualify.
+  task automatic est_en_at_window_start();
+    int window;
+    int edge_period;
+    int clear_point;
+    logic [15:0] status;
+
+    spi_write(REG_CTRL, 16'h0001 << CTRL_EST_EN);
+    spi_write(REG_GAIN_START, GAIN_START_RESET);
+    spi_write(REG_GAIN, 16'(UNITY_GAIN));
+    spi_write(REG_EST_LAG_MIN, 16'(D_MIN));
+    spi_write(REG_EST_LAG_MAX, 16'd511);
+    path_count = 0;
+    path_switch = 0;
+    frames_locked(GAIN_START_RESET, window);
+    if (window < 0)
+      return;
+
+    // write in the window's first sample period
+    reference_gain_next = UNITY_GAIN;
+    reference_gain_from = window + SHORT_FRAME + SHORT_NULL + 1;
+    spi_write_at(REG_CTRL, 16'h0000, window, LATE_WRITE_PHASE);
+    wait_sample(window + SHORT_NULL);
+    spi_read(REG_STATUS, status);
+    check(status[ST_LOCK] && !status[ST_FULL_GAIN],
+          $sformatf("status %04h after a window whose first sample had EST_EN 1 and no accepted delay", status));
+    wait_sample(reference_gain_from + 16);
+    spi_read(REG_STATUS, status);
+    check(status[ST_FULL_GAIN], $sformatf("status %04h after a window with EST_EN 0 throughout", status));
+    $display("startup gain: EST_EN 0 written at s = %0d of window sample %0d, GAIN expected from sample %0d, %0d pairs differ",
+             LATE_WRITE_PHASE, window, reference_gain_from, pair_mismatches);
+
+    // write in the period before the window
+    spi_write(REG_CTRL, 16'h0001 << CTRL_EST_EN);
+    spi_write_aligned(REG_CMD, CMD_CLEAR, edge_period);
+    clear_point = edge_period + 2 - stream_p0;
+    reference_gain_next = GAIN_START_RESET;
+    reference_gain_from = clear_point;
+    window += 2 * SHORT_FRAME;
+    check(clear_point <= window, $sformatf("clear point %0d after the window at %0d", clear_point, window));
+    wait_sample(clear_point);
+    pair_mismatches = 0;
+    reference_gain_next = UNITY_GAIN;
+    reference_gain_from = window + SHORT_NULL + 1;
+    spi_write_at(REG_CTRL, 16'h0000, window - 1, LATE_WRITE_PHASE);
+    wait_sample(reference_gain_from + 16);
+    $display("startup gain: EST_EN 0 written at s = %0d of sample %0d, before the window, GAIN expected from sample %0d, %0d pairs differ",
+             LATE_WRITE_PHASE, window - 1, reference_gain_from, pair_mismatches);
+    compare_mode = COMPARE_NONE;
   endtask
 
   // MEMORY BIST
