@@ -481,6 +481,7 @@
           $sformatf("D_CUR %0d is not max(2, EST_PEAK %0d - EST_GUARD %0d)", delay, peak, guard));
 
     lose_lock();
+    lag_range_at_sweep_start();
   endtask
 
   // The case has frames of 1,280 samples with the null at f = 0 to 639 from sample 640 on, so
@@ -689,6 +690,8 @@
   localparam int SHORT_NULL = 228;
   localparam int SHORT_BODY_FIRST = 400;     // first null at this sample
   localparam int SHORT_LOCK_LATEST = 3000;
+  localparam int WINDOW_FIRST = 64;          // f of the first estimator window sample
+  localparam int PEAK_PERIODS = 72;          // last window sample to EST_PEAK
   localparam int LATE_WRITE_PHASE = 39;      // s of the last SCK edge of a write inside a period
 
   // Restarts with zero taps, DC removal off and the DAC words compared at gain_start, and
@@ -733,6 +736,109 @@
           $sformatf("short frames: lock at sample %0d, not on the sample after a null", lock_sample));
     first = lock_sample - SHORT_NULL + SHORT_FRAME;
     $display("short frames: lock at sample %0d, first frame after lock at %0d", lock_sample, first);
+  endtask
+
+  // LAG RANGE WRITTEN IN A SWEEP'S FIRST WINDOW SAMPLE
+  // Sweeps of eight lags, one frame each, around an echo at lag 177. EST_LAG_MIN is written
+  // with its last edge at s = 39 of the first window sample of a sweep (f = 64), and
+  // EST_LAG_MAX later in that window. The sweep took its range at the s = 0 of that sample,
+  // so it must still find 177, and the next sweep must use the new range, where the echo is
+  // moved to lag 210. The echo is weak and the gain a quarter, so the null stays a dip.
+  localparam int RANGE_ECHO = 177;
+  localparam int MOVED_ECHO = 210;
+  localparam logic [15:0] QUARTER_GAIN = 16'h0400;
+
+  task automatic lag_range_at_sweep_start();
+    int sweep;
+    int last;
+    int expected;
+    logic [15:0] peak;
+
+    spi_write(REG_CTRL, 16'h0000);
+    spi_write(REG_GAIN_START, QUARTER_GAIN);
+    spi_write(REG_GAIN, QUARTER_GAIN);
+    spi_write(REG_EST_LAG_MIN, 16'(RANGE_ECHO - 3));
+    spi_write(REG_EST_LAG_MAX, 16'(RANGE_ECHO + 4));
+    path_count = 1;
+    path_switch = 0;
+    path_delay[0] = RANGE_ECHO;
+    path_h_re[0] = 8192;
+    path_h_im[0] = 0;
+    echo_sign = 1;
+    frames_locked(QUARTER_GAIN, sweep);
+    if (sweep < 0)
+      return;
+
+    spi_write_at(REG_EST_LAG_MIN, 16'(MOVED_ECHO - 3), sweep + WINDOW_FIRST, LATE_WRITE_PHASE);
+    spi_write_at(REG_EST_LAG_MAX, 16'(MOVED_ECHO + 4), sweep + WINDOW_FIRST + 40, 8);
+    last = sweep + SHORT_NULL - WINDOW_FIRST - 1;
+    wait_sample(last + PEAK_PERIODS);
+    path_delay[0] = MOVED_ECHO;
+    spi_read(REG_EST_PEAK, peak);
+    expected = reference_peak(RANGE_ECHO - 3, RANGE_ECHO + 4, sweep + WINDOW_FIRST, last);
+    $display("estimator: EST_LAG_MIN written at s = %0d of window sample %0d, EST_PEAK %0d, reference %0d",
+             LATE_WRITE_PHASE, sweep + WINDOW_FIRST, peak, expected);
+    check(expected == RANGE_ECHO, $sformatf("the reference puts the peak at %0d, the echo is at %0d", expected, RANGE_ECHO));
+    check(int'(peak) == expected,
+          $sformatf("EST_PEAK %0d after a sweep whose range was written in its first window sample, expected %0d of the old range %0d to %0d",
+                    peak, expected, RANGE_ECHO - 3, RANGE_ECHO + 4));
+
+    sweep += SHORT_FRAME;
+    last += SHORT_FRAME;
+    wait_sample(last + PEAK_PERIODS);
+    spi_read(REG_EST_PEAK, peak);
+    expected = reference_peak(MOVED_ECHO - 3, MOVED_ECHO + 4, sweep + WINDOW_FIRST, last);
+    $display("estimator: next sweep, EST_PEAK %0d, reference %0d", peak, expected);
+    check(expected == MOVED_ECHO, $sformatf("the reference puts the peak at %0d, the echo is at %0d", expected, MOVED_ECHO));
+    check(int'(peak) == expected, $sformatf("EST_PEAK %0d after the first sweep of the new range, expected %0d", peak, expected));
+
+    window_reopened(sweep + SHORT_FRAME);
+  endtask
+
+  // WINDOW REOPENED WHILE ITS LAGS ARE COMPARED
+  // The window closes with f = 164 outside it, and NULL_LEN 400, taken at the s = 0 of
+  // f = 165, opens it again at once (up to f = 335) while the estimator still compares the
+  // eight lags of the window that closed. The reopened window may be measured or discarded,
+  // but its sums must not mix with another window's, so every sweep still peaks at the echo.
+  localparam int REOPEN_NULL = 400;
+
+  task automatic window_reopened(input int sweep);
+    int last;
+    int reopened_last;
+    int next_last;
+    int expected;
+    int reopened;
+    logic [15:0] peak;
+    logic [15:0] status;
+
+    last = sweep + SHORT_NULL - WINDOW_FIRST - 1;
+    reopened_last = sweep + REOPEN_NULL - WINDOW_FIRST - 1;
+    next_last = reopened_last + SHORT_FRAME;
+    spi_write_at(REG_NULL_LEN, 16'(REOPEN_NULL), last + 1, LATE_WRITE_PHASE);
+    wait_sample(last + PEAK_PERIODS);
+    spi_read(REG_EST_PEAK, peak);
+    expected = reference_peak(MOVED_ECHO - 3, MOVED_ECHO + 4, sweep + WINDOW_FIRST, last);
+    $display("estimator: NULL_LEN %0d taken at sample %0d, EST_PEAK %0d for the window that closed, reference %0d",
+             REOPEN_NULL, last + 2, peak, expected);
+    check(int'(peak) == expected && expected == MOVED_ECHO,
+          $sformatf("EST_PEAK %0d for the window closed after sample %0d, reference %0d", peak, last, expected));
+
+    wait_sample(reopened_last + PEAK_PERIODS);
+    spi_read(REG_EST_PEAK, peak);
+    reopened = reference_peak(MOVED_ECHO - 3, MOVED_ECHO + 4, last + 2, reopened_last);
+    $display("estimator: EST_PEAK %0d after the reopened window, reference %0d", peak, reopened);
+    check(reopened == MOVED_ECHO, $sformatf("the reference puts the peak at %0d, the echo is at %0d", reopened, MOVED_ECHO));
+    check(int'(peak) == MOVED_ECHO,
+          $sformatf("EST_PEAK %0d after a window reopened while the last one was compared, the echo is at %0d", peak, MOVED_ECHO));
+
+    wait_sample(next_last + PEAK_PERIODS);
+    spi_read(REG_STATUS, status);
+    spi_read(REG_EST_PEAK, peak);
+    expected = reference_peak(MOVED_ECHO - 3, MOVED_ECHO + 4, sweep + SHORT_FRAME + WINDOW_FIRST, next_last);
+    $display("estimator: EST_PEAK %0d after the next window, reference %0d", peak, expected);
+    check(status[ST_LOCK], $sformatf("lock lost within two frames of the NULL_LEN write, status %04h", status));
+    check(expected == MOVED_ECHO, $sformatf("the reference puts the peak at %0d, the echo is at %0d", expected, MOVED_ECHO));
+    check(int'(peak) == MOVED_ECHO, $sformatf("EST_PEAK %0d after the window that follows, the echo is at %0d", peak, MOVED_ECHO));
   endtask
 
   task automatic test_dchange();
