@@ -230,6 +230,7 @@
   int     period = 0;
   real    period_start_ns = 0.0;
   bit     pins_checked = 1'b0;       // converter pins must follow the word timer
+  bit     reset_pins_checked = 1'b0; // and their levels around core resets too
   bit     dac_relaxed = 1'b0;        // a restart may change dac_data away from its loads
   int     relaxed_until = 0;
   bit     wave_ok = 1'b1;
@@ -359,13 +360,16 @@
       end
     end
 
-    // DAC WHILE IN RESET
-    // The fall of rst_n itself is checked below, because a fall on this edge may not have
-    // reached the pad register yet when this block runs.
-    if (!rst_n && !prev_rst_n && pins_checked)
-      if (dac_data !== 12'h000) begin
+    // CONVERTER PINS WHILE IN RESET
+    // A fall of rst_n since the last falling edge is left to the check below, which waits for
+    // the first core_clk edge after it.
+    if (!rst_n && !prev_rst_n && pins_checked) begin
+      if (dac_data !== 12'h000)
         check(1'b0, $sformatf("dac_data %03h while rst_n is low", dac_data));
-      end
+      if (reset_pins_checked && {adc_clk, dac_clk, adc_iq, dac_iq} !== 4'b0000)
+        check(1'b0, $sformatf("adc_clk %b dac_clk %b adc_iq %b dac_iq %b while rst_n is low, expected all low",
+                              adc_clk, dac_clk, adc_iq, dac_iq));
+    end
     prev_rst_n = rst_n;
 
     prev_adc_clk = adc_clk;
@@ -375,11 +379,73 @@
     prev_dac_data = dac_data;
   end
 
-  // RESET CLEARS THE DAC WORD AT ONCE
+  // CONVERTER PINS AT THE FIRST EDGE OF A RESET
   always @(negedge rst_n) begin
+    @(posedge core_clk);
     #0.5;
-    if (pins_checked && !rst_n)
-      check(dac_data === 12'h000, $sformatf("dac_data %03h 0.5 ns after rst_n fell", dac_data));
+    if (pins_checked && !rst_n) begin
+      check(dac_data === 12'h000, $sformatf("dac_data %03h at the first core_clk edge after rst_n fell", dac_data));
+      if (reset_pins_checked)
+        check({adc_clk, dac_clk, adc_iq, dac_iq} === 4'b0000,
+              $sformatf("adc_clk %b dac_clk %b adc_iq %b dac_iq %b at the first core_clk edge after rst_n fell",
+                        adc_clk, dac_clk, adc_iq, dac_iq));
+    end
+  end
+
+  // The core reset is released on the first to third core_clk edge after rst_n rises, and
+  // the forwarded clocks first rise at s = 28 of the period that begins there.
+  always @(posedge rst_n) begin
+    int edges;
+    bit quiet;
+    edges = 0;
+    quiet = 1'b1;
+    if (reset_pins_checked) begin
+      while (rst_n && dac_clk !== 1'b1 && edges < 2 * PERIOD_CYCLES) begin
+        if ({adc_clk, adc_iq, dac_iq} !== 3'b000 || dac_data !== 12'h000)
+          quiet = 1'b0;
+        @(posedge core_clk);
+        #0.5;
+        edges++;
+      end
+      if (rst_n && pins_checked)
+        check(quiet && edges >= 29 && edges <= 31 && adc_clk === 1'b1 && adc_iq === 1'b0 && dac_iq === 1'b0,
+              $sformatf("after rst_n rose dac_clk first rose at core_clk edge %0d (adc_clk %b, iq %b %b, pins low before: %b), expected s = 28 of period 0, edge 29 to 31",
+                        edges, adc_clk, adc_iq, dac_iq, quiet));
+    end
+  end
+
+  // DAC WORD AROUND ITS CLOCK EDGE
+  // dac_data and dac_iq must be stable for DAC_SETUP_NS before every rising dac_clk edge and
+  // must not change within one core cycle after it, through resets as well. The checks
+  // start DAC_SETUP_NS after the bench has handed the pins back to the core.
+  localparam real DAC_SETUP_NS = 100.0;
+
+  real dac_rise_ns = -1.0e6;
+  real dac_change_ns = -1.0e6;
+  real pins_checked_ns = 0.0;
+  logic [12:0] dac_word_seen = '0;
+
+  always @(posedge pins_checked)
+    pins_checked_ns = $realtime;
+
+  always @(posedge dac_clk) begin
+    if (pins_checked && !test_mode && $realtime - pins_checked_ns >= DAC_SETUP_NS)
+      check($realtime - dac_change_ns >= DAC_SETUP_NS,
+            $sformatf("dac_clk rose %0.2f ns after dac_data or dac_iq changed (dac_data %03h, dac_iq %b, rst_n %b)",
+                      $realtime - dac_change_ns, dac_data, dac_iq, rst_n));
+    dac_rise_ns = $realtime;
+  end
+
+  // The simulator may run this block without a change, so it compares with the last word seen.
+  always @(dac_data or dac_iq) begin
+    if ({dac_iq, dac_data} !== dac_word_seen) begin
+      if (pins_checked && !test_mode && dac_rise_ns >= pins_checked_ns)
+        check($realtime - dac_rise_ns >= period_ns - 0.001,
+              $sformatf("dac_data or dac_iq changed %0.2f ns after a rising dac_clk edge (dac_data %03h, dac_iq %b, rst_n %b)",
+                        $realtime - dac_rise_ns, dac_data, dac_iq, rst_n));
+      dac_change_ns = $realtime;
+      dac_word_seen = {dac_iq, dac_data};
+    end
   end
 
   // DAC WORD PAIRS

@@ -933,16 +933,44 @@
     spi_expect(address, data, 16'hFFFF, what);
   endtask
 
+  // rst_n falls 1 ns after the core_clk edge of s = fall_phase, with full-scale words on the
+  // DAC at unity gain.
+  task automatic reset_at_phase(input int fall_phase);
+    int errors_before;
+    logic [11:0] word;
+
+    start_passthrough(UNITY_GAIN, STREAM_MAX - 1);
+    stream_amplitude = 2047;
+    wait_sample(current_sample() + 4);
+    do
+      @(posedge core_clk);
+    while (phase != (fall_phase + PERIOD_CYCLES - 1) % PERIOD_CYCLES);
+    errors_before = errors;
+    #1.0;
+    word = dac_data;
+    core_reset(4.0 * period_ns, 20);
+    #(SPI_AFTER_RESET_NS);
+    wait_sample(19);
+    $display("resets: rst_n fell 1 ns after the edge of s = %0d with dac_data %03h, %0d errors",
+             fall_phase, word, errors - errors_before);
+  endtask
+
   task automatic test_resets();
     logic [255:0] scan_out;
     logic [15:0] data;
     int n;
     bit tdo;
+    int fall_phases [3] = '{44, 0, 28};
 
+    reset_pins_checked = 1'b1;
     power_up(100);
+    wait_sample(99);
+
+    // rst_n in the low half of the converter clocks and just after their rising edges
+    foreach (fall_phases[i])
+      reset_at_phase(fall_phases[i]);
 
     // random start, then all resets together at their minimum lengths
-    wait_sample(99);
     compare_mode = COMPARE_NONE;
     for (int i = 0; i < 6; i++)
       spi_write(7'(rand_range(1, 19)), 16'(rand32()));
