@@ -381,12 +381,13 @@ PASS from `signoff run signoff/gfec.toml` counts as signed off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command (about 15 minutes on this machine from an empty build folder): model self-test, `signoff run --only lock,design,bench,mutants`, sign-off's coverage check with floors of 99% of lines and 97% of branches, the flow through placement, `signoff run --early` on the placed database, the floorplan and chain check, the bad-input runs of the own checks, the collar registers' keep on a small design with and without collars, and the scan enable's constant under the jtag constraints on the placed database, with its bad-input run |
+| `make ci` | the test command (about 15 minutes on this machine from an empty build folder): model self-test, `signoff run --only lock,design,bench,mutants`, sign-off's coverage check with floors of 99% of lines and 97% of branches, the flow through placement, `signoff run --early` on the placed database, the floorplan and chain check, the bad-input runs of the own checks, the collar registers' keep on a small design with and without collars, the scan enable's constant under the jtag constraints on the placed database, with its bad-input run, and the capacitance check's bad-input run (2 pF planted on a register's net of the placed database must be reported) |
 | `make model` | regenerates the bench's vectors in `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, pad ring, grid, scan and placement into `build/flow/` |
 | `make final` | every stage to the routed database and the filled GDS (the backend at twelve threads; backend-13 took 5 h 50 min from synthesis to the final database at eight) |
 | `make route`, `make eco` | the test-mode hold session on calibrated global-route wires, then the route and ECO session: global route, detailed route, every mode timed on the routed database, then two ECO rounds, each with sizing on the extraction, a `buf_8` for weak drivers on failing paths and for the drivers of nets with slew or capacitance misses, repair on the calibrated global-route estimate (rebuffering in the first round only, no buffer removal, sizing within each cell's footprint so delay cells stay delay cells), a route of the changed nets (the router takes up every net again, design review finding 35), antenna rounds and every mode timed; the first round also moves EXTEST loads off other modes' hold delay cells, makes clock leaf buffers `buf_8` where every clock pin stays within 130 ps at slow, and clones gates; the second repairs setup by sizing alone, recovers no area, and gives data and scan inputs near their hold check in shift or capture delay cells within the setup room of every mode, and slow register and latch clock pins a buffer; each round ends with a count of the chains of repair buffers |
-| `make signoff` | `make final`, then the full sign-off run with `--record`, with the hand-off views and the own checks beside it: `four-state`, `scan-shift`, `physical`, `scan-enable` |
+| `make signoff` | `make final`, then the full sign-off run with `--record`, with the hand-off views and the own checks beside it: `four-state`, `scan-shift`, `physical`, `scan-enable`, `capacitance` |
+| `make capacitance` | every pin of the final database but the 19 output pads' against its Liberty `max_capacitance`, in each mode at every corner on extracted wires (`scripts/check_capacitance.tcl`); it stands in for the internal pins under the pads' pending capacitance row |
 | `make timing-report` | the final database's worst setup and hold in each mode and corner, one session each, for comparison with sign-off, and the forwarded word clock's delay at each corner against the 10 ns that the SAMPLE bound allows |
 | `make floor-picture` | the summary picture of the final database (pads, macros, cell density) |
 | `make unit-picture` | the placed cells coloured by unit (`UNIT_DB`, by default the placed database), for judging a floorplan |
