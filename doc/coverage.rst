@@ -122,6 +122,30 @@ the reference in the bench.
      - a loss of signal of about 4,300 samples must still end in a null
        when the signal returns; a 12-bit count that wrapped would hold
        about 200, under ``NULL_LEN`` / 2, and lock would come a frame late
+   * - ``EST_EN`` written inside a window's first sample
+     - review
+     - with no delay accepted, ``EST_EN`` 0 whose last SCK edge falls at
+       s = 39 of a training window's first sample leaves that window
+       unqualified, and every DAC word stays at ``GAIN_START`` until the
+       next window; the same write one period earlier lets its window
+       qualify
+   * - lag range written inside a sweep's first window sample
+     - estimator
+     - ``EST_LAG_MIN`` written at s = 39 of the sweep's first window sample
+       and ``EST_LAG_MAX`` later in that window leave that sweep on the old
+       range (``EST_PEAK`` 177), and the next sweep finds the echo at 210
+       in the new range
+   * - window reopened while its lags are compared
+     - estimator
+     - a ``NULL_LEN`` write taken just after a window closes opens it again
+       while the engine compares its eight lags; no assertion fires and
+       every sweep, the reopened window's included, peaks at the echo
+   * - DAC word around its clock edge, through core resets
+     - every run; resets at s = 0, 28 and 44 in resets
+     - ``dac_data`` and ``dac_iq`` stable for 100 ns before every rising
+       ``dac_clk`` edge and unchanged within one core cycle after it; in
+       the resets run the converter pins low from the first core clock
+       edge of a reset and their first rise at s = 28 after the release
    * - BIST fault detection
      - ``tests/unit/run_mbist_faults.sh``
      - a stuck-at cell and an inversion coupling fault in each of the seven
@@ -137,7 +161,7 @@ branch is therefore still a miss in the figures above.
 Not covered
 -----------
 
-* ``D_REG`` clamp from below (``gfec_delay_estimator.sv``, line 446). The
+* ``D_REG`` clamp from below (``gfec_delay_estimator.sv``, line 470). The
   register file already clamps every written value to 2 and up, so no
   input reaches this arm.
 * BIST controller ``default`` state (``gfec_mbist_ctrl.sv``, line 147). It
