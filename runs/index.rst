@@ -350,3 +350,12 @@ constraints.
      - 0
      - 0 in sign-off's decks; LVS passes
      - 662 detoured nets; 52.41% utilization at placement, 56.35% final (own check fails)
+   * - :doc:`backend-17`
+     - ``9624f84`` (window qualification on the ``EST_EN`` taken at s = 0, lag range at s = 0 and windows skipped while the estimator's engine works, converter pins without reset, SPI inputs on the falling edge), clean
+     - ECO's second round (antenna rounds); final database and sign-off not reached
+     - -0.415 after the clock trees; -1.910 before and -0.974 after the global route's repair; -0.659 on the route; -0.552 after the ECO's first round
+     - -8.8 on the route
+     - -0.004 (fast) on the route; -0.064 (slow, SRAM pin) and -0.027 (fast) after the first round
+     - 0
+     - route clean (DRT-0199)
+     - 751 detoured nets

@@ -12,140 +12,71 @@ TAP.
 ![summary of the final layout: pads (green), the seven SRAMs (orange), cell density (blue)](runs/backend-10-floor.png)
 
 The picture is made by `make floor-picture` from the final database of run
-backend-10.
+backend-10 (release 1.0). Run backend-17 has no final database yet.
 
-**The design is not signed off. Release 1.0 is commit `d8ce858` (tag `release-1.0`),
-without a sign-off:** the only misses left are setup at slow, which six
-attempts have missed, EXTEST, which four have missed, and the output
-pads' capacitance, a limit of the kit, as the specification allows. The
-release run, signoff-8 (`runs/signoff-8.rst`), gives SIGNOFF FAIL under
-the release bars on those pending rows alone (28 checks pass, failed:
-slack, electrical). The last sign-off run,
-signoff-7 (`runs/signoff-7.rst`), was started by `make signoff` at commit
-`140ddab` in a clean clone, on the final database and filled GDS of run
-backend-10 (`runs/backend-10.rst`): flow stages of backend-8 up to the
-test-mode hold (commits `23d1fbe`, `c77caff`; their inputs did not change)
-and the route and ECO session of `140ddab`. **SIGNOFF FAIL: 27 checks pass; electrical fails on a pending row with nothing left under it (slew, met at every pin; the row is gone from `1ab3a06`) and on the output pads' capacitance, a limit of the kit; slack is open on setup at slow, -0.103 ns in func and mbist and -0.825 ns in EXTEST.** Hold, clocks, DRC, LVS, antennas and every check that reads the final netlist pass.
+## Status
 
-A clean `make signoff` of `eaf388a`, the commit that names release 1.0,
-without the lock beside the clone, ends with `SIGNOFF OPEN gfec (not signed
-off): 26 passed; open: slack, electrical`, and make exits 0: the command
-exits 0 on an OPEN verdict, when everything that failed stands in the
-pending list, and 1 on FAIL (`signoff help`), and the `signoff` target
-passes its status on.
+**The design is not signed off.** The latest run is backend-17
+(`runs/backend-17.rst`), one new layout from a clean `make final` at
+`9624f84`, which had reached the ECO's second round when its session
+ended; its final database and sign-off were not reached. It takes three
+design mends and two checks made stricter:
 
-**Since release 1.0 the floorplan holds every unit on one side of every
-bank** (commits `3e4c6bc` to `7bbf865`, runs/floorplan-1): the lanes stay
-in their channels, now 250 um high, the update engine and the adder tree's
-last stage in the corridor, now 200 um, and the receive front end and the
-output stage beside their pads, while the cells are globally placed; the
-pad registers stand beside their pads with the boundary cells. At the
-global route before repair run backend-11 read -2.857 ns against release
-1.0's -7.476 ns, and 596 nets are routed more than twice their placement
-estimate against 1,247. Run backend-12 (`runs/backend-12.rst`), a clean `make signoff` at
-`1b33328`, ended its ECO at -1.888 ns of setup at slow, behind delay cells
-that its test-mode hold stage put in front of the `spi_sck` tree and of a
-pad register's D pin; `c17bd3d` keeps them off. Run backend-13
-(`runs/backend-13.rst`), a clean `make signoff` at `7396995`, takes that
-fix through the route: the route reads -2.048 ns of setup at slow
-(backend-12: -2.622, release 1.0: -2.526), func hold +0.202 ns at slow and
-+0.004 ns at fast (backend-12: -1.287 and -0.565), and EXTEST -0.296 ns
-(backend-12: -0.935). After the ECO's first round setup reads -0.856 ns
-(release 1.0: -0.118) and EXTEST is met; the worst endpoint is the memory
-test's compare, and `top_im[7]` misses by 0.737 ns behind a chain of 27
-buffers that the round's own rebuffering strung on a path with 2.6 ns of
-slack on the route. Its second round, after the area recovery that the
-ECO no longer runs, ended at -1.587 ns; its final database and sign-off
-were not reached.
+* a training window qualifies on `d_accepted` alone, which holds
+  `EST_EN` as taken at s = 0 (the transmit stage read the live `EST_EN`
+  at s = 54, so a write inside a window's first sample changed that
+  window);
+* the delay estimator takes `EST_LAG_MIN` and `EST_LAG_MAX` at s = 0, and
+  discards a window that begins while its serial engine still compares
+  the last one's lags (such a window was summed into the lag ring while
+  the engine turned and cleared it, and its end was lost);
+* `adc_clk`, `dac_clk`, `adc_iq`, `dac_iq` and `dac_data` come from
+  registers without reset, so a core reset changes them only at a core
+  clock edge, one cycle or more after the last converter edge, and the
+  first converter edge after the release is at s = 28 (a reset gave the
+  DAC a rising edge at which `dac_data` changed);
+* `spi_cs_n` and `spi_mosi` are timed against the falling `spi_sck` edge,
+  which a mode-0 host launches them on, so sign-off times the 5 ns window
+  at 20 MHz in place of 30 ns;
+* the own `capacitance` check holds every pin but the 19 output pads' to
+  its Liberty limit in each mode at every corner on the final database,
+  since the pads' pending row covers every capacitance item of sign-off.
 
-Run backend-14 (`runs/backend-14.rst`), a clean `make signoff` at
-`3fc14f8`, takes the collars' own registers (`1262816`: synthesis had
-merged the seven BIST collars' identical registers into one set for the
-whole chip) and the ECO without rebuffering in its first round and
-without area recovery (`bd32b59`) through the route: the route reads
--1.867 ns of setup at slow (backend-13: -2.048), the memory test's
-compare is no longer among the failing paths, and the worst are the
-update engine's products and the adder tree's `yhat_re`. Its global
-route read -1.848 ns after repair (backend-13: -0.903), and its clock
-tree stage had strung 33 `buf_1` cells in a row on one path (-0.941 ns
-after that stage); that stage's repair no longer rebuffers (`25274c6`, runs/cts-1: the global route
--1.563 ns after repair), which no full run has taken through the route
-yet. Its ECO's first round, which no longer rebuffers, took setup only
-to -1.800 ns (backend-13's round with rebuffering: -0.856 ns on another
-route), and the TAP's `jtag_tms` path misses the jtag mode's setup by
-0.245 ns behind eight delay cells of the test-mode hold stage; its second
-round, final database and sign-off were not reached.
+Each mend has a bench check that fails on the RTL before it (the review,
+estimator and resets runs, and a DAC setup and hold monitor in every run;
+`doc/coverage.rst`). The bench's twelve runs and the mutants pass at
+`83ba5cf` (`make function`: 27 of 30 and 19 of 20 caught, the same four
+survivors that runs/mutants-2 explains), and CI passed at `894f5a5`.
 
-Run backend-15 (`runs/backend-15.rst`), a `make signoff` at `5ae18c9`
-on the stages up to the global route of a clean run at `0fcfa2e` (the
-same inputs), takes the clock tree stage's repair without rebuffering and
-the ECO's first round with rebuffering again: the route reads -2.270 ns
-(the output stage's `residual` behind a cone that crosses the core four
-times), and the first round -1.464 ns with 43 failing endpoints, the
-update engine's products and the adder tree's sums, while every jtag path
-from a pin is met after it. After its second round setup reads -1.386 ns (38 endpoints) and hold
--0.047 ns at fast; on its final database the own `four-state` and
-`scan-shift` checks pass and the own `physical` check fails on
-utilization alone (54.44%, with no area recovery). Its sign-off run,
-finished by a second `make signoff` on the same build folder (no stage
-ran again), gives **SIGNOFF FAIL** with 26 checks passing (DRC, LVS,
-antenna, IR drop, the gate-level simulations among them): slack fails on
-setup at slow (-1.386 ns, 38 endpoints), hold in four modes (-0.047 ns at
-fast) and the jtag mode's hold at an update stage's scan input
-(-2.514 ns at slow), and electrical on slew at 17 pins and capacitance at
-three drivers (two `buf_1` of the ECO's design repair and one register),
-besides the pads' capacitance.
-The ECO step of `a75baca`
-(runs/trim-1, design review finding 33) swaps the hold repairs' delay
-cells on pins' paths that miss the jtag mode for buffers where the route
-leaves the hold room; on backend-15's route it took those paths
-from -0.953 to +0.186 ns and shift and capture recovery from -1.372 to
-+0.211 ns; backend-16 takes it.
+Backend-17's figures, at slow for setup with the functional constraints:
+-0.415 ns after the clock trees (backend-16: -0.757), -0.974 ns after the
+global route's repair (-1.142), -0.659 ns on the route with 29 failing
+endpoints, all multipliers' products of the delay estimator and the
+update engine (-1.081 ns, 33), and -0.552 ns after the ECO's first round
+(-1.389 ns), 25 endpoints. After that round hold misses at SRAM pins
+(-0.064 ns at slow at lane 2's history bank's `A_BIST_ADDR[5]`, -0.027 ns
+at fast), and shift and capture at the TAP's `status_shift[5]`
+(-0.122 ns), which the second round serves. The second round, the final
+database, the sign-off run and the own checks on it (the new
+`capacitance` among them) were not reached, so nothing of this run is
+signed off and no sign-off figure of the SPI inputs' falling-edge timing
+exists yet.
 
-Run backend-16 (`runs/backend-16.rst`), a clean `make signoff` at
-`2f6a231`, takes the synthesis that maps the failing units' adders on
-their own (design review finding 34), the jtag constraints' `SCD`
-exception with its proof (finding 36) and the ECO's design repair without
-`buf_1`. The global route reads -1.142 ns after repair (backend-15:
--1.563) and the route -1.081 ns with 33 failing endpoints (backend-15:
--2.270 ns, 206 endpoints; release 1.0: -2.526 ns), all behind the delay
-estimator's and the update engine's multipliers and the update engine's
-scaled error; the adder tree, the output stage and the lanes meet, shift
-and capture read +1.431 ns and the jtag mode's hold +0.030 ns. Its ECO's
-first round lost ground: -1.389 ns after its route and antenna rounds
-(24 endpoints; -0.591 ns on the round's own estimate), the worst path
-behind runs of the setup repairs' buffers (362 chained repair buffers),
-and hold -0.050 ns at fast; at the start of its second round the
-extraction showed no slew or capacitance miss to repair. After the
-second round setup reads -1.351 ns (20 endpoints: the delay estimator's
-and the update engine's products) and hold -0.015 ns at fast; the final
-database and the filled GDS were written at 20:20. Its sign-off run gives
-**SIGNOFF FAIL** with 26 checks passing: slack fails on hold at fast
-(-0.0145 ns at 8 address pins of lane 1's history bank, no pending row)
-besides setup (-1.351 ns, open on its pending row); electrical is open on
-the output pads' pending row alone (slew and capacitance pass at every
-internal pin); the jtag mode's hold, DRC, LVS, antenna, IR drop, the
-gate-level simulations, equiv, exceptions, sdc and mutants pass. The own
-`physical` check fails on utilization (56.35%); `four-state`,
-`scan-shift` and `scan-enable` pass. Its hand-off views fail their own
-read-back: the SPEF leaves a pin of a cell inside a wrapped adder
-unannotated (`_159411_/_573_/Y`, a flattened name with a `/`), which the
-synthesis change of `543a1d4` brought; not yet fixed. Every figure in the table below still comes from
-release 1.0. **Release 1.1 is not made.**
+Release 1.0 is commit `d8ce858` (tag `release-1.0`), without a sign-off;
+its record is runs/signoff-8 (SIGNOFF FAIL under the release bars on the
+pending rows of setup, EXTEST and the output pads' capacitance). Release
+1.1 is not made. The runs between, backend-11 to backend-16, each have a
+record in `runs/` and a row in `runs/index.rst`: they moved the floorplan
+to hold every unit on one side of every bank, gave the BIST collars their
+own registers, took the chains of repair buffers and the test-mode hold
+stage's over-delays in hand, and mapped the failing units' adders on their
+own, which took setup on the route from -2.526 ns (release 1.0) to
+-1.081 ns (backend-16).
 
 ![cells by unit in the placement of run backend-11](runs/backend-11-units.png)
 
 The picture is made by `make unit-picture` from the placed database of run
-backend-11; backends 12 to 16 place with the same floorplan, and their
-pictures were not made.
-
-Against signoff-6 on backend-9: setup at slow -0.103 ns at 2 endpoints
-(-0.393 at 10), EXTEST -0.825 ns (-1.386), hold met in every mode and
-corner (+0.009 ns at fast), slew met at every pin (2 pins over in signoff-6), and the
-checks that read the final netlist pass, since the ECO's buffer names are
-legal Verilog now. The own `physical` check passes at 53.34% utilization
-(54.31%), and the own `four-state` and `scan-shift` checks pass on the
-final netlist.
+backend-11; later runs place with the same floorplan.
 
 The specification, the interface document (ports and registers), the
 integration notes, the plan review, the bench coverage and the BSDL file
@@ -155,8 +86,8 @@ review or a failing test.
 
 ## Targets and results
 
-Layout and timing figures are from run backend-10 and sign-off run
-signoff-7 (route and ECO session of commit `140ddab` on backend-8's stages
+Layout and timing figures are release 1.0's, from run backend-10 and sign-off run
+signoff-7 (backend-17's stand in the status above and in runs/backend-17) (route and ECO session of commit `140ddab` on backend-8's stages
 from `23d1fbe` and `c77caff`); function figures from the runs named in the
 last column.
 
@@ -176,9 +107,9 @@ last column.
 | utilization | 53%, square core | 53.34% on a 1,549.9 um core (own check: within half a point) | backend-10, `make physical` |
 | die area | at most 5,250,000 um2 | 5,247,215 um2 | signoff-4 goals |
 | scan | 8 chains balanced within one flop | 8 chains of 701 or 702 shift cycles, 5,648 scan flops | backend-7, `make handoff`, `scan-shift` |
-| bench | self-checking, under 40 s | 12 runs pass | sign-off bench check (signoff-4) |
+| bench | self-checking, under 40 s | 12 runs pass, 22.8 s together at eight threads | sign-off bench check, `make function` at `83ba5cf` |
 | coverage | 90% of lines and branches | 99.78% of lines, 99.58% of branches | sign-off coverage check, `doc/coverage.rst` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants check, runs/mutants-2 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants check, `make function` at `83ba5cf`; survivors in runs/mutants-2 |
 | antenna | clean | clean after four diode rounds in the ECO's first round and two in its second | signoff-7, backend-10 |
 | DRC and LVS | clean, no waiver | no marker in the kit's decks, density included; LVS passes | signoff-7 |
 | full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, electrical fails (a stale pending row, since taken out, and the output pads' capacitance), slack open; the release run gives 28 passes and fails slack and electrical on their pending rows | signoff-7, signoff-8 |
@@ -220,7 +151,34 @@ Closed:
   it with 20 to 88%). The pad registers stand beside their pads with the
   boundary cells.
 
+* The three design mends of backend-17 (window qualification on the
+  `EST_EN` taken at s = 0, the lag range at s = 0 and windows discarded
+  while the estimator's engine works, converter pins that a reset changes
+  only at a clock edge), each with a bench check that fails before it,
+  and the SPI inputs timed against the falling `spi_sck` edge.
+
 Open (run backend-10 and sign-off run signoff-7 unless named):
+
+* Backend-17 (`9624f84`) is not finished: its second ECO round, final
+  database, sign-off and own checks remain, and with them the sign-off
+  figures of the three mends' layout and of the SPI inputs against the
+  falling edge. On its route database (before the ECO, func) the own
+  `capacitance` check read 15 internal pins over their limit at slow,
+  worst `_144687_/Y` at 0.396 pF against 0.300, and three `A_DOUT` pins
+  of lane 2's history bank at up to 0.083 pF against 0.064.
+* Setup at slow in backend-17: -0.552 ns after the ECO's first round,
+  25 endpoints, all multipliers' products but one boundary cell (lane 0's
+  `product_ir`, the delay estimator's `square_r`, the update engine's
+  `product_ii`); the pending row's figure stays backend-16's sign-off
+  (-1.351 ns).
+* Hand-off views: in backend-16 their own read-back failed
+  (`flow/handoff_check.tcl`: the slow SPEF leaves `_159411_/_573_/Y`
+  unannotated, a pin of a cell inside a wrapped adder whose flattened
+  name carries a `/`), which the synthesis change of `543a1d4` brought.
+  Not fixed; release 1.1 needs `make handoff`.
+* Hold at fast at SRAM pins: -0.047 ns in backend-15's sign-off and
+  -0.0145 ns at 8 address pins of lane 1's history bank in backend-16's,
+  no pending row; not traced.
 
 * Setup at slow: -0.103 ns at 2 endpoints, `product_ii[26]` and
   `product_ii[24]` of the tap update engine (from `bottom_regressor[13]`).
@@ -300,7 +258,9 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   characterized beyond 10 pF. The timer's own net report counts the pad's
   pin (0.2470 to 0.2505 pF) on its net beside the 10 pF port, with no
   wire, and the kit's Liberty gives that pin a `max_capacitance` of
-  2.215 pF (pending row). The internal pins are met.
+  2.215 pF (pending row). That row's key covers every capacitance item
+  of sign-off, so the own `capacitance` check holds the internal pins
+  (`make capacitance`, in `make signoff`).
 * Area recovery: the ECO's second round recovered area after its setup
   repair until backend-13; in backend-12 that round then ended 1.3 ns
   worse than after its sizing on the extraction, with slew over the
