@@ -5,8 +5,9 @@ backend-17: three design mends and the SPI inputs on the falling edge, one new l
 ``build/`` linked under ``/var/cache``, no lock beside the clone and the
 README's default thread counts, started at 05:49. No stage was run by hand
 and no stamp was overridden. The run had reached the antenna rounds of the
-ECO's second round at 10:45, when the session's time for it ran out; the
-final database, the sign-off run and the own checks were not reached.
+ECO's second round at 10:45 and ended that round at about 12:20, after
+the session's time for landing; the final database, the sign-off run and
+the own checks were not reached.
 
 Against backend-16 (``2f6a231``) it adds every change since, all in one
 layout:
@@ -192,13 +193,30 @@ Its opening lines (``5_3_route.log``)::
     [INFO FLW-0035] 5_5_eco: antenna round 1, 8 nets over the ratio
 
 Its route of the 596 changed nets took from 09:15 to 09:53 (the router
-took up every net again, design review finding 35), and its first
-antenna round's route was still under way at 10:45.
+took up every net again, design review finding 35); its antenna rounds
+then took until about 12:20::
+
+    [INFO FLW-0035] 5_5_eco: antenna round 2, 2 nets over the ratio
+    [INFO FLW-0035] 5_5_eco: antenna round 3, 0 nets over the ratio
+    [INFO FLW-0042] 5_5_eco func     slow  setup   -0.649 hold   -0.117
+    [INFO FLW-0042] 5_5_eco func     typ   setup    1.780 hold   -0.079
+    [INFO FLW-0042] 5_5_eco func     fast  setup    2.903 hold   -0.053
+    [INFO FLW-0042] 5_5_eco shift    slow  setup    1.110 hold   -0.117
+    [INFO FLW-0042] 5_5_eco shift    fast  setup    6.022 hold   -0.053
+    [INFO FLW-0042] 5_5_eco mbist    slow  setup   -0.649 hold   -0.117
+    [INFO FLW-0042] 5_5_eco jtag     slow  setup   -0.649 hold   -0.117
+    [INFO FLW-0092] 5_5_eco: 529 repair buffers in chains, each driven by another and driving one load
+
+**The second round lost ground:** setup -0.649 ns against the first
+round's -0.552 ns, and hold -0.117 ns at slow and -0.053 ns at fast
+against -0.064 and -0.027 ns. Its endpoints were not read in this
+session.
 
 Not reached
 -----------
 
-* The second round's timing, the final database and the filled GDS.
+* The reading of the second round's failing paths, the final database
+  and the filled GDS.
 * The sign-off run, and with it the sign-off figures of this layout: the
   SPI inputs against the falling ``spi_sck`` edge, hold at the SRAM pins,
   the gate-level runs of the new bench checks on the final netlist.

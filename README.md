@@ -18,8 +18,8 @@ backend-10 (release 1.0). Run backend-17 has no final database yet.
 
 **The design is not signed off.** The latest run is backend-17
 (`runs/backend-17.rst`), one new layout from a clean `make final` at
-`9624f84`, which had reached the ECO's second round when its session
-ended; its final database and sign-off were not reached. It takes three
+`9624f84`, which ended the ECO's second round after this session's time
+for landing; its final database and sign-off were not reached. It takes three
 design mends and two checks made stricter:
 
 * a training window qualifies on `d_accepted` alone, which holds
@@ -56,7 +56,8 @@ update engine (-1.081 ns, 33), and -0.552 ns after the ECO's first round
 (-1.389 ns), 25 endpoints. After that round hold misses at SRAM pins
 (-0.064 ns at slow at lane 2's history bank's `A_BIST_ADDR[5]`, -0.027 ns
 at fast), and shift and capture at the TAP's `status_shift[5]`
-(-0.122 ns), which the second round serves. The second round, the final
+(-0.122 ns). The second round lost ground (-0.649 ns, hold -0.117 ns at
+slow and -0.053 ns at fast; its paths not read). The final
 database, the sign-off run and the own checks on it (the new
 `capacitance` among them) were not reached, so nothing of this run is
 signed off and no sign-off figure of the SPI inputs' falling-edge timing
@@ -159,8 +160,8 @@ Closed:
 
 Open (run backend-10 and sign-off run signoff-7 unless named):
 
-* Backend-17 (`9624f84`) is not finished: its second ECO round, final
-  database, sign-off and own checks remain, and with them the sign-off
+* Backend-17 (`9624f84`) is not finished: its final database, sign-off
+  and own checks remain, and with them the sign-off
   figures of the three mends' layout and of the SPI inputs against the
   falling edge. On its route database (before the ECO, func) the own
   `capacitance` check read 15 internal pins over their limit at slow,
