@@ -105,6 +105,19 @@ $(TIMING_RUNS): timing-%:
 	TIMING_MODE=$(word 1,$(subst -, ,$*)) TIMING_CORNER=$(word 2,$(subst -, ,$*)) \
 	  openroad -exit -no_splash -no_init -threads 1 -log $(FLOW_OUT)/logs/timing_$(subst -,_,$*).log flow/report_timing.tcl
 
+# SPI INPUTS
+# spi_cs_n and spi_mosi against the falling spi_sck edge on the final
+# database, in func at each corner (reports/spi_inputs.txt).
+SPI_RUNS = $(foreach corner,$(TIMING_CORNERS),spi-inputs-$(corner))
+
+.PHONY: spi-timing $(SPI_RUNS)
+
+spi-timing: $(SPI_RUNS)
+	cat $(foreach corner,$(TIMING_CORNERS),$(FLOW_OUT)/reports/spi_inputs_$(corner).txt) | tee $(FLOW_OUT)/reports/spi_inputs.txt
+
+$(SPI_RUNS): spi-inputs-%:
+	TIMING_CORNER=$* openroad -exit -no_splash -no_init -threads 1 -log $(FLOW_OUT)/logs/spi_inputs_$*.log flow/report_spi_inputs.tcl
+
 # KIT DRC
 layout-drc: $(FLOW_OUT)/final.gds
 	mkdir -p $(FLOW_OUT)/drc
