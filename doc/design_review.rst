@@ -694,7 +694,9 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
        ripple chains. Its sign-off reads -1.351 ns at 20 endpoints, all
        products. The wrapped adders' flattened names carry a ``/``, and
        backend-16's hand-off views fail their read-back at one of their
-       pins (``_159411_/_573_/Y`` unannotated in the slow SPEF). Open
+       pins (``_159411_/_573_/Y`` unannotated in the slow SPEF; finding
+       38). Backend-17's sign-off reads -0.649 ns at 22 endpoints, all
+       products. Open
    * - 35
      - The ECO's incremental routes take as long as the first route: in
        backend-15 the first round took 2 h 24 min and the second 1 h
@@ -734,5 +736,37 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
        ``scan_en`` left free (``make scan-enable-bad``: 5,828 of 5,828
        scan flops on a placed database).
      - backend-15's sign-off run (``timing/jtag/slow_1p08V_125C/hold.rpt``)
-       for the miss; the fix has not yet been through a sign-off run. Why
-       backend-12's read differs was not traced. Open
+       for the miss; the sign-off runs of backend-16 and backend-17 read
+       the jtag mode's hold met at every ``SCD`` pin, and ``make
+       scan-enable`` passed on both final databases (5,843 scan flops on
+       backend-17's). Why backend-12's read differs was not traced. Closed
+   * - 37
+     - Sign-off reads recovery at -0.308 ns at slow on backend-17, from
+       ``jtag_trst_n`` to the reset pins of 12 boundary cells (func,
+       mbist and jtag); the route read +0.631 ns.
+     - The board drives ``jtag_trst_n`` 45 ns after TCK's falling edge,
+       5 ns before the rising one, as it does TMS and TDI. The same net
+       resets the falling-edge registers of the TAP and of the boundary
+       cells' update stages, whose removal check needs delay on it
+       (+0.412 ns at fast in sign-off, with 0.73 ns of three delay cells
+       placed before the route). The ECO's hold repair added a delay cell
+       in each round (1.5 ns at slow together), and it does not look at
+       recovery; a ``buf_1`` on the tree drives 197 fF with a 1.24 ns slew.
+     - None yet. The recovery paths need to be held against the window
+       while hold is repaired, as the test-mode hold stage holds the
+       EXTEST window.
+     - runs/backend-17 (the second round's paths and the sign-off's
+       ``report.json``). Open
+   * - 38
+     - The hand-off views' read-back stopped at the slow SPEF in
+       backend-16 and backend-17 (``_158968_/_573_/Y unannotated``).
+     - The wrapped adders (finding 34) keep every sum bit, and 82 bits
+       that nothing reads have a net with the driver pin alone and no
+       wire, so no SPEF annotates them. The flattened names carry a
+       ``/``, which the timer still matches in the SPEF.
+     - The read-back counts driver pins whose net has no load and no
+       port apart from the unannotated nets, and fails on any other
+       (``e813606``; with one ``D_NET`` taken out of backend-17's slow
+       SPEF it stops at ``_119959_/Y``).
+     - runs/backend-17: ``make handoff`` passes on its final database.
+       Closed

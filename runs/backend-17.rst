@@ -4,10 +4,15 @@ backend-17: three design mends and the SPI inputs on the falling edge, one new l
 ``make final`` in a clean clone of main at ``9624f84``, with an empty
 ``build/`` linked under ``/var/cache``, no lock beside the clone and the
 README's default thread counts, started at 05:49. No stage was run by hand
-and no stamp was overridden. The run had reached the antenna rounds of the
-ECO's second round at 10:45 and ended that round at about 12:20, after
-the session's time for landing; the final database, the sign-off run and
-the own checks were not reached.
+and no stamp was overridden. The ECO's second round ended at 11:12, the
+final database was written at 11:14 and the filled GDS at 11:21. The
+sign-off run and the own checks were started later, by ``make signoff``
+in the same clone fast-forwarded to ``b8bc0d8``, whose changes since
+``9624f84`` touch no input of any stage (the make redid none): it started
+at 14:44 and its verdict came at 15:22. **SIGNOFF FAIL**: setup at slow
+(-0.649 ns, the pending row), recovery at slow (-0.308 ns) and hold at an
+SRAM pin in every mode (-0.117 ns at slow, -0.053 ns at fast) fail, and
+electrical is open on the output pads' pending row alone.
 
 Against backend-16 (``2f6a231``) it adds every change since, all in one
 layout:
@@ -192,9 +197,9 @@ Its opening lines (``5_3_route.log``)::
     [INFO FLW-0030] 5_5_eco: 596 nets changed
     [INFO FLW-0035] 5_5_eco: antenna round 1, 8 nets over the ratio
 
-Its route of the 596 changed nets took from 09:15 to 09:53 (the router
-took up every net again, design review finding 35); its antenna rounds
-then took until about 12:20::
+Its route of the 596 changed nets took from 09:15 to 09:50 (the router
+took up every net again, design review finding 35); its first antenna
+round, for eight nets, took until 11:06 and its second until 11:12::
 
     [INFO FLW-0035] 5_5_eco: antenna round 2, 2 nets over the ratio
     [INFO FLW-0035] 5_5_eco: antenna round 3, 0 nets over the ratio
@@ -207,25 +212,188 @@ then took until about 12:20::
     [INFO FLW-0042] 5_5_eco jtag     slow  setup   -0.649 hold   -0.117
     [INFO FLW-0092] 5_5_eco: 529 repair buffers in chains, each driven by another and driving one load
 
-**The second round lost ground:** setup -0.649 ns against the first
-round's -0.552 ns, and hold -0.117 ns at slow and -0.053 ns at fast
-against -0.064 and -0.027 ns. Its endpoints were not read in this
-session.
 
-Not reached
------------
+The second round lost ground: setup -0.649 ns against the first round's
+-0.552 ns, and hold -0.117 ns at slow and -0.053 ns at fast against
+-0.064 and -0.027 ns. Its failing endpoints at slow (``5_5_eco_func_slow_setup_ends.txt``,
+34 against the first round's 25):
 
-* The reading of the second round's failing paths, the final database
-  and the filled GDS.
-* The sign-off run, and with it the sign-off figures of this layout: the
-  SPI inputs against the falling ``spi_sck`` edge, hold at the SRAM pins,
-  the gate-level runs of the new bench checks on the final netlist.
-* The own checks on the final database (``four-state``, ``scan-shift``,
-  ``physical``, ``scan-enable`` and the new ``capacitance``) and the
-  hand-off views.
-* The count of delay cells that hold repair left on the ``spi_mosi``
-  path (five in backend-8, eight in backend-12), which the falling-edge
-  constraint no longer asks for.
+* 22 data pins of multipliers' products: lane 0's ``product_ir`` (10,
+  worst ``product_ir[17]`` at -0.649 ns from ``sample_operand[2]``, a path
+  through six of the first round's ``rebuffer`` cells in the Booth
+  multiplier), the delay estimator's ``square_r`` (7) and the update
+  engine's ``product_ii`` (5). Lane 0's ``product_ir`` was the first
+  round's worst group too (-0.552 ns at ``product_ir[17]``).
+* 12 recovery checks of boundary cells' ``RESET_B`` pins from
+  ``jtag_trst_n`` (-0.308 ns at ``g_bsr_output[12]``; one endpoint at
+  -0.333 ns after the first round, +0.631 ns on the route). The board
+  drives ``jtag_trst_n`` 45 ns after the falling TCK edge, 5 ns before the
+  rising one, and the path to these cells carries five delay cells: three
+  from before the route (``hold19083``, ``hold19079``, ``hold19080``, 1.9 ns
+  at slow), one from the first round's hold repair (``hold22843``) and one
+  from the second's (``hold23014``), 1.5 ns together, and a ``buf_1``
+  (``place15288``) driving 197 fF with a 1.24 ns slew. The same net's
+  removal check at the falling-edge registers of the TAP and the boundary
+  cells' update stages needs delay: it keeps +0.412 ns at fast at
+  ``g_bsr_output[9]``'s update stage in sign-off, with 0.73 ns of the
+  three delay cells from before the route on its path. The ECO's hold
+  repair does not look at recovery.
 
-The route database and the first round's database were kept outside the
-build folder when the session ended.
+Hold misses at one SRAM pin at slow, lane 2's history bank's
+``A_BIST_ADDR[5]`` (-0.117 ns, from ``bus[9]``), and at seven at fast
+(-0.053 ns, the same pin, then lane 1's ``A_DIN[56]`` at -0.051 ns and
+address pins of lane 1's history bank and the delay line's bank); not
+traced.
+
+The final database
+------------------
+
+``6_final.log``: no instance or net renamed (FLW-0087), 56% utilization
+as the stage prints it; the own physical check reads 56.43% (below).
+
+.. image:: backend-17-layout.png
+
+The picture is the final stage's ``reports/final.png``, made by
+``flow/layout_picture.py`` from the final DEF.
+
+The sign-off run
+----------------
+
+``signoff run signoff/gfec.toml -j 12 --record``, started by
+``make signoff CORES=12`` at 14:44 beside the own checks and the hand-off
+views; its check lines, in the order printed, and its verdict (15:22)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  placement    3 of 3 items passed, 98 s
+    PASS  equiv        6 of 6 items passed, 108 s
+    PASS  antenna      1 of 1 items passed, 165 s
+    PASS  bench        17 of 17 items passed, 178 s
+    PASS  grid         11 of 11 items passed, 224 s
+    PASS  parasitics   3 of 3 items passed, 254 s
+    OPEN  electrical   31 of 46 items passed, 260 s
+    FAIL  slack        84 of 105 items passed, 313 s
+    PASS  corners      21 of 21 items passed, 314 s
+    PASS  crossings    21 of 21 items passed, 321 s
+    PASS  coverage     3 of 3 items passed, 322 s
+    PASS  macros       11 of 11 items passed, 331 s
+    PASS  exceptions   3 of 3 items passed, 499 s
+    PASS  clocks       37 of 37 items passed, 500 s
+    PASS  constrained  40 of 40 items passed, 501 s
+    PASS  sdc          54 of 54 items passed, 503 s
+    PASS  routing      6 of 6 items passed, 564 s
+    PASS  power        5 of 5 items passed, 684 s
+    PASS  ir           2 of 2 items passed, 994 s
+    PASS  gatesim      24 of 24 items passed, 1089 s
+    PASS  rtl          7 of 7 items passed, 1123 s
+    PASS  mutants      2 of 2 items passed, 1216 s
+    PASS  lvs          25 of 25 items passed, 1615 s
+    PASS  drc          3 of 3 items passed, 2279 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL gfec (not signed off): 26 passed; failed: slack; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+(The lock line is N/A because the run clone has no lock beside it; CI's
+runs compare it.) The 21 failing items of slack, from the run's
+``report.json``:
+
+* setup at slow in func, mbist and jtag: -0.649 ns at 22 endpoints
+  (6.759 ns in all), ``sample_operand[2]`` to lane 0's ``product_ir[17]``,
+  open under the setup row of ``signoff/pending``;
+* recovery at slow in func, mbist and jtag: -0.308 ns at 12 endpoints
+  (2.31 ns in all), ``jtag_trst_n`` to ``g_bsr_output[12]``'s control cell;
+  no pending row;
+* hold in every mode at every corner: -0.117 ns at slow (1 endpoint),
+  -0.079 ns at typ (2), -0.053 ns at fast (7, 0.138 ns in all), all at
+  lane 2's history bank's ``A_BIST_ADDR[5]`` from ``bus[9]``; no pending
+  row.
+
+The setup and hold figures equal the flow's own after the second round.
+Electrical is open on the 15 capacitance items (five modes, three
+corners), each with the 19 output pads alone (10.24 to 10.25 pF against
+10), under the pads' pending row; no internal pin is over its slew or
+capacitance limit. The jtag mode's EXTEST paths from pins are met, the
+closest by +0.034 ns at slow (``spi_mosi`` to ``g_bsr_input[18]``, from
+the mode's ``sta.tsv``); its 22 failing setup endpoints are the func
+paths above. DRC (the kit's decks), LVS, antenna, IR drop, the
+gate-level simulations (24 items, the new bench checks among them),
+the bench, coverage and mutants pass. The run wrote its 18 figures to
+``runs/signoff.csv`` (setup -0.649 ns, hold -0.117 ns, cell area
+972,898 um2, wire length 3.825 m, power 86.6 mW).
+
+Own checks
+----------
+
+Beside the sign-off run (``build/checks/own_checks.log``):
+
+* ``capacitance``: PASS in every mode, "0 internal pins over their limit,
+  19 pad pins (extracted)" at slow, typ and fast in func, shift, capture,
+  mbist and jtag. On the route database (before the ECO) it had read 15
+  internal pins over at slow.
+* ``four-state`` and ``scan-shift`` pass on the final netlist;
+  ``scan-enable``: "SCE is 0 at all 5843 scan flops under
+  flow/sdc/gfec_jtag.sdc".
+* ``physical`` fails in every mode on utilization alone, 56.43% against
+  53.0% (backend-16: 56.35%). Clock slew passes; ``core_clk``'s skew at
+  its registers reads 1.254 ns at slow in func (backend-16: 1.402 ns).
+* The hand-off views (``make handoff``) were written, but their
+  read-back stopped at the slow SPEF: ``_158968_/_573_/Y unannotated``,
+  as in backend-16. That pin is one of 82 sum bits of the wrapped adders
+  that nothing reads: each has a net with its driver pin alone and no
+  wire, so no SPEF can annotate it. The read-back now counts such pins
+  apart (``e813606``) and fails on any other unannotated pin: with one
+  ``D_NET`` taken out of this run's slow SPEF by hand it stops at
+  ``_119959_/Y``. ``make handoff`` at ``e813606`` on this final database
+  then passed: every SPEF annotates every net but the 43 pad-to-port nets
+  and the 82 driver pins that drive nothing, each written SDC reads back
+  with the same slack, the BSDL check and the scan shift pass on the
+  hand-off netlist, and the GDS holds the seal ring and every fill layer.
+  The SDC-writing session, with the three corners loaded together, reads
+  hold -0.717 ns in func and jtag against sign-off's -0.117 ns; that
+  figure is only the read-back's reference, and the path was not read.
+
+The SPI inputs against the falling edge
+---------------------------------------
+
+``make spi-timing`` (``4a213a3``) on this final database, func, one
+session a corner (``reports/spi_inputs.txt``)::
+
+    slow  spi_cs_n setup    3.012 ns at u_core.u_spi_target.bit_count[0]$_DFFE_PN0P_/RESET_B hold   25.922 ns at u_core.u_spi_target.spi_miso_en$_DFFE_PN0P_/RESET_B delay cells 3
+    slow  spi_mosi setup    0.917 ns at u_core.u_spi_target.host_address[0]$_DFFE_PN0P_/D hold   26.846 ns at u_core.u_spi_target.mosi_shift[0]$_DFF_PN0_/D delay cells 8
+    typ   spi_cs_n setup    3.844 ns at u_core.u_spi_target.bit_count[0]$_DFFE_PN0P_/RESET_B hold   25.378 ns at u_core.u_spi_target.spi_miso_en$_DFFE_PN0P_/RESET_B delay cells 3
+    typ   spi_mosi setup    2.468 ns at u_core.u_spi_target.host_address[0]$_DFFE_PN0P_/D hold   25.973 ns at u_core.u_spi_target.mosi_shift[0]$_DFF_PN0_/D delay cells 8
+    fast  spi_cs_n setup    4.268 ns at u_core.u_spi_target.bit_count[0]$_DFFE_PN0P_/RESET_B hold   25.114 ns at u_core.u_spi_target.spi_miso_en$_DFFE_PN0P_/RESET_B delay cells 3
+    fast  spi_mosi setup    3.297 ns at u_core.u_spi_target.host_address[0]$_DFFE_PN0P_/D hold   25.530 ns at u_core.u_spi_target.mosi_shift[0]$_DFF_PN0_/D delay cells 8
+
+Both pins meet the 5 ns window from the falling edge at every corner;
+``spi_cs_n``'s figure is recovery at the SPI target's reset pins. The
+func constraints no longer ask for any delay cell on these pins (hold
+keeps about 25 ns). The eight delay cells on ``spi_mosi``'s branches
+(four in front of ``mosi_shift[0]``, four in front of the gate into
+``host_address[0]``) and the three on ``spi_cs_n``'s are all the test-mode
+hold stage's (``shift_branch_*``), which the shift and capture
+constraints ask for, with the tester's input at ``core_clk``'s edge: in
+capture at fast, hold from ``spi_mosi`` keeps +0.644 ns at
+``mosi_shift[0]`` with them (read in a session of its own on the final
+database). Four of them stand on the worst setup path above (3.2 ns at
+slow), which leaves ``spi_mosi`` 0.917 ns. Backend-8 had five and
+backend-12 eight delay cells on this pin; backend-12's mended the SPI
+target's func hold (design review finding 29).
+
+Still open after this run
+-------------------------
+
+* Setup at slow, -0.649 ns at 22 endpoints, all multipliers' products
+  (pending row).
+* Recovery from ``jtag_trst_n`` at the boundary cells, -0.308 ns at slow:
+  the reset pin's 5 ns window and its removal check at falling-edge
+  registers pull its delay both ways; the ECO's hold repair added to it.
+* Hold at SRAM pins, -0.117 ns at slow and -0.053 ns at fast; not traced.
+* Utilization 56.43% (own physical check).
+* The ECO's second round lost ground on its first; the flow keeps both.

@@ -352,10 +352,10 @@ constraints.
      - 662 detoured nets; 52.41% utilization at placement, 56.35% final (own check fails)
    * - :doc:`backend-17`
      - ``9624f84`` (window qualification on the ``EST_EN`` taken at s = 0, lag range at s = 0 and windows skipped while the estimator's engine works, converter pins without reset, SPI inputs on the falling edge), clean
-     - ECO's second round (antenna rounds); final database and sign-off not reached
-     - -0.415 after the clock trees; -1.910 before and -0.974 after the global route's repair; -0.659 on the route; -0.552 after the ECO's first round
-     - -8.8 on the route
-     - -0.004 (fast) on the route; -0.064 (slow, SRAM pin) and -0.027 (fast) after the first round
+     - sign-off (``make signoff`` at ``b8bc0d8``, no stage redone): SIGNOFF FAIL (26 checks pass; slack fails on setup, the pending row, recovery from ``jtag_trst_n`` -0.308 and hold at an SRAM pin; electrical open on the pads' row)
+     - -0.415 after the clock trees; -1.910 before and -0.974 after the global route's repair; -0.659 on the route; -0.552 after the ECO's first round, -0.649 after its second and in sign-off (22 endpoints)
+     - -8.8 on the route; -6.8 in sign-off
+     - -0.004 (fast) on the route; -0.064 (slow, SRAM pin) and -0.027 (fast) after the first round; -0.117 (slow) and -0.053 (fast) after the second and in sign-off
      - 0
-     - route clean (DRT-0199)
-     - 751 detoured nets
+     - 0 in sign-off's decks; LVS passes
+     - 751 detoured nets; 56.43% final (own check fails)

@@ -12,15 +12,17 @@ TAP.
 ![summary of the final layout: pads (green), the seven SRAMs (orange), cell density (blue)](runs/backend-10-floor.png)
 
 The picture is made by `make floor-picture` from the final database of run
-backend-10 (release 1.0). Run backend-17 has no final database yet.
+backend-10 (release 1.0); backend-17's final layout is pictured below.
 
 ## Status
 
 **The design is not signed off.** The latest run is backend-17
-(`runs/backend-17.rst`), one new layout from a clean `make final` at
-`9624f84`, which ended the ECO's second round after this session's time
-for landing; its final database and sign-off were not reached. It takes three
-design mends and two checks made stricter:
+(`runs/backend-17.rst`): one new layout from a clean `make final` at
+`9624f84`, and its sign-off run, made by `make signoff` at `b8bc0d8` (the
+commits between change no input of any stage, and the make redid none).
+The sign-off reads **SIGNOFF FAIL**: 26 checks pass, slack fails, and electrical is
+open on the output pads' pending row alone. The layout takes three design
+mends and two checks made stricter:
 
 * a training window qualifies on `d_accepted` alone, which holds
   `EST_EN` as taken at s = 0 (the transmit stage read the live `EST_EN`
@@ -46,22 +48,52 @@ Each mend has a bench check that fails on the RTL before it (the review,
 estimator and resets runs, and a DAC setup and hold monitor in every run;
 `doc/coverage.rst`). The bench's twelve runs and the mutants pass at
 `83ba5cf` (`make function`: 27 of 30 and 19 of 20 caught, the same four
-survivors that runs/mutants-2 explains), and CI passed at `894f5a5`.
+survivors that runs/mutants-2 explains), and in backend-17's sign-off the
+bench, the gate-level runs on the final netlist (24 items) and the
+mutants pass.
 
-Backend-17's figures, at slow for setup with the functional constraints:
--0.415 ns after the clock trees (backend-16: -0.757), -0.974 ns after the
-global route's repair (-1.142), -0.659 ns on the route with 29 failing
-endpoints, all multipliers' products of the delay estimator and the
-update engine (-1.081 ns, 33), and -0.552 ns after the ECO's first round
-(-1.389 ns), 25 endpoints. After that round hold misses at SRAM pins
-(-0.064 ns at slow at lane 2's history bank's `A_BIST_ADDR[5]`, -0.027 ns
-at fast), and shift and capture at the TAP's `status_shift[5]`
-(-0.122 ns). The second round lost ground (-0.649 ns, hold -0.117 ns at
-slow and -0.053 ns at fast; its paths not read). The final
-database, the sign-off run and the own checks on it (the new
-`capacitance` among them) were not reached, so nothing of this run is
-signed off and no sign-off figure of the SPI inputs' falling-edge timing
-exists yet.
+Backend-17's sign-off, at slow unless named:
+
+* setup -0.649 ns at 22 endpoints, all multipliers' products (lane 0's
+  `product_ir`, the delay estimator's `square_r`, the update engine's
+  `product_ii`), open under the setup row of `signoff/pending`
+  (backend-16: -1.351 ns at 20);
+* recovery -0.308 ns at 12 boundary cells' reset pins from `jtag_trst_n`,
+  which the board drives 5 ns before the rising TCK edge, behind five
+  delay cells of the hold repairs (the same net's removal check at the
+  falling-edge registers needs delay, and the ECO's hold repair does not
+  look at recovery); no pending row;
+* hold -0.117 ns at slow and -0.053 ns at fast, at lane 2's history
+  bank's `A_BIST_ADDR[5]` (7 SRAM pins at fast), in every mode; no
+  pending row;
+* DRC (the kit's decks), LVS, antenna, IR drop, routing, power, clocks,
+  crossings, constraints and coverage pass; no internal pin is over its
+  slew or capacitance limit (the own `capacitance` check passes in every
+  mode at every corner);
+* the SPI inputs meet the falling-edge window at every corner
+  (`make spi-timing`: `spi_mosi` +0.917 ns and `spi_cs_n` +3.012 ns at
+  slow). The eight delay cells on `spi_mosi`'s branches are the test-mode
+  hold stage's, for the shift and capture constraints; the func
+  constraints ask for none.
+
+Own checks on its final database: `four-state`, `scan-shift`,
+`scan-enable` and `capacitance` pass; `physical` fails on utilization
+(56.43% against 53%). The hand-off views' read-back stopped, as in
+backend-16, at a sum bit of a wrapped adder that drives nothing and so
+has no wire; the read-back now counts such pins apart (`e813606`), and
+`make handoff` at that commit on this database passes.
+
+The flow's figures: -0.415 ns after the clock trees (backend-16: -0.757),
+-0.974 ns after the global route's repair (-1.142), -0.659 ns on the
+route with 29 failing endpoints (-1.081 ns, 33), -0.552 ns after the
+ECO's first round (-1.389 ns) and -0.649 ns after its second, equal to
+sign-off's. The second round lost ground on the first, in setup and in
+hold.
+
+![backend-17's final layout](runs/backend-17-layout.png)
+
+The picture is the final stage's own (`flow/layout_picture.py`, from the
+final DEF of backend-17).
 
 Release 1.0 is commit `d8ce858` (tag `release-1.0`), without a sign-off;
 its record is runs/signoff-8 (SIGNOFF FAIL under the release bars on the
@@ -156,30 +188,39 @@ Closed:
   `EST_EN` taken at s = 0, the lag range at s = 0 and windows discarded
   while the estimator's engine works, converter pins that a reset changes
   only at a clock edge), each with a bench check that fails before it,
-  and the SPI inputs timed against the falling `spi_sck` edge.
+  and the SPI inputs timed against the falling `spi_sck` edge, all in one
+  layout (backend-17) with its sign-off: the SPI inputs meet the 5 ns
+  window at every corner, and no internal pin is over its capacitance
+  limit.
+* Hand-off views: their read-back passes on backend-17's final database
+  at `e813606`, which counts the wrapped adders' 82 sum bits that drive
+  nothing apart from the unannotated nets (it had stopped at the first of
+  them in backend-16 and backend-17).
 
-Open (run backend-10 and sign-off run signoff-7 unless named):
+Open:
 
-* Backend-17 (`9624f84`) is not finished: its final database, sign-off
-  and own checks remain, and with them the sign-off
-  figures of the three mends' layout and of the SPI inputs against the
-  falling edge. On its route database (before the ECO, func) the own
-  `capacitance` check read 15 internal pins over their limit at slow,
-  worst `_144687_/Y` at 0.396 pF against 0.300, and three `A_DOUT` pins
-  of lane 2's history bank at up to 0.083 pF against 0.064.
-* Setup at slow in backend-17: -0.552 ns after the ECO's first round,
-  25 endpoints, all multipliers' products but one boundary cell (lane 0's
-  `product_ir`, the delay estimator's `square_r`, the update engine's
-  `product_ii`); the pending row's figure stays backend-16's sign-off
-  (-1.351 ns).
-* Hand-off views: in backend-16 their own read-back failed
-  (`flow/handoff_check.tcl`: the slow SPEF leaves `_159411_/_573_/Y`
-  unannotated, a pin of a cell inside a wrapped adder whose flattened
-  name carries a `/`), which the synthesis change of `543a1d4` brought.
-  Not fixed; release 1.1 needs `make handoff`.
-* Hold at fast at SRAM pins: -0.047 ns in backend-15's sign-off and
-  -0.0145 ns at 8 address pins of lane 1's history bank in backend-16's,
-  no pending row; not traced.
+* Setup at slow: -0.649 ns at 22 endpoints in backend-17's sign-off, all
+  multipliers' products (pending row). The ECO's second round lost
+  0.097 ns on its first (-0.552 ns) on the same products, and added a
+  delay cell on the `jtag_trst_n` reset tree; not traced further.
+* Recovery at slow: -0.308 ns at 12 boundary cells from `jtag_trst_n` in
+  backend-17's sign-off (func, mbist, jtag; +0.631 ns on the route). The
+  pin's 5 ns window to the rising TCK edge and its removal check at the
+  falling-edge registers of the TAP and the update stages pull its delay
+  both ways; the ECO's hold repair put a delay cell on it in each round.
+  No pending row.
+* Hold at SRAM pins: -0.117 ns at slow and -0.053 ns at fast in every mode
+  in backend-17's sign-off (lane 2's history bank's `A_BIST_ADDR[5]`, and
+  at fast six more address and data pins of lane 1's history bank and the
+  delay line's bank); -0.0145 ns at fast in backend-16's. No pending row;
+  not traced.
+* The SDC-writing session of the hand-off, with three corners loaded
+  together, reads func and jtag hold at -0.717 ns on backend-17's
+  database against sign-off's -0.117 ns. The figure serves only as the
+  read-back's reference; its path was not read.
+
+Carried from earlier runs (run backend-10 and sign-off run signoff-7
+unless named):
 
 * Setup at slow: -0.103 ns at 2 endpoints, `product_ii[26]` and
   `product_ii[24]` of the tap update engine (from `bottom_regressor[13]`).
@@ -311,7 +352,8 @@ Open (run backend-10 and sign-off run signoff-7 unless named):
   pending rows. The jtag constraints now take the hold check off the
   `SCD` pins, with the proof that every `SCE` pin is 0 in that mode
   checked on the placed and final databases (`make scan-enable`, design
-  review finding 36); no sign-off run has read it yet.
+  review finding 36); the sign-off runs of backend-16 and backend-17 read
+  the jtag mode's hold met at those pins.
 * The scan stitch balances its eight chains by moving whole units between
   neighbouring chains, at most 400 times: in trial K5 of runs/synth-2 (a
   synthesis variant, 5,828 scan flops) it stopped at 724, 723 and 725
@@ -347,9 +389,10 @@ PASS from `signoff run signoff/gfec.toml` counts as signed off.
 | `make place` | synthesis, floorplan, pad ring, grid, scan and placement into `build/flow/` |
 | `make final` | every stage to the routed database and the filled GDS (the backend at twelve threads; backend-13 took 5 h 50 min from synthesis to the final database at eight) |
 | `make route`, `make eco` | the test-mode hold session on calibrated global-route wires, then the route and ECO session: global route, detailed route, every mode timed on the routed database, then two ECO rounds, each with sizing on the extraction, a `buf_8` for weak drivers on failing paths and for the drivers of nets with slew or capacitance misses, repair on the calibrated global-route estimate (rebuffering in the first round only, no buffer removal, sizing within each cell's footprint so delay cells stay delay cells), a route of the changed nets (the router takes up every net again, design review finding 35), antenna rounds and every mode timed; the first round also moves EXTEST loads off other modes' hold delay cells, makes clock leaf buffers `buf_8` where every clock pin stays within 130 ps at slow, and clones gates; the second repairs setup by sizing alone, recovers no area, and gives data and scan inputs near their hold check in shift or capture delay cells within the setup room of every mode, and slow register and latch clock pins a buffer; each round ends with a count of the chains of repair buffers |
-| `make signoff` | `make final`, then the full sign-off run with `--record`, with the hand-off views and the own checks beside it: `four-state`, `scan-shift`, `physical`, `scan-enable`, `capacitance` |
+| `make signoff` | `make final`, then the full sign-off run with `--record` (it writes the run's figures to `runs/signoff.csv`, now backend-17's), with the hand-off views and the own checks beside it: `four-state`, `scan-shift`, `physical`, `scan-enable`, `capacitance` |
 | `make capacitance` | every pin of the final database but the 19 output pads' against its Liberty `max_capacitance`, in each mode at every corner on extracted wires (`scripts/check_capacitance.tcl`); it stands in for the internal pins under the pads' pending capacitance row |
 | `make timing-report` | the final database's worst setup and hold in each mode and corner, one session each, for comparison with sign-off, and the forwarded word clock's delay at each corner against the 10 ns that the SAMPLE bound allows |
+| `make spi-timing` | `spi_cs_n` and `spi_mosi` against the falling `spi_sck` edge on the final database, func, one session a corner: worst setup (recovery at reset pins) and hold, and the delay cells on each pin's branches (`reports/spi_inputs.txt`) |
 | `make floor-picture` | the summary picture of the final database (pads, macros, cell density) |
 | `make unit-picture` | the placed cells coloured by unit (`UNIT_DB`, by default the placed database), for judging a floorplan |
 | `make handoff` | the hand-off views of the final database into `build/handoff/`, each read back |
