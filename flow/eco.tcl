@@ -60,6 +60,81 @@ proc repair_wires {stage} {
     on the global route's estimate; setup margin [format %.2f $setup_margin] ns"
 }
 
+# THE TAP RESET'S TREE
+# The board drives jtag_trst_n 45 ns after TCK's falling edge, 5 ns before
+# the rising one, and the same net resets registers of both edges: recovery
+# at the rising-edge ones wants it short, removal at the falling-edge ones of
+# the TAP and the boundary cells' update stages wants delay. On backend-17's
+# route removal met with +0.133 ns at fast and recovery with +0.631 ns at
+# slow; each of the ECO's hold repairs, which read the calibrated estimate
+# and do not look at recovery, then put a delay cell on the tree (0.9 and
+# 0.65 ns at slow), and recovery missed by 0.333 ns after the first round and
+# 0.308 ns in sign-off (design review finding 37). The hold repairs now leave
+# the tree alone: every net from the pad through buffers, inverters and
+# delay cells, and every net that reaches an asynchronous reset or set pin
+# of a register in jtag_trst_n's fanout through such cells. Setup, slew and
+# capacitance repairs may still size and buffer it.
+proc tap_reset_nets {} {
+  set block [ord::get_db_block]
+  set pad [$block findInst u_pad_jtag_trst_n.u_cell]
+  if {$pad eq "NULL"} {
+    utl::error FLW 111 "no pad cell u_pad_jtag_trst_n.u_cell"
+  }
+  set nets [dict create]
+  set waiting [list [[$pad findITerm p2c] getNet]]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend waiting [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set resets 0
+  foreach path [find_timing_paths -from [get_ports jtag_trst_n] -path_delay max -group_path_count 100000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ni {RESET_B SET_B}} {
+      continue
+    }
+    incr resets
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] $net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  if {$resets == 0} {
+    utl::error FLW 112 "no reset or set pin in the fanout of jtag_trst_n"
+  }
+  utl::info FLW 113 "hold repair keeps off [dict size $nets] nets of jtag_trst_n's tree ($resets reset and set pins)"
+  return [dict values $nets]
+}
+
+proc repair_hold_off_tap_reset {margin} {
+  set nets [tap_reset_nets]
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  repair_timing -hold -hold_margin $margin -max_utilization 70
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}
+
 # TIMING OF EVERY MODE
 # Each ECO round ends with all five modes at slow and fast, and func at the
 # typical corner for its clock slew, one session each, on the database and
@@ -647,7 +722,7 @@ repair_design_eco
 # is kept, and the chains are counted at the end of the round.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70 -skip_pin_swap -match_cell_footprint \
   -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
+repair_hold_off_tap_reset 0.05
 report_stage 5_4_eco_repaired
 route_changes 5_4_eco
 antenna_rounds 5_4_eco
@@ -759,7 +834,7 @@ if {$setup < 0.0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70 -skip_pin_swap -match_cell_footprint \
     -skip_buffer_removal -skip_buffering -skip_gate_cloning
 }
-repair_timing -hold -hold_margin 0.1 -max_utilization 70
+repair_hold_off_tap_reset 0.1
 set count 0
 dict for {pin cells} $delays {
   for {set cell 1} {$cell <= $cells} {incr cell} {
