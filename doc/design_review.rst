@@ -752,11 +752,13 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
        placed before the route). The ECO's hold repair added a delay cell
        in each round (1.5 ns at slow together), and it does not look at
        recovery; a ``buf_1`` on the tree drives 197 fF with a 1.24 ns slew.
-     - None yet. The recovery paths need to be held against the window
-       while hold is repaired, as the test-mode hold stage holds the
-       EXTEST window.
+     - The ECO's two hold repairs keep off the tree: every net from the
+       pad through buffers, inverters and delay cells, and back from each
+       reset and set pin that ``jtag_trst_n`` reaches (``ab163c5``; 52
+       nets and 186 pins on backend-17's final database). Setup, slew and
+       capacitance repairs may still size and buffer it.
      - runs/backend-17 (the second round's paths and the sign-off's
-       ``report.json``). Open
+       ``report.json``) for the miss; no full run with the fix yet. Open
    * - 38
      - The hand-off views' read-back stopped at the slow SPEF in
        backend-16 and backend-17 (``_158968_/_573_/Y unannotated``).
@@ -770,3 +772,17 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
        SPEF it stops at ``_119959_/Y``).
      - runs/backend-17: ``make handoff`` passes on its final database.
        Closed
+   * - 39
+     - Sign-off reads hold at -0.117 ns at slow and -0.053 ns at fast on
+       backend-17, at lane 2's history bank's ``A_BIST_ADDR[5]`` from
+       ``bus[9]``; the route read +1.479 ns at slow and +0.440 ns at fast.
+     - The ECO's first round gave ``bus[9]``, a flop driving two SRAM pins
+       over a long wire, a ``buf_8`` as a driver of a net with a slew or
+       capacitance miss (``eco_drive_5_4_eco_*``, FLW-0083), and the pin's
+       path became 0.5 ns long against the macro's hold time of 0.817 ns
+       at slow. Neither round's hold repair (margins 0.05 and 0.1 ns on the
+       calibrated estimate) put a delay cell there; whether the estimate
+       read the pin as met was not traced.
+     - None yet.
+     - runs/backend-17 (the route's and rounds' ``*_hold_room.txt``, the
+       sign-off's ``hold.rpt``, ``5_3_route.log``). Open

@@ -242,8 +242,11 @@ The second round lost ground: setup -0.649 ns against the first round's
 Hold misses at one SRAM pin at slow, lane 2's history bank's
 ``A_BIST_ADDR[5]`` (-0.117 ns, from ``bus[9]``), and at seven at fast
 (-0.053 ns, the same pin, then lane 1's ``A_DIN[56]`` at -0.051 ns and
-address pins of lane 1's history bank and the delay line's bank); not
-traced.
+address pins of lane 1's history bank and the delay line's bank). At
+``A_BIST_ADDR[5]`` the route read +1.479 ns at slow; the first round
+gave its driver, ``bus[9]``, a ``buf_8`` (FLW-0083: "buf_8 for 2 loads of
+... bus[9]"), after which the path is 0.5 ns long against the macro's
+hold time of 0.817 ns at slow, and no hold repair put a delay cell there.
 
 The final database
 ------------------
@@ -394,6 +397,9 @@ Still open after this run
 * Recovery from ``jtag_trst_n`` at the boundary cells, -0.308 ns at slow:
   the reset pin's 5 ns window and its removal check at falling-edge
   registers pull its delay both ways; the ECO's hold repair added to it.
-* Hold at SRAM pins, -0.117 ns at slow and -0.053 ns at fast; not traced.
+* Hold at SRAM pins, -0.117 ns at slow and -0.053 ns at fast. At the
+  worst pin the route read +1.479 ns at slow; the first round's driver
+  buffer on ``bus[9]`` (FLW-0083, ``5_3_route.log``) made the path short,
+  and neither round's hold repair mended it (design review finding 39).
 * Utilization 56.43% (own physical check).
 * The ECO's second round lost ground on its first; the flow keeps both.

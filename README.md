@@ -208,12 +208,17 @@ Open:
   pin's 5 ns window to the rising TCK edge and its removal check at the
   falling-edge registers of the TAP and the update stages pull its delay
   both ways; the ECO's hold repair put a delay cell on it in each round.
-  No pending row.
+  No pending row. Since `ab163c5` the ECO's hold repairs keep off that
+  tree (design review finding 37); no full run with it yet, so `make
+  final` at main redoes the route and the ECO.
 * Hold at SRAM pins: -0.117 ns at slow and -0.053 ns at fast in every mode
   in backend-17's sign-off (lane 2's history bank's `A_BIST_ADDR[5]`, and
   at fast six more address and data pins of lane 1's history bank and the
-  delay line's bank); -0.0145 ns at fast in backend-16's. No pending row;
-  not traced.
+  delay line's bank); -0.0145 ns at fast in backend-16's. No pending row.
+  The route read +1.479 ns at slow at that pin; the ECO's first round gave
+  its driver, `bus[9]`, a `buf_8` for a slew or capacitance miss, and
+  neither round's hold repair put a delay cell there (design review
+  finding 39; why not was not traced).
 * The SDC-writing session of the hand-off, with three corners loaded
   together, reads func and jtag hold at -0.717 ns on backend-17's
   database against sign-off's -0.117 ns. The figure serves only as the
