@@ -223,7 +223,17 @@ The second round lost ground: setup -0.649 ns against the first round's
   through six of the first round's ``rebuffer`` cells in the Booth
   multiplier), the delay estimator's ``square_r`` (7) and the update
   engine's ``product_ii`` (5). Lane 0's ``product_ir`` was the first
-  round's worst group too (-0.552 ns at ``product_ir[17]``).
+  round's worst group too (-0.552 ns at ``product_ir[17]``). Timed on
+  both rounds' databases in sessions of their own (func, slow, each
+  round's SPEF), that path lost 0.18 ns of data delay in the second
+  round, and its launch and capture clocks both came 0.09 ns earlier
+  behind the round's clock slew buffer (``clock_slew_buffer_123068``, in
+  front of lane 0's clock gate). The largest step: the round's sizing,
+  on the calibrated estimate, made ``place11490`` a ``buf_4`` where it
+  was a ``buf_2``, and the ``xnor2_1`` that drives it went from 0.311 to
+  0.506 ns (24 to 44 fF), for 0.041 ns gained in the buffer itself; the
+  path's first stages also took another branch (``_099556_`` in place of
+  ``rebuffer22702``).
 * 12 recovery checks of boundary cells' ``RESET_B`` pins from
   ``jtag_trst_n`` (-0.308 ns at ``g_bsr_output[12]``; one endpoint at
   -0.333 ns after the first round, +0.631 ns on the route). The board

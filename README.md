@@ -202,7 +202,10 @@ Open:
 * Setup at slow: -0.649 ns at 22 endpoints in backend-17's sign-off, all
   multipliers' products (pending row). The ECO's second round lost
   0.097 ns on its first (-0.552 ns) on the same products, and added a
-  delay cell on the `jtag_trst_n` reset tree; not traced further.
+  delay cell on the `jtag_trst_n` reset tree. On the worst path its
+  sizing on the calibrated estimate made a `buf_2` a `buf_4`, which slowed
+  the `xnor2_1` in front of it by 0.195 ns on the extraction
+  (runs/backend-17).
 * Recovery at slow: -0.308 ns at 12 boundary cells from `jtag_trst_n` in
   backend-17's sign-off (func, mbist, jtag; +0.631 ns on the route). The
   pin's 5 ns window to the rising TCK edge and its removal check at the
