@@ -758,7 +758,10 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
        nets and 186 pins on backend-17's final database). Setup, slew and
        capacitance repairs may still size and buffer it.
      - runs/backend-17 (the second round's paths and the sign-off's
-       ``report.json``) for the miss; no full run with the fix yet. Open
+       ``report.json``) for the miss; runs/backend-18 for the fix, through
+       the ECO's first round only: recovery +0.686 ns at slow (-0.333 ns
+       in backend-17's first round), removal +0.121 ns at fast. Open until
+       a sign-off run reads it
    * - 38
      - The hand-off views' read-back stopped at the slow SPEF in
        backend-16 and backend-17 (``_158968_/_573_/Y unannotated``).

@@ -359,3 +359,12 @@ constraints.
      - 0
      - 0 in sign-off's decks; LVS passes
      - 751 detoured nets; 56.43% final (own check fails)
+   * - :doc:`backend-18`
+     - ``ab163c5`` (the ECO's hold repairs off ``jtag_trst_n``'s tree), from backend-17's test-mode hold database
+     - ECO's first round; stopped in its second
+     - -0.659 on the route (as backend-17); -0.571 after the ECO's first round
+     - 
+     - -0.004 (fast) on the route; -0.069 (slow, SRAM pin) and -0.035 (fast) after the first round; recovery from ``jtag_trst_n`` +0.686
+     - 0
+     - 
+     - 1 net over the antenna ratio after the first round's four antenna rounds

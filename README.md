@@ -16,8 +16,8 @@ backend-10 (release 1.0); backend-17's final layout is pictured below.
 
 ## Status
 
-**The design is not signed off.** The latest run is backend-17
-(`runs/backend-17.rst`): one new layout from a clean `make final` at
+**The design is not signed off.** The latest run with a sign-off is
+backend-17 (`runs/backend-17.rst`): one new layout from a clean `make final` at
 `9624f84`, and its sign-off run, made by `make signoff` at `b8bc0d8` (the
 commits between change no input of any stage, and the make redid none).
 The sign-off reads **SIGNOFF FAIL**: 26 checks pass, slack fails, and electrical is
@@ -212,8 +212,12 @@ Open:
   falling-edge registers of the TAP and the update stages pull its delay
   both ways; the ECO's hold repair put a delay cell on it in each round.
   No pending row. Since `ab163c5` the ECO's hold repairs keep off that
-  tree (design review finding 37); no full run with it yet, so `make
-  final` at main redoes the route and the ECO.
+  tree (design review finding 37). Run backend-18 took it through the
+  ECO's first round only (runs/backend-18): recovery +0.686 ns at slow
+  against -0.333 ns in backend-17's first round, removal still met
+  (+0.121 ns at fast), setup -0.571 ns against -0.552 ns. No final
+  database or sign-off has it yet, and `make final` at main redoes the
+  route and the ECO.
 * Hold at SRAM pins: -0.117 ns at slow and -0.053 ns at fast in every mode
   in backend-17's sign-off (lane 2's history bank's `A_BIST_ADDR[5]`, and
   at fast six more address and data pins of lane 1's history bank and the
