@@ -6,12 +6,16 @@ BACKEND_CORES ?= 12
 # Capped at 20 passes, so that a route that does not converge still ends with
 # a database that the later stages and the sign-off run can read.
 DETAILED_ROUTE_END_ITERATION ?= 20
+# The touch-up round takes out delay cells that no endpoint needs until the
+# database is 0.1 points under this utilization: backend-16's final figure,
+# which no later layout may exceed on the way to the specification's 53%.
+TOUCH_UTILIZATION ?= 56.35
 IHP_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-export DETAILED_ROUTE_END_ITERATION
+export DETAILED_ROUTE_END_ITERATION TOUCH_UTILIZATION
 
 BACKEND_RUN = openroad -exit -no_splash -no_init -threads $(BACKEND_CORES)
 
-.PHONY: cts route eco final layout-drc
+.PHONY: cts route eco touch final layout-drc
 
 ALL_SDC_FILES = $(SDC_FILES) flow/sdc/gfec_shift.sdc flow/sdc/gfec_capture.sdc flow/sdc/gfec_mbist.sdc flow/sdc/gfec_jtag.sdc
 
@@ -25,9 +29,13 @@ grt_INPUTS        = flow/global_route.tcl flow/rc_scale.tcl flow/report_detours.
 grt_SETTINGS      = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES
 hold_INPUTS       = flow/test_hold.tcl flow/eco_cells.tcl flow/rc_scale.tcl flow/route_layers.tcl $(backend_COMMON) flow/sdc/gfec_shift.sdc flow/sdc/gfec_capture.sdc
 hold_SETTINGS     = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES
-drt_INPUTS        = flow/detail_route.tcl flow/eco.tcl flow/eco_cells.tcl flow/extract_copy.tcl flow/report_timing.tcl flow/rc_scale.tcl \
+drt_INPUTS        = flow/detail_route.tcl flow/eco.tcl flow/eco_procs.tcl flow/eco_cells.tcl flow/extract_copy.tcl flow/report_timing.tcl flow/rc_scale.tcl \
                     $(backend_COMMON) $(route_COMMON) $(ALL_SDC_FILES)
 drt_SETTINGS      = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES DETAILED_ROUTE_END_ITERATION
+touch_INPUTS      = flow/eco_touch.tcl flow/eco_procs.tcl flow/eco_cells.tcl flow/extract_copy.tcl flow/report_timing.tcl \
+                    flow/rc_scale.tcl $(backend_COMMON) $(route_COMMON) $(ALL_SDC_FILES)
+touch_SETTINGS    = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES DETAILED_ROUTE_END_ITERATION \
+                    TOUCH_UTILIZATION
 final_INPUTS      = flow/finish.tcl $(backend_COMMON) $(route_COMMON)
 gds_INPUTS        = flow/stream_gds.py flow/fill_metal.py flow/fill_frontend.py flow/layout_picture.py
 
@@ -61,6 +69,17 @@ $(FLOW_OUT)/5_2_test_hold.odb: $(FLOW_OUT)/5_1_grt.odb $(STAMPS)/hold.sha256
 $(FLOW_OUT)/5_3_route.odb $(FLOW_OUT)/5_4_eco.odb &: $(FLOW_OUT)/5_2_test_hold.odb $(STAMPS)/drt.sha256
 	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/5_3_route.log flow/detail_route.tcl
 
+# TOUCH-UP ROUND
+# Delay cells alone, in a session of its own on the second round's database
+# and extraction: recovery paths freed of delay cells that their removal
+# checks don't need, delay cells that no endpoint needs taken out for area,
+# and delay cells for every pin that the second round left near its hold
+# check (flow/eco_touch.tcl).
+touch: $(FLOW_OUT)/5_6_touch.odb
+
+$(FLOW_OUT)/5_6_touch.odb: $(FLOW_OUT)/5_4_eco.odb $(STAMPS)/touch.sha256
+	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/5_6_touch.log flow/eco_touch.tcl
+
 # FINAL DATABASE AND GDS
 # The GDS is streamed from the final DEF, then the kit's metal fill is added
 # inside the seal ring. Its fixed grids leave routed logic at 20 to 30% of
@@ -70,7 +89,7 @@ $(FLOW_OUT)/5_3_route.odb $(FLOW_OUT)/5_4_eco.odb &: $(FLOW_OUT)/5_2_test_hold.o
 # under a minute.
 final: $(FLOW_OUT)/final.gds
 
-$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def &: $(FLOW_OUT)/5_4_eco.odb $(STAMPS)/final.sha256
+$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def &: $(FLOW_OUT)/5_6_touch.odb $(STAMPS)/final.sha256
 	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/6_final.log flow/finish.tcl
 
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def $(STAMPS)/gds.sha256

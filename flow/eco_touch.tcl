@@ -1,0 +1,261 @@
+# TOUCH-UP ROUND
+# A round after the ECO's two, in a session of its own on the second round's
+# database and extraction, that changes delay cells alone: no sizing, no
+# driver buffer and no repair on the estimate, so that every figure that it
+# acts on is a figure of the extraction, timed one mode and one corner a
+# session (the second round's reports, 5_5_eco_*), and nothing that it
+# inserts makes a short path shorter. Three steps:
+#
+# 1. Recovery. On each path from a pin that fails setup in the jtag mode,
+#    which takes in the recovery checks from jtag_trst_n, delay cells are
+#    swapped for buf_1 from the endpoint back, where every endpoint behind
+#    them keeps its hold and removal (trim_delay_runs).
+# 2. Area. Delay cells that no endpoint behind them needs are taken out:
+#    the hold repairs of every stage read two corners in one session, where
+#    a divided clock's latency mixes them, and they repaired misses that no
+#    single-corner timing shows. A cell goes only where every endpoint in its
+#    fan-out keeps 0.1 ns of hold in every mode at every corner after the
+#    cell's whole delay is taken off, counting 0.45 ns a cell at fast and
+#    1.1 ns at slow and typical, and the cells go in order of the room that
+#    they leave, until the database is 0.1 points under the utilization that
+#    the stage is given (TOUCH_UTILIZATION) or no cell fits. No cell on
+#    jtag_trst_n's tree goes.
+# 3. Hold. Every pin that the second round left within 0.02 ns of its hold
+#    check in any mode at any corner gets delay cells in front of it, for
+#    0.1 ns at fast (0.3 ns a cell), as many as its setup slack at slow in
+#    every mode leaves room for with 0.2 ns to spare (0.8 ns a cell). In
+#    backend-17 the first round's driver buffer on bus[9] left lane 2's
+#    history bank's A_BIST_ADDR[5] 0.117 ns short at slow, which the repairs
+#    on the estimate did not see (design review finding 39).
+#
+# The changed nets are then routed as in the rounds, in this session's own
+# incremental route, with its antenna rounds, and every mode is timed again.
+set out $::env(FLOW_OUT)
+set reports $out/reports
+
+read_db $out/5_4_eco.odb
+source flow/read_liberty.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc flow/sdc/gfec_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc_scale.tcl
+set_propagated_clock [all_clocks]
+source flow/route_layers.tcl
+source flow/extract.tcl
+source flow/report_stage.tcl
+source flow/eco_cells.tcl
+source flow/eco_procs.tcl
+set block [ord::get_db_block]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+foreach corner $corners {
+  read_spef -corner $corner $out/5_4_eco.$corner.spef
+}
+set round 5_5_eco
+set stage 5_6_touch
+report_stage ${stage}_before
+
+# HOLD ROOM OF EVERY MODE AND CORNER
+# The least slack of each endpoint within 2 ns of its hold check, by corner
+# kind: fast, and slow for slow and typical.
+proc hold_room {round} {
+  global reports
+  set room {}
+  foreach {mode corners} {func {slow typ fast} shift {slow fast} capture {slow fast} mbist {slow fast} jtag {slow fast}} {
+    foreach corner $corners {
+      set kind [expr {$corner eq "fast" ? "fast" : "slow"}]
+      set name $reports/${round}_${mode}_${corner}_hold_room.txt
+      if {![file exists $name]} {
+        utl::error FLW 120 "$name: no hold room of the mode written"
+      }
+      set in [open $name]
+      foreach line [split [string trim [read $in]] "\n"] {
+        if {$line eq ""} {
+          continue
+        }
+        lassign [split $line " "] pin slack
+        if {![dict exists $room $kind $pin] || [dict get $room $kind $pin] > $slack} {
+          dict set room $kind $pin $slack
+        }
+      }
+      close $in
+    }
+  }
+  return $room
+}
+
+proc utilization {} {
+  set block [ord::get_db_block]
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} {
+      continue
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / $unit / $unit}]
+  }
+  return [expr {100.0 * $area / ([$core dx] * [$core dy] / $unit / $unit)}]
+}
+
+take_states
+global_route -start_incremental
+remove_fillers
+
+# 1. RECOVERY
+trim_delay_runs $reports/${round}_jtag_slow_setup_paths.txt $round {}
+
+# 2. AREA
+set target [expr {$::env(TOUCH_UTILIZATION) - 0.1}]
+set before [utilization]
+set room [hold_room $round]
+set tree {}
+foreach net [tap_reset_nets] {
+  dict set tree [$net getName] 1
+}
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / $unit / $unit}]
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_dlygate* $master]} {
+    continue
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL" || [dict exists $tree [$in_net getName]]
+      || [dict exists $tree [$out_net getName]] || [llength [$out_net getBTerms]] > 0 || [llength [$in_net getBTerms]] > 0} {
+    continue
+  }
+  set ends {}
+  set least 2.0
+  foreach pin [get_fanout -from [get_pins [$inst getName]/X] -endpoints_only -flat -trace_arcs all] {
+    set end [get_full_name $pin]
+    lappend ends $end
+    set fast [expr {[dict exists $room fast $end] ? [dict get $room fast $end] : 2.0}]
+    set slow [expr {[dict exists $room slow $end] ? [dict get $room slow $end] : 2.0}]
+    set least [expr {min($least, $fast - 0.45, $slow - 1.1)}]
+  }
+  if {$ends eq "" || $least < 0.1} {
+    continue
+  }
+  lappend candidates [list $least [$inst getName] $ends]
+}
+utl::info FLW 121 "$stage: [llength $candidates] delay cells with room to go, utilization [format %.2f $before]%,\
+  target [format %.2f $target]%"
+set used {}
+set names {}
+set freed 0.0
+set now $before
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+  if {$now <= $target} {
+    break
+  }
+  lassign $candidate least name ends
+  set fits 1
+  foreach end $ends {
+    set fast [expr {[dict exists $room fast $end] ? [dict get $room fast $end] : 2.0}]
+    set slow [expr {[dict exists $room slow $end] ? [dict get $room slow $end] : 2.0}]
+    set taken_fast [expr {[dict exists $used fast $end] ? [dict get $used fast $end] : 0.0}]
+    set taken_slow [expr {[dict exists $used slow $end] ? [dict get $used slow $end] : 0.0}]
+    if {$fast - $taken_fast - 0.45 < 0.1 || $slow - $taken_slow - 1.1 < 0.1} {
+      set fits 0
+      break
+    }
+  }
+  if {!$fits} {
+    continue
+  }
+  foreach end $ends {
+    dict set used fast $end [expr {([dict exists $used fast $end] ? [dict get $used fast $end] : 0.0) + 0.45}]
+    dict set used slow $end [expr {([dict exists $used slow $end] ? [dict get $used slow $end] : 0.0) + 1.1}]
+  }
+  set master [[$block findInst $name] getMaster]
+  set freed [expr {$freed + [$master getWidth] * [$master getHeight] / $unit / $unit}]
+  set now [expr {$before - 100.0 * $freed / $core_area}]
+  lappend names $name
+}
+if {[llength $names]} {
+  remove_buffers {*}$names
+}
+set gone 0
+foreach name $names {
+  if {[$block findInst $name] eq "NULL"} {
+    incr gone
+  }
+}
+utl::info FLW 122 "$stage: $gone of [llength $names] delay cells taken out ([format %.0f $freed] um2),\
+  utilization [format %.2f [utilization]]%"
+if {$gone != [llength $names]} {
+  utl::error FLW 123 "$stage: [expr {[llength $names] - $gone}] delay cells were not taken out"
+}
+
+# 3. HOLD
+set setup_room {}
+foreach mode {func mbist jtag shift capture} {
+  set file $reports/${round}_${mode}_slow_setup_ends.txt
+  if {![file exists $file]} {
+    utl::error FLW 124 "$file: no setup endpoints of the mode written"
+  }
+  set in [open $file]
+  foreach line [split [string trim [read $in]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign [split $line " "] pin slack
+    if {![dict exists $setup_room $pin] || [dict get $setup_room $pin] > $slack} {
+      dict set setup_room $pin $slack
+    }
+  }
+  close $in
+}
+set delays {}
+foreach {mode corners} {func {slow typ fast} shift {slow fast} capture {slow fast} mbist {slow fast} jtag {slow fast}} {
+  foreach corner $corners {
+    set file $reports/${round}_${mode}_${corner}_hold_ends.txt
+    if {![file exists $file]} {
+      utl::error FLW 125 "$file: no hold endpoints of the mode written"
+    }
+    set in [open $file]
+    foreach line [split [string trim [read $in]] "\n"] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign [split $line " "] pin slack
+      if {$slack < 0.02} {
+        set cells [expr {int(ceil((0.1 - $slack) / 0.3))}]
+        if {![dict exists $delays $pin] || [dict get $delays $pin] < $cells} {
+          dict set delays $pin $cells
+        }
+      }
+    }
+    close $in
+  }
+}
+set count 0
+dict for {pin cells} $delays {
+  if {[dict exists $setup_room $pin]} {
+    set fit [expr {max(0, int(floor(([dict get $setup_room $pin] - 0.2) / 0.8)))}]
+    if {$fit < $cells} {
+      utl::warn FLW 126 "$pin: hold needs $cells delay cells, setup leaves room for $fit"
+      set cells $fit
+    }
+  }
+  for {set cell 1} {$cell <= $cells} {incr cell} {
+    incr count
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
+      -buffer_name touch_delay_$count -net_name touch_delay_net_$count
+  }
+}
+utl::info FLW 127 "$stage: $count delay cells in front of [dict size $delays] pins within 0.02 ns of their hold check,\
+  utilization [format %.2f [utilization]]%"
+
+report_stage ${stage}_repaired
+route_changes $stage
+antenna_rounds $stage
+extract_aside $out/$stage
+report_stage $stage
+time_modes $stage $out/$stage
+count_repair_chains $stage
