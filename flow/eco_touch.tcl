@@ -10,16 +10,19 @@
 #    which takes in the recovery checks from jtag_trst_n, delay cells are
 #    swapped for buf_1 from the endpoint back, where every endpoint behind
 #    them keeps its hold and removal (trim_delay_runs).
-# 2. Area. Delay cells that no endpoint behind them needs are taken out:
+# 2. Area. Delay cells that no endpoint behind them needs are made buf_1:
 #    the hold repairs of every stage read two corners in one session, where
 #    a divided clock's latency mixes them, and they repaired misses that no
-#    single-corner timing shows. A cell goes only where every endpoint in its
-#    fan-out keeps 0.1 ns of hold in every mode at every corner after the
-#    cell's whole delay is taken off, counting 0.45 ns a cell at fast and
-#    1.1 ns at slow and typical, and the cells go in order of the room that
-#    they leave, until the database is 0.1 points under the utilization that
-#    the stage is given (TOUCH_UTILIZATION) or no cell fits. No cell on
-#    jtag_trst_n's tree goes.
+#    single-corner timing shows. A cell is swapped only where every endpoint
+#    in its fan-out keeps 0.1 ns of hold in every mode at every corner after
+#    the swap, counting 0.25 ns a swap at fast and 0.7 ns at slow and
+#    typical (trim_delay_runs measured 0.19 to 0.22 and 0.54 to 0.60 ns on
+#    backend-14's route), and the cells go in order of the room that they
+#    leave, until the database is 0.1 points under the utilization that the
+#    stage is given (TOUCH_UTILIZATION) or no cell fits. A buf_1 is 7.3 um2
+#    against the delay cell's 16.3. The cells keep their nets: taking them
+#    out merges two nets, which the incremental global route of a fresh
+#    session refused (GRT-0703). No cell on jtag_trst_n's tree is swapped.
 # 3. Hold. Every pin that the second round left within 0.02 ns of its hold
 #    check in any mode at any corner gets delay cells in front of it, for
 #    0.1 ns at fast (0.3 ns a cell), as many as its setup slack at slow in
@@ -91,7 +94,8 @@ proc utilization {} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER}} {
+    if {[$master getType] eq "CORE_SPACER" || ![string match {CORE*} [$master getType]]
+        && ![string match {BLOCK*} [$master getType]]} {
       continue
     }
     set area [expr {$area + [$master getWidth] * [$master getHeight] / $unit / $unit}]
@@ -136,15 +140,16 @@ foreach inst [$block getInsts] {
     lappend ends $end
     set fast [expr {[dict exists $room fast $end] ? [dict get $room fast $end] : 2.0}]
     set slow [expr {[dict exists $room slow $end] ? [dict get $room slow $end] : 2.0}]
-    set least [expr {min($least, $fast - 0.45, $slow - 1.1)}]
+    set least [expr {min($least, $fast - 0.25, $slow - 0.7)}]
   }
   if {$ends eq "" || $least < 0.1} {
     continue
   }
   lappend candidates [list $least [$inst getName] $ends]
 }
-utl::info FLW 121 "$stage: [llength $candidates] delay cells with room to go, utilization [format %.2f $before]%,\
+utl::info FLW 121 "$stage: [llength $candidates] delay cells with room to be buf_1, utilization [format %.2f $before]%,\
   target [format %.2f $target]%"
+set buffer [[ord::get_db] findMaster sg13g2_buf_1]
 set used {}
 set names {}
 set freed 0.0
@@ -160,7 +165,7 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     set slow [expr {[dict exists $room slow $end] ? [dict get $room slow $end] : 2.0}]
     set taken_fast [expr {[dict exists $used fast $end] ? [dict get $used fast $end] : 0.0}]
     set taken_slow [expr {[dict exists $used slow $end] ? [dict get $used slow $end] : 0.0}]
-    if {$fast - $taken_fast - 0.45 < 0.1 || $slow - $taken_slow - 1.1 < 0.1} {
+    if {$fast - $taken_fast - 0.25 < 0.1 || $slow - $taken_slow - 0.7 < 0.1} {
       set fits 0
       break
     }
@@ -169,28 +174,19 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     continue
   }
   foreach end $ends {
-    dict set used fast $end [expr {([dict exists $used fast $end] ? [dict get $used fast $end] : 0.0) + 0.45}]
-    dict set used slow $end [expr {([dict exists $used slow $end] ? [dict get $used slow $end] : 0.0) + 1.1}]
+    dict set used fast $end [expr {([dict exists $used fast $end] ? [dict get $used fast $end] : 0.0) + 0.25}]
+    dict set used slow $end [expr {([dict exists $used slow $end] ? [dict get $used slow $end] : 0.0) + 0.7}]
   }
   set master [[$block findInst $name] getMaster]
-  set freed [expr {$freed + [$master getWidth] * [$master getHeight] / $unit / $unit}]
+  set freed [expr {$freed + ([$master getWidth] * [$master getHeight] - [$buffer getWidth] * [$buffer getHeight]) / $unit / $unit}]
   set now [expr {$before - 100.0 * $freed / $core_area}]
   lappend names $name
 }
-if {[llength $names]} {
-  remove_buffers {*}$names
-}
-set gone 0
 foreach name $names {
-  if {[$block findInst $name] eq "NULL"} {
-    incr gone
-  }
+  [$block findInst $name] swapMaster $buffer
 }
-utl::info FLW 122 "$stage: $gone of [llength $names] delay cells taken out ([format %.0f $freed] um2),\
+utl::info FLW 122 "$stage: [llength $names] delay cells made buf_1 ([format %.0f $freed] um2),\
   utilization [format %.2f [utilization]]%"
-if {$gone != [llength $names]} {
-  utl::error FLW 123 "$stage: [expr {[llength $names] - $gone}] delay cells were not taken out"
-}
 
 # 3. HOLD
 set setup_room {}
