@@ -1,6 +1,6 @@
 # TOUCH-UP ROUND
 # A round after the ECO's two, in a session of its own on the second round's
-# database and extraction, that changes delay cells alone: no sizing, no
+# database and extraction, that changes delay and tie cells alone: no sizing, no
 # driver buffer and no repair on the estimate, so that every figure that it
 # acts on is a figure of the extraction, timed one mode and one corner a
 # session (the second round's reports, 5_5_eco_*), and nothing that it
@@ -10,26 +10,27 @@
 #    which takes in the recovery checks from jtag_trst_n, delay cells are
 #    swapped for buf_1 from the endpoint back, where every endpoint behind
 #    them keeps its hold and removal (trim_delay_runs).
-# 2. Area. Delay cells that no endpoint behind them needs are made buf_1:
-#    the hold repairs of every stage read two corners in one session, where
-#    a divided clock's latency mixes them, and they repaired misses that no
-#    single-corner timing shows. A cell is swapped only where every endpoint
-#    in its fan-out keeps 0.1 ns of hold in every mode at every corner after
-#    the swap, counting 0.25 ns a swap at fast and 0.7 ns at slow and
-#    typical (trim_delay_runs measured 0.19 to 0.22 and 0.54 to 0.60 ns on
-#    backend-14's route), and the cells go in order of the room that they
-#    leave, until the database is 0.1 points under the utilization that the
-#    stage is given (TOUCH_UTILIZATION) or no cell fits. A buf_1 is 7.3 um2
-#    against the delay cell's 16.3. The cells keep their nets: taking them
-#    out merges two nets, which the incremental global route of a fresh
-#    session refused (GRT-0703). No cell on jtag_trst_n's tree is swapped.
-# 3. Hold. Every pin that the second round left within 0.02 ns of its hold
+# 2. Hold. Every pin that the second round left within 0.02 ns of its hold
 #    check in any mode at any corner gets delay cells in front of it, for
 #    0.1 ns at fast (0.3 ns a cell), as many as its setup slack at slow in
 #    every mode leaves room for with 0.2 ns to spare (0.8 ns a cell). In
 #    backend-17 the first round's driver buffer on bus[9] left lane 2's
 #    history bank's A_BIST_ADDR[5] 0.117 ns short at slow, which the repairs
 #    on the estimate did not see (design review finding 39).
+# 3. Area, until the database is 0.1 points under the utilization that the
+#    stage is given (TOUCH_UTILIZATION): tie cells share their kind's
+#    neighbours first, then delay cells that no endpoint behind them needs
+#    are made buf_1. The hold repairs of every stage read two corners in
+#    one session, where a divided clock's latency mixes them, and they
+#    repaired misses that no single-corner timing shows. A cell is swapped
+#    only where every endpoint in its fan-out keeps 0.1 ns of hold in every
+#    mode at every corner after the swap, counting 0.25 ns a swap at fast
+#    and 0.7 ns at slow and typical (trim_delay_runs measured 0.19 to 0.22
+#    and 0.54 to 0.60 ns on backend-14's route), and the cells go in order of
+#    the room that they leave. A buf_1 is 7.3 um2 against the delay cell's
+#    16.3. The cells keep their nets: taking them out merges two nets, which
+#    the incremental global route of a fresh session refused (GRT-0703). No
+#    cell on jtag_trst_n's tree and none of step 2 is swapped.
 #
 # The changed nets are then routed as in the rounds, in this session's own
 # incremental route, with its antenna rounds, and every mode is timed again.
@@ -110,21 +111,167 @@ remove_fillers
 # 1. RECOVERY
 trim_delay_runs $reports/${round}_jtag_slow_setup_paths.txt $round {}
 
-# 2. AREA
+# 2. HOLD
+set setup_room {}
+foreach mode {func mbist jtag shift capture} {
+  set file $reports/${round}_${mode}_slow_setup_ends.txt
+  if {![file exists $file]} {
+    utl::error FLW 124 "$file: no setup endpoints of the mode written"
+  }
+  set in [open $file]
+  foreach line [split [string trim [read $in]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign [split $line " "] pin slack
+    if {![dict exists $setup_room $pin] || [dict get $setup_room $pin] > $slack} {
+      dict set setup_room $pin $slack
+    }
+  }
+  close $in
+}
+set delays {}
+foreach {mode corners} {func {slow typ fast} shift {slow fast} capture {slow fast} mbist {slow fast} jtag {slow fast}} {
+  foreach corner $corners {
+    set file $reports/${round}_${mode}_${corner}_hold_ends.txt
+    if {![file exists $file]} {
+      utl::error FLW 125 "$file: no hold endpoints of the mode written"
+    }
+    set in [open $file]
+    foreach line [split [string trim [read $in]] "\n"] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign [split $line " "] pin slack
+      if {$slack < 0.02} {
+        set cells [expr {int(ceil((0.1 - $slack) / 0.3))}]
+        if {![dict exists $delays $pin] || [dict get $delays $pin] < $cells} {
+          dict set delays $pin $cells
+        }
+      }
+    }
+    close $in
+  }
+}
+set count 0
+dict for {pin cells} $delays {
+  if {[dict exists $setup_room $pin]} {
+    set fit [expr {max(0, int(floor(([dict get $setup_room $pin] - 0.2) / 0.8)))}]
+    if {$fit < $cells} {
+      utl::warn FLW 126 "$pin: hold needs $cells delay cells, setup leaves room for $fit"
+      set cells $fit
+    }
+  }
+  for {set cell 1} {$cell <= $cells} {incr cell} {
+    incr count
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
+      -buffer_name touch_delay_$count -net_name touch_delay_net_$count
+  }
+}
+utl::info FLW 127 "$stage: $count delay cells in front of [dict size $delays] pins within 0.02 ns of their hold check,\
+  utilization [format %.2f [utilization]]%"
+
+# 3. AREA
+# Tie cells first: the floorplan gives every tied pin a tie cell of its own,
+# 1751 of them in backend-17 (12,700 um2, 0.53 points). A tie cell whose
+# loads are standard cells hands them to another of its kind within 15 um
+# whose net has fewer than four loads, and goes; constants carry no timing.
+# Ties stop once the database is 0.1 points under the stage's utilization.
 set target [expr {$::env(TOUCH_UTILIZATION) - 0.1}]
+set before [utilization]
+proc tie_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / $unit / $unit}]
+set merged 0
+set now $before
+foreach kind {sg13g2_tiehi sg13g2_tielo} {
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $kind} {
+      continue
+    }
+    set net [[tie_output $inst] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set core_loads 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst && ![string match CORE* [[[$iterm getInst] getMaster] getType]]} {
+        set core_loads 0
+      }
+    }
+    if {$core_loads} {
+      lassign [$inst getLocation] x y
+      lappend ties [list [$inst getName] $x $y]
+    }
+  }
+  set ties [lsort -integer -index 1 [lsort -integer -index 2 $ties]]
+  set gone {}
+  foreach keep $ties {
+    if {$now <= $target} {
+      break
+    }
+    lassign $keep name kx ky
+    if {[dict exists $gone $name]} {
+      continue
+    }
+    set knet [[tie_output [$block findInst $name]] getNet]
+    set loads [expr {[llength [$knet getITerms]] - 1}]
+    foreach other $ties {
+      if {$loads >= 4 || $now <= $target} {
+        break
+      }
+      lassign $other oname ox oy
+      if {$oname eq $name || [dict exists $gone $oname] || abs($ox - $kx) + abs($oy - $ky) > 15 * $unit} {
+        continue
+      }
+      set inst [$block findInst $oname]
+      set output [tie_output $inst]
+      set net [$output getNet]
+      set moving {}
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $output} {
+          lappend moving $iterm
+        }
+      }
+      if {$loads + [llength $moving] > 4} {
+        continue
+      }
+      set master [$inst getMaster]
+      odb::dbNet_destroy $net
+      foreach iterm $moving {
+        $iterm connect $knet
+      }
+      odb::dbInst_destroy $inst
+      dict set gone $oname 1
+      incr loads [llength $moving]
+      incr merged
+      set now [expr {$now - 100.0 * [$master getWidth] * [$master getHeight] / $unit / $unit / $core_area}]
+    }
+  }
+}
+utl::info FLW 128 "$stage: $merged tie cells taken out, their loads on another within 15 um,\
+  utilization [format %.2f [utilization]]%"
+
+# Then delay cells that no endpoint needs, made buf_1, if ties were not enough.
 set before [utilization]
 set room [hold_room $round]
 set tree {}
 foreach net [tap_reset_nets] {
   dict set tree [$net getName] 1
 }
-set unit [expr {double([$block getDbUnitsPerMicron])}]
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / $unit / $unit}]
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match sg13g2_dlygate* $master]} {
+  if {![string match sg13g2_dlygate* $master] || [string match touch_delay_* [$inst getName]]} {
     continue
   }
   set in_net [[$inst findITerm A] getNet]
@@ -186,66 +333,6 @@ foreach name $names {
   [$block findInst $name] swapMaster $buffer
 }
 utl::info FLW 122 "$stage: [llength $names] delay cells made buf_1 ([format %.0f $freed] um2),\
-  utilization [format %.2f [utilization]]%"
-
-# 3. HOLD
-set setup_room {}
-foreach mode {func mbist jtag shift capture} {
-  set file $reports/${round}_${mode}_slow_setup_ends.txt
-  if {![file exists $file]} {
-    utl::error FLW 124 "$file: no setup endpoints of the mode written"
-  }
-  set in [open $file]
-  foreach line [split [string trim [read $in]] "\n"] {
-    if {$line eq ""} {
-      continue
-    }
-    lassign [split $line " "] pin slack
-    if {![dict exists $setup_room $pin] || [dict get $setup_room $pin] > $slack} {
-      dict set setup_room $pin $slack
-    }
-  }
-  close $in
-}
-set delays {}
-foreach {mode corners} {func {slow typ fast} shift {slow fast} capture {slow fast} mbist {slow fast} jtag {slow fast}} {
-  foreach corner $corners {
-    set file $reports/${round}_${mode}_${corner}_hold_ends.txt
-    if {![file exists $file]} {
-      utl::error FLW 125 "$file: no hold endpoints of the mode written"
-    }
-    set in [open $file]
-    foreach line [split [string trim [read $in]] "\n"] {
-      if {$line eq ""} {
-        continue
-      }
-      lassign [split $line " "] pin slack
-      if {$slack < 0.02} {
-        set cells [expr {int(ceil((0.1 - $slack) / 0.3))}]
-        if {![dict exists $delays $pin] || [dict get $delays $pin] < $cells} {
-          dict set delays $pin $cells
-        }
-      }
-    }
-    close $in
-  }
-}
-set count 0
-dict for {pin cells} $delays {
-  if {[dict exists $setup_room $pin]} {
-    set fit [expr {max(0, int(floor(([dict get $setup_room $pin] - 0.2) / 0.8)))}]
-    if {$fit < $cells} {
-      utl::warn FLW 126 "$pin: hold needs $cells delay cells, setup leaves room for $fit"
-      set cells $fit
-    }
-  }
-  for {set cell 1} {$cell <= $cells} {incr cell} {
-    incr count
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
-      -buffer_name touch_delay_$count -net_name touch_delay_net_$count
-  }
-}
-utl::info FLW 127 "$stage: $count delay cells in front of [dict size $delays] pins within 0.02 ns of their hold check,\
   utilization [format %.2f [utilization]]%"
 
 report_stage ${stage}_repaired
