@@ -76,12 +76,15 @@ count_repair_chains 5_4_eco
 # of the pins of one net: in signoff-5 the lockup latch scan_lockup_7_37,
 # left alone on its net after the buffer for four boundary cells, read
 # 150.31 ps at GATE_N.
-# Setup that the func round left is repaired once more, by sizing alone: in
-# run backend-9 this round's repair on the estimate, which read the design
-# 0.6 ns worse than the extraction, inserted 51 buffers, and the worst path
-# of the final database carried a run of four buf_1 repair buffers, each
-# driving the next alone (0.79 ns), with setup 0.18 ns worse than after
-# the first round. Slew, capacitance and
+# Setup that the func round left is repaired once more, by sizing alone and
+# on the extraction only: in run backend-9 this round's repair on the
+# estimate, which read the design 0.6 ns worse than the extraction, inserted
+# 51 buffers, and the worst path of the final database carried a run of
+# four buf_1 repair buffers, each driving the next alone (0.79 ns), with
+# setup 0.18 ns worse than after the first round; in backend-17 its sizing
+# on the estimate made place11490 a buf_4 where it was a buf_2, which
+# slowed the xnor2_1 in front of it by 0.195 ns on the extraction, and the
+# round ended 0.097 ns worse than the first. Slew, capacitance and
 # hold are repaired again in every run: in run backend-6 the first round met
 # hold with 0.050 ns to spare, and its antenna rounds' diodes and reroute
 # took it to -0.057 ns at fast (SRAM data pins) and removal of jtag_trst_n to
@@ -160,10 +163,6 @@ set drivers [find_slow_drivers 5_5_eco]
 repair_wires 5_5_eco
 buffer_drivers 5_5_eco $drivers
 repair_design_eco
-if {$setup < 0.0} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70 -skip_pin_swap -match_cell_footprint \
-    -skip_buffer_removal -skip_buffering -skip_gate_cloning
-}
 repair_hold_off_tap_reset 0.1
 set count 0
 dict for {pin cells} $delays {
