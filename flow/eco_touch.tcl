@@ -1,22 +1,21 @@
 # TOUCH-UP ROUND
 # A round after the ECO's two, in a session of its own on the second round's
-# database and extraction, that changes delay and tie cells alone: no sizing, no
-# driver buffer and no repair on the estimate, so that every figure that it
-# acts on is a figure of the extraction, timed one mode and one corner a
-# session (the second round's reports, 5_5_eco_*), and nothing that it
-# inserts makes a short path shorter. Three steps:
+# database and extraction. It repairs nothing on the global route's
+# estimate: every figure that it acts on is the extraction's, in the
+# session or as the rounds' reports give it, one mode and one corner a
+# session. It inserts no driver buffer, so nothing that it inserts makes a
+# short path shorter. Two passes, each with its route of the changed nets,
+# its antenna rounds, its extraction and every mode timed:
 #
+# Pass A (5_6_touch)
 # 1. Recovery. On each path from a pin that fails setup in the jtag mode,
 #    which takes in the recovery checks from jtag_trst_n, delay cells are
 #    swapped for buf_1 from the endpoint back, where every endpoint behind
 #    them keeps its hold and removal (trim_delay_runs).
-# 2. Hold. Every pin that the second round left within 0.02 ns of its hold
-#    check in any mode at any corner gets delay cells in front of it, for
-#    0.1 ns at fast (0.3 ns a cell), as many as its setup slack at slow in
-#    every mode leaves room for with 0.2 ns to spare (0.8 ns a cell). In
-#    backend-17 the first round's driver buffer on bus[9] left lane 2's
-#    history bank's A_BIST_ADDR[5] 0.117 ns short at slow, which the repairs
-#    on the estimate did not see (design review finding 39).
+# 2. Setup, by sizing alone on the extraction (resize_on_extraction), which
+#    keeps each wire, so its parasitics stay exact. In backend-17 the second
+#    round's sizing on the estimate left setup 0.097 ns worse than the first
+#    round's; the same round's sizing on the extraction had gained 0.136 ns.
 # 3. Area, until the database is 0.1 points under the utilization that the
 #    stage is given (TOUCH_UTILIZATION): tie cells share their kind's
 #    neighbours first, then delay cells that no endpoint behind them needs
@@ -24,16 +23,28 @@
 #    one session, where a divided clock's latency mixes them, and they
 #    repaired misses that no single-corner timing shows. A cell is swapped
 #    only where every endpoint in its fan-out keeps 0.1 ns of hold in every
-#    mode at every corner after the swap, counting 0.25 ns a swap at fast
-#    and 0.7 ns at slow and typical (trim_delay_runs measured 0.19 to 0.22
-#    and 0.54 to 0.60 ns on backend-14's route), and the cells go in order of
-#    the room that they leave. A buf_1 is 7.3 um2 against the delay cell's
-#    16.3. The cells keep their nets: taking them out merges two nets, which
-#    the incremental global route of a fresh session refused (GRT-0703). No
-#    cell on jtag_trst_n's tree and none of step 2 is swapped.
+#    mode at every corner of the second round's reports after the swap,
+#    counting 0.25 ns a swap at fast and 0.7 ns at slow and typical
+#    (trim_delay_runs measured 0.19 to 0.22 and 0.54 to 0.60 ns on
+#    backend-14's route), and the cells go in order of the room that they
+#    leave. A buf_1 is 7.3 um2 against the delay cell's 16.3. The cells keep
+#    their nets: taking them out merges two nets, which the incremental
+#    global route of a fresh session refused (GRT-0703). No cell on
+#    jtag_trst_n's tree is swapped.
 #
-# The changed nets are then routed as in the rounds, in this session's own
-# incremental route, with its antenna rounds, and every mode is timed again.
+# Pass B (5_7_touch)
+# 4. Hold. Every pin that pass A left within 0.02 ns of its hold check in
+#    any mode at any corner gets delay cells in front of it, for 0.1 ns at
+#    fast (0.3 ns a cell), as many as its setup slack at slow in every mode
+#    leaves room for with 0.2 ns to spare (0.8 ns a cell). In backend-17 the
+#    first round's driver buffer on bus[9] left lane 2's history bank's
+#    A_BIST_ADDR[5] 0.117 ns short at slow, which the repairs on the
+#    estimate did not see (design review finding 39); pass B sees every
+#    miss that the sizing and swaps of pass A leave.
+#
+# A fresh session's route of the changed nets converges here: the detailed
+# router reads the database's wires and guides back and mends the changed
+# nets in a few passes (backend-19: 372 nets, four passes, no violation).
 set out $::env(FLOW_OUT)
 set reports $out/reports
 
@@ -104,6 +115,7 @@ proc utilization {} {
   return [expr {100.0 * $area / ([$core dx] * [$core dy] / $unit / $unit)}]
 }
 
+# PASS A: RECOVERY, SETUP AND AREA
 take_states
 global_route -start_incremental
 remove_fillers
@@ -111,65 +123,8 @@ remove_fillers
 # 1. RECOVERY
 trim_delay_runs $reports/${round}_jtag_slow_setup_paths.txt $round {}
 
-# 2. HOLD
-set setup_room {}
-foreach mode {func mbist jtag shift capture} {
-  set file $reports/${round}_${mode}_slow_setup_ends.txt
-  if {![file exists $file]} {
-    utl::error FLW 124 "$file: no setup endpoints of the mode written"
-  }
-  set in [open $file]
-  foreach line [split [string trim [read $in]] "\n"] {
-    if {$line eq ""} {
-      continue
-    }
-    lassign [split $line " "] pin slack
-    if {![dict exists $setup_room $pin] || [dict get $setup_room $pin] > $slack} {
-      dict set setup_room $pin $slack
-    }
-  }
-  close $in
-}
-set delays {}
-foreach {mode corners} {func {slow typ fast} shift {slow fast} capture {slow fast} mbist {slow fast} jtag {slow fast}} {
-  foreach corner $corners {
-    set file $reports/${round}_${mode}_${corner}_hold_ends.txt
-    if {![file exists $file]} {
-      utl::error FLW 125 "$file: no hold endpoints of the mode written"
-    }
-    set in [open $file]
-    foreach line [split [string trim [read $in]] "\n"] {
-      if {$line eq ""} {
-        continue
-      }
-      lassign [split $line " "] pin slack
-      if {$slack < 0.02} {
-        set cells [expr {int(ceil((0.1 - $slack) / 0.3))}]
-        if {![dict exists $delays $pin] || [dict get $delays $pin] < $cells} {
-          dict set delays $pin $cells
-        }
-      }
-    }
-    close $in
-  }
-}
-set count 0
-dict for {pin cells} $delays {
-  if {[dict exists $setup_room $pin]} {
-    set fit [expr {max(0, int(floor(([dict get $setup_room $pin] - 0.2) / 0.8)))}]
-    if {$fit < $cells} {
-      utl::warn FLW 126 "$pin: hold needs $cells delay cells, setup leaves room for $fit"
-      set cells $fit
-    }
-  }
-  for {set cell 1} {$cell <= $cells} {incr cell} {
-    incr count
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
-      -buffer_name touch_delay_$count -net_name touch_delay_net_$count
-  }
-}
-utl::info FLW 127 "$stage: $count delay cells in front of [dict size $delays] pins within 0.02 ns of their hold check,\
-  utilization [format %.2f [utilization]]%"
+# 2. SETUP
+resize_on_extraction $stage
 
 # 3. AREA
 # Tie cells first: the floorplan gives every tied pin a tie cell of its own,
@@ -338,7 +293,82 @@ utl::info FLW 122 "$stage: [llength $names] delay cells made buf_1 ([format %.0f
 report_stage ${stage}_repaired
 route_changes $stage
 antenna_rounds $stage
-extract_aside $out/$stage
+extract_aside $out/5_6_touch
 report_stage $stage
-time_modes $stage $out/$stage
+time_modes $stage $out/5_6_touch
+
+# PASS B: HOLD
+# On pass A's extraction and its reports, one mode and one corner a session.
+set round $stage
+set stage 5_7_touch
+take_states
+global_route -start_incremental
+remove_fillers
+
+# 4. HOLD
+set setup_room {}
+foreach mode {func mbist jtag shift capture} {
+  set file $reports/${round}_${mode}_slow_setup_ends.txt
+  if {![file exists $file]} {
+    utl::error FLW 124 "$file: no setup endpoints of the mode written"
+  }
+  set in [open $file]
+  foreach line [split [string trim [read $in]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign [split $line " "] pin slack
+    if {![dict exists $setup_room $pin] || [dict get $setup_room $pin] > $slack} {
+      dict set setup_room $pin $slack
+    }
+  }
+  close $in
+}
+set delays {}
+foreach {mode corners} {func {slow typ fast} shift {slow fast} capture {slow fast} mbist {slow fast} jtag {slow fast}} {
+  foreach corner $corners {
+    set file $reports/${round}_${mode}_${corner}_hold_ends.txt
+    if {![file exists $file]} {
+      utl::error FLW 125 "$file: no hold endpoints of the mode written"
+    }
+    set in [open $file]
+    foreach line [split [string trim [read $in]] "\n"] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign [split $line " "] pin slack
+      if {$slack < 0.02} {
+        set cells [expr {int(ceil((0.1 - $slack) / 0.3))}]
+        if {![dict exists $delays $pin] || [dict get $delays $pin] < $cells} {
+          dict set delays $pin $cells
+        }
+      }
+    }
+    close $in
+  }
+}
+set count 0
+dict for {pin cells} $delays {
+  if {[dict exists $setup_room $pin]} {
+    set fit [expr {max(0, int(floor(([dict get $setup_room $pin] - 0.2) / 0.8)))}]
+    if {$fit < $cells} {
+      utl::warn FLW 126 "$pin: hold needs $cells delay cells, setup leaves room for $fit"
+      set cells $fit
+    }
+  }
+  for {set cell 1} {$cell <= $cells} {incr cell} {
+    incr count
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
+      -buffer_name touch_delay_$count -net_name touch_delay_net_$count
+  }
+}
+utl::info FLW 127 "$stage: $count delay cells in front of [dict size $delays] pins within 0.02 ns of their hold check,\
+  utilization [format %.2f [utilization]]%"
+
+report_stage ${stage}_repaired
+route_changes $stage
+antenna_rounds $stage
+extract_aside $out/5_6_touch
+report_stage $stage
+time_modes $stage $out/5_6_touch
 count_repair_chains $stage
