@@ -669,3 +669,46 @@ proc buffer_drivers {stage drivers} {
   }
   utl::info FLW 84 "$stage: $count drivers buffered"
 }
+
+# CLOCK SLEW
+# Register and latch clock pins (CLK, GATE, GATE_N) over 130 ps at the
+# typical corner in a round's report get a buffer of their own, at the
+# centre of the pins of one net: in signoff-5 the lockup latch
+# scan_lockup_7_37, left alone on its net after the buffer for four boundary
+# cells, read 150.31 ps at GATE_N, against sign-off's 150 ps.
+proc clock_slew_buffers {file} {
+  set slow_clocks {}
+  if {![file exists $file]} {
+    utl::error FLW 129 "$file: no clock slews of the round written"
+  }
+  set in [open $file]
+  foreach line [split [string trim [read $in]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    set pin [get_pins [lindex $line 0]]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] getType] ne "CORE" || [[$iterm getMTerm] getName] ni {CLK GATE GATE_N}} {
+      continue
+    }
+    dict lappend slow_clocks [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  close $in
+  set count 0
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {net pins} $slow_clocks {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $pins] / $unit}] [expr {$sum_y / [llength $pins] / $unit}]]
+    incr count
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+      -buffer_name clock_slew_buffer_$count -net_name clock_slew_net_$count
+    utl::info FLW 38 "clock slew: buffer for [llength $pins] pins of $net"
+  }
+  return $count
+}

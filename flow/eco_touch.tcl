@@ -1,21 +1,25 @@
 # TOUCH-UP ROUND
-# A round after the ECO's two, in a session of its own on the second round's
+# The round after the ECO's, in a session of its own on that round's
 # database and extraction. It repairs nothing on the global route's
 # estimate: every figure that it acts on is the extraction's, in the
-# session or as the rounds' reports give it, one mode and one corner a
-# session. It inserts no driver buffer, so nothing that it inserts makes a
-# short path shorter. Two passes, each with its route of the changed nets,
-# its antenna rounds, its extraction and every mode timed:
+# session or as the ECO's reports give it, one mode and one corner a
+# session. Two passes, each with its route of the changed nets, its antenna
+# rounds, its extraction and every mode timed:
 #
 # Pass A (5_6_touch)
 # 1. Recovery. On each path from a pin that fails setup in the jtag mode,
 #    which takes in the recovery checks from jtag_trst_n, delay cells are
 #    swapped for buf_1 from the endpoint back, where every endpoint behind
 #    them keeps its hold and removal (trim_delay_runs).
-# 2. Setup, by sizing alone on the extraction (resize_on_extraction), which
-#    keeps each wire, so its parasitics stay exact. In backend-17 the second
-#    round's sizing on the estimate left setup 0.097 ns worse than the first
-#    round's; the same round's sizing on the extraction had gained 0.136 ns.
+# 2. Setup, slew and capacitance on the extraction: sizing alone
+#    (resize_on_extraction), which keeps each wire, so its parasitics stay
+#    exact; a buf_8 at the pin of each driver on a failing path with a slew
+#    over 0.8 ns and of each driver of a net with a slew or capacitance
+#    miss (find_slow_drivers, buffer_drivers); and a buffer for register
+#    and latch clock pins over 130 ps at the typical corner
+#    (clock_slew_buffers). In backend-17 the ECO's second round, which did
+#    this on the estimate, left setup 0.097 ns worse than its first; its
+#    sizing on the extraction had gained 0.136 ns before that.
 # 3. Area, until the database is 0.1 points under the utilization that the
 #    stage is given (TOUCH_UTILIZATION): tie cells share their kind's
 #    neighbours first, then delay cells that no endpoint behind them needs
@@ -23,7 +27,7 @@
 #    one session, where a divided clock's latency mixes them, and they
 #    repaired misses that no single-corner timing shows. A cell is swapped
 #    only where every endpoint in its fan-out keeps 0.1 ns of hold in every
-#    mode at every corner of the second round's reports after the swap,
+#    mode at every corner of the ECO's reports after the swap,
 #    counting 0.25 ns a swap at fast and 0.7 ns at slow and typical
 #    (trim_delay_runs measured 0.19 to 0.22 and 0.54 to 0.60 ns on
 #    backend-14's route), and the cells go in order of the room that they
@@ -40,7 +44,7 @@
 #    first round's driver buffer on bus[9] left lane 2's history bank's
 #    A_BIST_ADDR[5] 0.117 ns short at slow, which the repairs on the
 #    estimate did not see (design review finding 39); pass B sees every
-#    miss that the sizing and swaps of pass A leave.
+#    miss that the sizing, buffers and swaps of pass A leave.
 #
 # A fresh session's route of the changed nets converges here: the detailed
 # router reads the database's wires and guides back and mends the changed
@@ -66,7 +70,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 foreach corner $corners {
   read_spef -corner $corner $out/5_4_eco.$corner.spef
 }
-set round 5_5_eco
+set round 5_4_eco
 set stage 5_6_touch
 report_stage ${stage}_before
 
@@ -123,8 +127,10 @@ remove_fillers
 # 1. RECOVERY
 trim_delay_runs $reports/${round}_jtag_slow_setup_paths.txt $round {}
 
-# 2. SETUP
+# 2. SETUP, SLEW AND CAPACITANCE
 resize_on_extraction $stage
+buffer_drivers $stage [find_slow_drivers $stage]
+clock_slew_buffers $reports/${round}_func_typ_clock_slew.txt
 
 # 3. AREA
 # Tie cells first: the floorplan gives every tied pin a tie cell of its own,
