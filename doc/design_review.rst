@@ -712,7 +712,13 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
      - None found with this router; the README no longer claims that the
        ECO reroutes only the nets that it changes.
      - backend-15's ``5_3_route.log`` (DRT-0157, DRT-0184 and DRT-0199 of
-       each detailed route). Open
+       each detailed route) for the ECO round. The touch-up stage runs in a
+       fresh session on the round's database, and there the detailed
+       router reads the wires back and mends the changed nets in a few
+       passes: 372 nets in four passes (runs/backend-19), 190 and 62 nets
+       in backend-20's two passes, three to seven minutes a route at twelve
+       threads. The ECO round still shares the route's session and takes up
+       every net. Open
    * - 36
      - Sign-off reads the jtag mode's hold at -2.514 ns at slow (-1.193
        at fast) on backend-15, at the scan input ``SCD`` of
@@ -760,8 +766,12 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
      - runs/backend-17 (the second round's paths and the sign-off's
        ``report.json``) for the miss; runs/backend-18 for the fix, through
        the ECO's first round only: recovery +0.686 ns at slow (-0.333 ns
-       in backend-17's first round), removal +0.121 ns at fast. Open until
-       a sign-off run reads it
+       in backend-17's first round), removal +0.121 ns at fast.
+       runs/backend-20, whose ECO round is backend-17's (made before the
+       fix): the touch-up stage made the round's delay cell on the path a
+       ``buf_1`` (FLW-0100), where the removal checks behind it keep their
+       room, and recovery reads +0.186 ns at slow and removal +0.422 ns at fast in its
+       sign-off. Closed
    * - 38
      - The hand-off views' read-back stopped at the slow SPEF in
        backend-16 and backend-17 (``_158968_/_573_/Y unannotated``).
@@ -786,6 +796,71 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
        at slow. Neither round's hold repair (margins 0.05 and 0.1 ns on the
        calibrated estimate) put a delay cell there; whether the estimate
        read the pin as met was not traced.
-     - None yet.
+     - The ECO has one round, and the touch-up stage after it repairs on
+       the extraction alone (``flow/eco_touch.tcl``): its second pass gives
+       every pin that its first pass left within 0.02 ns of its hold
+       check, in any mode at any corner of the first pass's reports, delay
+       cells in front of the pin, within the setup room of every mode; no
+       driver buffer goes in after that pass.
      - runs/backend-17 (the route's and rounds' ``*_hold_room.txt``, the
-       sign-off's ``hold.rpt``, ``5_3_route.log``). Open
+       sign-off's ``hold.rpt``, ``5_3_route.log``) for the miss;
+       runs/backend-20 for the fix: 31 delay cells in front of 31 pins,
+       and its sign-off reads hold met in every mode at every corner
+       (+0.009 ns at fast, +0.095 ns at slow). Closed
+   * - 40
+     - The own physical check reads 56.43% utilization on backend-17
+       against the specification's 53% (backend-16: 56.35%).
+     - The floorplan gives every tied pin a tie cell of its own: 1,751 on
+       backend-17's database (732 ``tiehi``, 1,019 ``tielo``), each driving
+       one pin, 12,700 um2 or 0.53 points. The hold repairs read two
+       corners in one session, where a divided clock's latency mixes them,
+       and put delay cells where single-corner timing needs none; 1,135
+       ``hold*`` delay cells stand on backend-17's database (18,500 um2).
+     - The touch-up stage's first pass hands the loads of a tie cell to
+       another of its kind within 15 um, at most four loads a tie cell,
+       until the database is 0.1 points under ``TOUCH_UTILIZATION``
+       (56.35%), then makes delay cells that no endpoint needs a ``buf_1``
+       where the ECO round's single-corner reports leave each endpoint
+       behind them 0.1 ns of hold after the swap.
+     - runs/backend-19 (640 tie cells taken out, 56.25%); runs/backend-20
+       (171 tie cells, 56.25% after the first pass and 56.27% after the
+       second's delay cells; the own physical check reads
+       56.27%). The specification's 53% needs a smaller netlist or
+       a larger core, which a new placement would bring. Open
+   * - 41
+     - The hand-off's SDC-writing session, with three corners loaded,
+       reads hold at -0.717 ns at slow on backend-17's final database,
+       where sign-off reads -0.117 ns; the flow's stage figures, read with
+       two corners loaded, show the same path (-0.716 ns on backend-19,
+       -0.719 ns on backend-20).
+     - The path runs from the word clock's divider register
+       (``u_word_timer.word_clk``, the source of the generated clock
+       ``word_clk``) to the delay estimator's ``cross_im[16]`` scan input.
+       With several corners in one session, the generated clock's launch
+       latency up to its divider comes from the fast corner under the slow
+       corner's label (``core_clk (in)`` 0.091 ns against 0.297 ns on the
+       capture side), so the check compares a fast launch with a slow
+       capture. Every single-corner session, sign-off's included, meets
+       it.
+     - None in the design. The figure stays only as the hand-off
+       read-back's reference, which reads the written SDC with the same
+       three corners and must reproduce it; the timing models are written
+       one corner a session.
+     - ``report_checks -corner slow -path_delay min`` in a session set up
+       as ``flow/handoff_sdc.tcl`` sets it up, on backend-17's final
+       database and hand-off SPEFs (runs/backend-20). Closed
+   * - 42
+     - ``make timing-report`` reads the forwarded word clock's delay from
+       ``core_clk`` to the ``adc_clk`` pin at 10.308 ns at slow on
+       backend-20 (10.313 ns on backend-17), over the 10 ns that the SAMPLE
+       bound of ``adc_data`` (128.72 ns in the func constraints) allows for
+       it.
+     - The bound counts 110 ns of converter budget after the clock's edge at
+       its pin, 10 ns for that clock's own delay and one core period. The
+       clock leaves the word clock's divider register through the forwarded
+       clock buffers and the ``adc_clk`` output pad, whose delay into the
+       10 pF board load is 4.6 ns at slow.
+     - None yet. SAMPLE is met against the bound (+0.909 ns at slow), and by
+       +0.601 ns with the real delay in place of the allowance.
+     - ``forwarded_clock_slow.txt`` of ``make timing-report`` on backend-17's
+       and backend-20's final databases (runs/backend-20). Open

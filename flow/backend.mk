@@ -49,14 +49,11 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb $(STAMPS)/cts.sha256
 # ROUTING AND ECO
 # Scan and reset hold in the test modes is repaired on the global route, in a
 # session of its own, since the func and shift SDCs can't both be loaded. The
-# route and the ECO then share one session, so that the ECO reroutes only the
-# nets that it changes: every mode timed on the route, then in each round
-# sizing and driver buffers on the extraction (in the first, clock leaf
-# buffers made buf_8 where their slew allows), slew, capacitance, setup and
-# hold in func on the calibrated estimate (the first with rebuffering, the
-# second by sizing alone), antenna rounds, every mode timed, the chains of repair
-# buffers counted, and delay cells for any data or scan input that the func
-# round left near its hold check in shift or capture.
+# route and the ECO round then share one session: every mode timed on the
+# route, then sizing and driver buffers on the extraction (clock leaf buffers
+# made buf_8 where their slew allows), slew, capacitance, setup with
+# rebuffering and hold on the calibrated estimate, antenna rounds, every mode
+# timed, and the chains of repair buffers counted.
 route: $(FLOW_OUT)/5_3_route.odb
 eco: $(FLOW_OUT)/5_4_eco.odb
 
@@ -70,11 +67,12 @@ $(FLOW_OUT)/5_3_route.odb $(FLOW_OUT)/5_4_eco.odb &: $(FLOW_OUT)/5_2_test_hold.o
 	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/5_3_route.log flow/detail_route.tcl
 
 # TOUCH-UP ROUND
-# Delay cells alone, in a session of its own on the second round's database
-# and extraction: recovery paths freed of delay cells that their removal
-# checks don't need, delay cells that no endpoint needs taken out for area,
-# and delay cells for every pin that the second round left near its hold
-# check (flow/eco_touch.tcl).
+# In a session of its own on the ECO round's database and extraction, with
+# no repair on the estimate: recovery paths freed of delay cells that their
+# removal checks don't need, sizing, driver and clock slew buffers on the
+# extraction, tie cells shared and delay cells that no endpoint needs made
+# buf_1 for area, then delay cells for every pin left near its hold check on
+# the first pass's own extraction (flow/eco_touch.tcl).
 touch: $(FLOW_OUT)/5_6_touch.odb
 
 $(FLOW_OUT)/5_6_touch.odb: $(FLOW_OUT)/5_4_eco.odb $(STAMPS)/touch.sha256

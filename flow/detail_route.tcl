@@ -13,11 +13,13 @@ set_propagated_clock [all_clocks]
 source flow/route_layers.tcl
 
 # GLOBAL ROUTE
-# Routed again in this session, because the ECO below needs the global and
-# detailed routers' own state to reroute only the nets that it changes. A
-# fresh session's incremental route gave every net new guides and took the
-# whole design up again, and the detailed router could not read back its own
-# wires at off-grid macro and pad pins (runs/backend-5).
+# Routed again in this session, and the ECO round shares it, as it did when
+# a fresh session's incremental route gave every net new guides and took
+# the whole design up again, and the detailed router could not read back its
+# own wires at off-grid macro and pad pins (runs/backend-5). The touch-up
+# stage that follows now runs in a fresh session, and its detailed router
+# reads the wires back and mends the changed nets in a few passes
+# (runs/backend-19); the round was not moved out of this session.
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_3_congestion.rpt -verbose
 

@@ -246,7 +246,7 @@ lines when this record was written (times left out)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         [no lock to compare: line shortened] nothing was compared
     PASS  design       14 of 14 items passed
     PASS  structure    7 of 7 items passed
     PASS  size         2 of 2 items passed

@@ -349,7 +349,7 @@ check lines of the second make (15:27 to 16:16), in the order printed::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         [no lock to compare: line shortened] nothing was compared
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 54 s
     PASS  structure    7 of 7 items passed, 54 s

@@ -260,7 +260,7 @@ The sign-off run
 20:20 beside the own checks and the hand-off views; its check lines, in
 the order printed, and its verdict (21:06)::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         [no lock to compare: line shortened] nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  design       14 of 14 items passed, 1 s

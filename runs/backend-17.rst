@@ -277,7 +277,7 @@ The sign-off run
 views; its check lines, in the order printed, and its verdict (15:22)::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         [no lock to compare: line shortened] nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 1 s
     PASS  size         2 of 2 items passed, 44 s

@@ -368,3 +368,21 @@ constraints.
      - 0
      - 
      - 1 net over the antenna ratio after the first round's four antenna rounds
+   * - :doc:`backend-19`
+     - ``7aa8147`` (the touch-up stage in one pass), on backend-17's second ECO round
+     - final database and GDS; not signed off
+     - -0.646 after the touch-up stage (backend-17's second round: -0.649)
+     - 
+     - +0.008 (fast); recovery from ``jtag_trst_n`` +0.217
+     - 0
+     - 
+     - 56.25% (own check)
+   * - :doc:`backend-20`
+     - ``56b0324`` (one ECO round; the touch-up stage in two passes), on backend-17's first ECO round
+     - sign-off (``make signoff`` at ``56b0324``, no stage redone): SIGNOFF OPEN (26 checks pass; slack open on the setup row, electrical on the pads' row)
+     - -0.552 after the ECO's first round; -0.360 after the touch-up stage's sizing on the extraction; -0.522 after the stage and in sign-off (22 endpoints); EXTEST +0.028 (backend-17: +0.034)
+     - -5.3 in sign-off
+     - +0.009 (fast), +0.052 (typ), +0.095 (slow) in sign-off; recovery +0.186, removal +0.422
+     - 0
+     - 0 in sign-off's decks; LVS passes
+     - 56.27% final (own check fails); 64,796 placed cells
