@@ -15,7 +15,7 @@ export DETAILED_ROUTE_END_ITERATION TOUCH_UTILIZATION
 
 BACKEND_RUN = openroad -exit -no_splash -no_init -threads $(BACKEND_CORES)
 
-.PHONY: cts route eco touch final layout-drc
+.PHONY: cts route eco touch pins final layout-drc
 
 ALL_SDC_FILES = $(SDC_FILES) flow/sdc/gfec_shift.sdc flow/sdc/gfec_capture.sdc flow/sdc/gfec_mbist.sdc flow/sdc/gfec_jtag.sdc
 
@@ -36,6 +36,9 @@ touch_INPUTS      = flow/eco_touch.tcl flow/eco_procs.tcl flow/eco_cells.tcl flo
                     flow/rc_scale.tcl $(backend_COMMON) $(route_COMMON) $(ALL_SDC_FILES)
 touch_SETTINGS    = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES DETAILED_ROUTE_END_ITERATION \
                     TOUCH_UTILIZATION
+pins_INPUTS       = flow/eco_pins.tcl flow/eco_procs.tcl flow/eco_cells.tcl flow/extract_copy.tcl flow/report_timing.tcl \
+                    flow/rc_scale.tcl $(backend_COMMON) $(route_COMMON) $(ALL_SDC_FILES)
+pins_SETTINGS     = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES DETAILED_ROUTE_END_ITERATION
 final_INPUTS      = flow/finish.tcl $(backend_COMMON) $(route_COMMON)
 gds_INPUTS        = flow/stream_gds.py flow/fill_metal.py flow/fill_frontend.py flow/layout_picture.py
 
@@ -78,6 +81,16 @@ touch: $(FLOW_OUT)/5_6_touch.odb
 $(FLOW_OUT)/5_6_touch.odb: $(FLOW_OUT)/5_4_eco.odb $(STAMPS)/touch.sha256
 	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/5_6_touch.log flow/eco_touch.tcl
 
+# MARGIN ON THE PATHS FROM PINS
+# In a session of its own in the jtag mode, on the touch-up stage's database
+# and extraction: drivers with a slow slew on the EXTEST paths from pins
+# within 0.15 ns of setup sized one step up where every endpoint behind
+# them keeps its hold (flow/eco_pins.tcl).
+pins: $(FLOW_OUT)/5_8_pins.odb
+
+$(FLOW_OUT)/5_8_pins.odb: $(FLOW_OUT)/5_6_touch.odb $(STAMPS)/pins.sha256
+	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/5_8_pins.log flow/eco_pins.tcl
+
 # FINAL DATABASE AND GDS
 # The GDS is streamed from the final DEF, then the kit's metal fill is added
 # inside the seal ring. Its fixed grids leave routed logic at 20 to 30% of
@@ -87,7 +100,7 @@ $(FLOW_OUT)/5_6_touch.odb: $(FLOW_OUT)/5_4_eco.odb $(STAMPS)/touch.sha256
 # under a minute.
 final: $(FLOW_OUT)/final.gds
 
-$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def &: $(FLOW_OUT)/5_6_touch.odb $(STAMPS)/final.sha256
+$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def &: $(FLOW_OUT)/5_8_pins.odb $(STAMPS)/final.sha256
 	$(BACKEND_RUN) -log $(FLOW_OUT)/logs/6_final.log flow/finish.tcl
 
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def $(STAMPS)/gds.sha256

@@ -1,7 +1,7 @@
 set out $::env(FLOW_OUT)
 set reports $out/reports
 
-read_db $out/5_6_touch.odb
+read_db $out/5_8_pins.odb
 set ::env(FLOW_CORNERS) "slow fast typ"
 source flow/read_liberty.tcl
 set ::clock_tree_built 1
