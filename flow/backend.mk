@@ -36,7 +36,7 @@ touch_INPUTS      = flow/eco_touch.tcl flow/eco_procs.tcl flow/eco_cells.tcl flo
                     flow/rc_scale.tcl $(backend_COMMON) $(route_COMMON) $(ALL_SDC_FILES)
 touch_SETTINGS    = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES DETAILED_ROUTE_END_ITERATION \
                     TOUCH_UTILIZATION
-pins_INPUTS       = flow/eco_pins.tcl flow/eco_procs.tcl flow/eco_cells.tcl flow/extract_copy.tcl flow/report_timing.tcl \
+pins_INPUTS       = flow/eco_pins.tcl flow/eco_pins_hold.tcl flow/eco_procs.tcl flow/eco_cells.tcl flow/extract_copy.tcl flow/report_timing.tcl \
                     flow/rc_scale.tcl $(backend_COMMON) $(route_COMMON) $(ALL_SDC_FILES)
 pins_SETTINGS     = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES DETAILED_ROUTE_END_ITERATION
 final_INPUTS      = flow/finish.tcl $(backend_COMMON) $(route_COMMON)
@@ -84,8 +84,9 @@ $(FLOW_OUT)/5_6_touch.odb: $(FLOW_OUT)/5_4_eco.odb $(STAMPS)/touch.sha256
 # MARGIN ON THE PATHS FROM PINS
 # In a session of its own in the jtag mode, on the touch-up stage's database
 # and extraction: drivers with a slow slew on the EXTEST paths from pins
-# within 0.15 ns of setup sized one step up where every endpoint behind
-# them keeps its hold (flow/eco_pins.tcl).
+# within 0.15 ns of setup sized one step up where every hold path through
+# them keeps 0.1 ns in every mode at every corner, each timed in a session
+# of its own (flow/eco_pins.tcl, flow/eco_pins_hold.tcl).
 pins: $(FLOW_OUT)/5_8_pins.odb
 
 $(FLOW_OUT)/5_8_pins.odb: $(FLOW_OUT)/5_6_touch.odb $(STAMPS)/pins.sha256

@@ -7,18 +7,23 @@
 # asks of the jtag paths from pins) has each driver on it with an output
 # slew over 0.8 ns at slow sized one step up in its own kind (buf_2 to
 # buf_4), so that the long wire hangs on a stronger driver. The kind and
-# the wire stay, so the extraction stays exact for the wire. A size stands
-# only where every endpoint in the driver's fan-out keeps 0.1 ns of hold in
-# every mode at every corner of the touch-up stage's reports, less what the
-# new size takes off the least hold slack through the driver, measured in
-# the session at fast and at slow.
+# the wire stay, so the extraction stays exact for the wire; a kind with
+# no larger size in the kit (o21ai, xor2) is left as it is.
 #
-# In backend-20 the closest such path, spi_mosi to g_bsr_input[18], met by
-# +0.028 ns at slow, passed place15999, a buf_2 that drives 358 fF with a
-# slew of 0.93 ns; the same buffer carries spi_mosi to the SPI target. A
-# buf_4 in its place on that run's final database read +0.517 ns there and
-# +1.360 ns (from +0.914) at the SPI target's host_address[0] in func, with
-# no hold slack at those endpoints changed at fast.
+# A size stands only where every hold path through the driver keeps
+# 0.1 ns in every mode at every corner with all the new sizes in place:
+# each mode and corner is timed in a session of its own
+# (flow/eco_pins_hold.tcl), since an endpoint's least slack in the reports
+# may come from a path that does not pass the driver. In backend-20 the
+# closest such path, spi_mosi to g_bsr_input[18], met by +0.028 ns at slow,
+# passed place15999, a buf_2 that drives 358 fF with a slew of 0.93 ns; the
+# same buffer carries spi_mosi to the SPI target. A buf_4 in its place on
+# that run's touch-up database read +0.517 ns there and +1.360 ns (from
+# +0.914) at the SPI target's host_address[0] in func at slow; the least
+# hold slack through it fell from 0.639 to 0.523 ns (shift and capture at
+# fast, at mosi_shift[0]), where the reports' least slack of the
+# endpoints behind it is 0.259 ns (frame_read, on a path that does not pass
+# the buffer).
 set out $::env(FLOW_OUT)
 set reports $out/reports
 
@@ -43,37 +48,6 @@ foreach corner $corners {
 set round 5_7_touch
 set stage 5_8_pins
 report_stage ${stage}_before
-
-# Hold room of every endpoint within 2 ns of its hold check, by corner kind.
-set room {}
-foreach {mode mode_corners} {func {slow typ fast} shift {slow fast} capture {slow fast} mbist {slow fast} jtag {slow fast}} {
-  foreach corner $mode_corners {
-    set kind [expr {$corner eq "fast" ? "fast" : "slow"}]
-    set name $reports/${round}_${mode}_${corner}_hold_room.txt
-    if {![file exists $name]} {
-      utl::error FLW 130 "$name: no hold room of the mode written"
-    }
-    set in [open $name]
-    foreach line [split [string trim [read $in]] "\n"] {
-      if {$line eq ""} {
-        continue
-      }
-      lassign [split $line " "] pin slack
-      if {![dict exists $room $kind $pin] || [dict get $room $kind $pin] > $slack} {
-        dict set room $kind $pin $slack
-      }
-    }
-    close $in
-  }
-}
-
-proc least_hold_through {pin corner} {
-  set paths [find_timing_paths -through $pin -path_delay min -corner $corner]
-  if {[llength $paths] == 0} {
-    return ""
-  }
-  return [get_property [lindex $paths 0] slack]
-}
 
 # The next size of the same kind: the cell's name with a larger drive.
 proc next_size {master} {
@@ -122,6 +96,8 @@ close $in
 set tight 0
 set sized 0
 set refused 0
+set candidates {}
+set proposed {}
 foreach line $lines {
   if {$line eq ""} {
     continue
@@ -158,34 +134,72 @@ foreach line $lines {
     if {$larger eq "NULL"} {
       continue
     }
-    set before_fast [least_hold_through $pin fast]
-    set before_slow [least_hold_through $pin slow]
-    $inst swapMaster $larger
-    set after_fast [least_hold_through $pin fast]
-    set after_slow [least_hold_through $pin slow]
-    set cost_fast [expr {$before_fast eq "" || $after_fast eq "" ? 0.25 : max(0.0, $before_fast - $after_fast)}]
-    set cost_slow [expr {$before_slow eq "" || $after_slow eq "" ? 0.7 : max(0.0, $before_slow - $after_slow)}]
-    set fits 1
-    foreach load [get_fanout -from $pin -endpoints_only -flat -trace_arcs all] {
-      set end [get_full_name $load]
-      set fast [expr {[dict exists $room fast $end] ? [dict get $room fast $end] : 2.0}]
-      set slow [expr {[dict exists $room slow $end] ? [dict get $room slow $end] : 2.0}]
-      if {$fast - $cost_fast < 0.1 || $slow - $cost_slow < 0.1} {
-        set fits 0
-        break
+    if {[lsearch -exact $candidates [$inst getName]] < 0} {
+      lappend candidates [$inst getName]
+      dict set proposed [$inst getName] [list [$larger getName] [get_full_name $pin] $start $endpoint $slack $slew]
+    }
+  }
+}
+
+# HOLD THROUGH THE NEW SIZES, ONE MODE AND ONE CORNER A SESSION
+if {[llength $candidates] > 0} {
+  set sizes [open $reports/${stage}_sizes.txt w]
+  foreach name $candidates {
+    lassign [dict get $proposed $name] new pin
+    puts $sizes "$name $new $pin"
+  }
+  close $sizes
+  set runs {}
+  foreach {mode mode_corners} {func {slow typ fast} shift {slow fast} capture {slow fast} mbist {slow fast} jtag {slow fast}} {
+    foreach corner $mode_corners {
+      file delete -force $reports/${stage}_hold_${mode}_${corner}.txt
+      lappend runs "PINS_MODE=$mode PINS_CORNER=$corner PINS_SIZES=$reports/${stage}_sizes.txt\
+        PINS_OUT=$reports/${stage}_hold_${mode}_${corner}.txt PINS_DB=$out/5_6_touch\
+        openroad -exit -no_splash -no_init -threads 1 -log $out/logs/${stage}_hold_${mode}_${corner}.log\
+        flow/eco_pins_hold.tcl > /dev/null 2>&1 &"
+    }
+  }
+  exec sh -c "[join $runs "\n"]\nwait"
+  set least {}
+  foreach {mode mode_corners} {func {slow typ fast} shift {slow fast} capture {slow fast} mbist {slow fast} jtag {slow fast}} {
+    foreach corner $mode_corners {
+      set file $reports/${stage}_hold_${mode}_${corner}.txt
+      if {![file exists $file]} {
+        utl::error FLW 136 "$stage: no hold through the new sizes in mode $mode at $corner\
+          (see $out/logs/${stage}_hold_${mode}_${corner}.log)"
+      }
+      set in [open $file]
+      set lines [split [string trim [read $in]] "\n"]
+      close $in
+      if {[llength $lines] != [llength $candidates]} {
+        utl::error FLW 137 "$file: [llength $lines] lines for [llength $candidates] new sizes"
+      }
+      foreach line $lines {
+        lassign [split $line " "] name slack
+        if {$slack eq "none"} {
+          continue
+        }
+        if {![dict exists $least $name] || [lindex [dict get $least $name] 0] > $slack} {
+          dict set least $name [list $slack $mode $corner]
+        }
       }
     }
-    if {!$fits} {
-      $inst swapMaster $master
+  }
+  foreach name $candidates {
+    lassign [dict get $proposed $name] new pin start endpoint slack slew
+    set inst [$block findInst $name]
+    set old [[$inst getMaster] getName]
+    set hold [expr {[dict exists $least $name] ? [dict get $least $name] : {none - -}}]
+    if {[lindex $hold 0] ne "none" && [lindex $hold 0] < 0.1} {
       incr refused
-      utl::info FLW 133 "$stage: [$inst getName] kept [$master getName] on the path from $start to $endpoint:\
-        an endpoint behind it would keep less than 0.1 ns of hold"
+      utl::info FLW 133 "$stage: $name kept $old on the path from $start to $endpoint: hold through it would be\
+        [format %.3f [lindex $hold 0]] ns in [lindex $hold 1] at [lindex $hold 2]"
       continue
     }
+    $inst swapMaster [[ord::get_db] findMaster $new]
     incr sized
-    utl::info FLW 134 "$stage: [$inst getName] [$master getName] made [$larger getName] on the path from $start\
-      to $endpoint ($slack ns), slew [format %.3f $slew] ns; hold through it [format %.3f $cost_fast] ns less at fast,\
-      [format %.3f $cost_slow] ns less at slow"
+    utl::info FLW 134 "$stage: $name $old made $new on the path from $start to $endpoint ($slack ns), slew\
+      [format %.3f $slew] ns; least hold through it [lindex $hold 0] ns ([lindex $hold 1] at [lindex $hold 2])"
   }
 }
 utl::info FLW 135 "$stage: $tight jtag paths from pins within 0.15 ns of setup, $sized drivers sized up, $refused kept"
