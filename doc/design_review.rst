@@ -824,8 +824,8 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
        behind them 0.1 ns of hold after the swap.
      - runs/backend-19 (640 tie cells taken out, 56.25%); runs/backend-20
        (171 tie cells, 56.25% after the first pass and 56.27% after the
-       second's delay cells; the own physical check reads
-       56.27%). The specification's 53% needs a smaller netlist or
+       second's delay cells); runs/backend-21 (56.28% after the pins
+       stage's antenna diodes, the own physical check's figure). The specification's 53% needs a smaller netlist or
        a larger core, which a new placement would bring. Open
    * - 41
      - The hand-off's SDC-writing session, with three corners loaded,
@@ -851,8 +851,8 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
        database and hand-off SPEFs (runs/backend-20). Closed
    * - 42
      - ``make timing-report`` reads the forwarded word clock's delay from
-       ``core_clk`` to the ``adc_clk`` pin at 10.308 ns at slow on
-       backend-20 (10.313 ns on backend-17), over the 10 ns that the SAMPLE
+       ``core_clk`` to the ``adc_clk`` pin at 10.306 ns at slow on
+       backend-21 (10.313 ns on backend-17), over the 10 ns that the SAMPLE
        bound of ``adc_data`` (128.72 ns in the func constraints) allows for
        it.
      - The bound counts 110 ns of converter budget after the clock's edge at
@@ -860,7 +860,27 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
        clock leaves the word clock's divider register through the forwarded
        clock buffers and the ``adc_clk`` output pad, whose delay into the
        10 pF board load is 4.6 ns at slow.
-     - None yet. SAMPLE is met against the bound (+0.909 ns at slow), and by
-       +0.601 ns with the real delay in place of the allowance.
-     - ``forwarded_clock_slow.txt`` of ``make timing-report`` on backend-17's
-       and backend-20's final databases (runs/backend-20). Open
+     - None yet. SAMPLE is met against the bound (+0.912 ns at slow), and by
+       +0.606 ns with the real delay in place of the allowance.
+     - ``forwarded_clock_slow.txt`` of ``make timing-report``, one session a
+       corner, on backend-17's, backend-20's and backend-21's final
+       databases (runs/backend-20, runs/backend-21). Open
+   * - 43
+     - EXTEST from ``spi_mosi`` to ``g_bsr_input[18]`` was met by
+       +0.028 ns at slow on backend-20, against +0.034 ns on backend-17,
+       and ``spi_mosi`` to the SPI target's ``host_address[0]`` by
+       +0.914 ns against +0.917 ns.
+     - Both paths leave the pad through ``place15999``, a ``buf_2`` that
+       drives 358 fF with a slew of 0.93 ns at slow (0.86 ns of delay).
+       The EXTEST path had the same cells on both runs; after the touch-up
+       stage's route its capture clock came 11 ps earlier. No repair step
+       sizes a path that meets setup, and the touch-up stage sizes in the
+       func mode, where this path has 0.9 ns to spare.
+     - Stage ``5_8_pins`` (``flow/eco_pins.tcl``): in the jtag mode, each
+       driver with a slew over 0.8 ns at slow on a path from a pin within
+       0.15 ns of setup is sized one step up in its kind, where every hold
+       path through it keeps 0.1 ns in every mode at every corner, each
+       timed in a session of its own.
+     - runs/backend-21: ``place15999`` made ``buf_4`` (least hold through
+       it 0.523 ns, shift at fast); EXTEST closest path +0.263 ns, at
+       ``g_bsr_input[8]`` from ``adc_data[6]``. Closed

@@ -386,3 +386,12 @@ constraints.
      - 0
      - 0 in sign-off's decks; LVS passes
      - 56.27% final (own check fails); 64,796 placed cells
+   * - :doc:`backend-21`
+     - ``0688117`` (the pins stage: a driver with a slow slew on an EXTEST path from a pin within 0.15 ns sized up where every hold path through it keeps 0.1 ns), on backend-20's touch-up database
+     - sign-off (``make signoff`` at ``0688117``, no stage redone): SIGNOFF OPEN (26 checks pass; slack open on the setup row, electrical on the pads' row)
+     - -0.522 before the stage; -0.511 after it and in sign-off (22 endpoints); EXTEST +0.263 (closest path), ``spi_mosi`` to ``g_bsr_input[18]`` +0.870
+     - -5.3 in sign-off
+     - +0.009 (fast), +0.052 (typ), +0.095 (slow) in sign-off; recovery +0.186, removal +0.422
+     - 0
+     - 0 in sign-off's decks; LVS passes
+     - 56.28% final (own check fails)
