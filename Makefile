@@ -32,7 +32,7 @@ include scripts/coverage.mk
 
 # THE TEST COMMAND OF CI
 ci: model-check bsdl-check function coverage place early floorcheck floorcheck-bad scan-shift-bad synth-keep-check \
-    scan-enable-placed scan-enable-bad capacitance-bad wide-space-bad
+    scan-enable-placed scan-enable-bad capacitance-bad wide-space-bad pad-straps-grid pad-straps-bad forwarded-clock-bad
 
 # FULL SIGN-OFF
 # The hand-off views and the own checks run beside the sign-off command, four
@@ -41,7 +41,7 @@ ci: model-check bsdl-check function coverage place early floorcheck floorcheck-b
 signoff: final
 	mkdir -p $(CHECKS_OUT)
 	status=0; \
-	$(MAKE) -k -j 4 handoff four-state scan-shift physical scan-enable capacitance wide-space > $(CHECKS_OUT)/own_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) -k -j 4 handoff four-state scan-shift physical scan-enable capacitance wide-space pad-straps forwarded-clock > $(CHECKS_OUT)/own_checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) --record || status=1; \
 	wait $$checks || status=1; \
 	cat $(CHECKS_OUT)/own_checks.log; \

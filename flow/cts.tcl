@@ -7,6 +7,7 @@ source flow/read_liberty.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 read_sdc flow/sdc/gfec_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/reset_nets.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set db [ord::get_db]
@@ -333,6 +334,128 @@ foreach net [$block getNets] {
   puts "forwarded clock: [$net getName] from $master, [expr {$far / $unit}] um, buffered"
 }
 
+# FORWARDED CLOCK PATHS
+# The SAMPLE bound of adc_data (func constraints) allows 10 ns for the
+# forwarded word clock's own delay from core_clk to its pin. On backend-22
+# it was 10.683 ns at slow: from the word clock register the clock crosses
+# the boundary muxes of the forwarded clock pins, a nand2_1 and an o21ai_1
+# (the o21ai_1 drove 76 fF to its first repeater with a slew of 1.16 ns,
+# 0.44 ns, and the repeater took 0.47 ns more), and a buf_1 beside the pad.
+# Placement had already cut the o21ai_1's wire with repeaters, so the rule
+# above, which looks for a far load, passed it by. Every cell of drive 1
+# on a path from the word clock register to a forwarded clock pad is given
+# the strongest size of its kind (nand2_2, buf_4), or where its kind has
+# none, a buf_8 at its output beside it, unless its one load is a strong
+# buffer within 20 um. The cells on those paths are the
+# combinational cells both in the register's fan-out and in the pad's
+# fan-in.
+proc comb_cone {start direction} {
+  set seen [dict create]
+  set waiting [list $start]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {$direction eq "out" && ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {$direction eq "in" && ![$iterm isInputSignal]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {$other eq $iterm || ($direction eq "out" && ![$other isInputSignal])
+            || ($direction eq "in" && ![$other isOutputSignal])} {
+          continue
+        }
+        set next [$other getInst]
+        set master [$next getMaster]
+        if {[dict exists $seen [$next getName]] || [$master isPad] || [$master isBlock]
+            || [regexp {^sg13g2_(s?df|dl[lh]|s?lgcp)} [$master getName]]} {
+          continue
+        }
+        dict set seen [$next getName] $next
+        lappend waiting $next
+      }
+    }
+  }
+  return $seen
+}
+
+set word_register {}
+foreach inst [$block getInsts] {
+  if {[string match *word_timer*word_clk* [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    lappend word_register $inst
+  }
+}
+if {[llength $word_register] != 1} {
+  utl::error FLW 156 "forwarded clock paths: expected one word clock register, found [llength $word_register]"
+}
+set from_word [comb_cone [lindex $word_register 0] out]
+set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_nand2_1 sg13g2_nand2_2 sg13g2_nor2_1 sg13g2_nor2_2
+              sg13g2_a21oi_1 sg13g2_a21oi_2 sg13g2_mux2_1 sg13g2_mux2_2}
+set strengthened 0
+foreach port {adc_clk dac_clk} {
+  set pad [$block findInst u_pad_${port}.u_cell]
+  if {$pad eq "NULL"} {
+    utl::error FLW 157 "forwarded clock paths: no pad cell for $port"
+  }
+  set to_pad [comb_cone $pad in]
+  set on_path {}
+  dict for {name inst} $to_pad {
+    if {[dict exists $from_word $name]} {
+      lappend on_path $inst
+    }
+  }
+  if {$on_path eq ""} {
+    utl::error FLW 158 "forwarded clock paths: no cell between the word clock register and the $port pad"
+  }
+  foreach inst $on_path {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_*_1 $master]} {
+      continue
+    }
+    if {[dict exists $stronger $master]} {
+      $inst swapMaster [$db findMaster [dict get $stronger $master]]
+      puts "forwarded clock path to $port: [$inst getName] $master made [dict get $stronger $master]"
+    } else {
+      set driver {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      set net [$driver getNet]
+      # A cell whose one load is a strong buffer beside it already has one.
+      set loads [lmap iterm [$net getITerms] {expr {$iterm eq $driver ? [continue] : [$iterm getInst]}}]
+      if {[llength $loads] == 1 && [regexp {^sg13g2_buf_(4|8|16)$} [[[lindex $loads 0] getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lassign [[lindex $loads 0] getLocation] load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) < 20 * $unit} {
+          continue
+        }
+      }
+      incr strengthened
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] forwarded_path_buffer_$strengthened]
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      set buffered [odb::dbNet_create $block forwarded_path_$strengthened]
+      $buffered setSigType CLOCK
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+          $iterm disconnect
+          $iterm connect $buffered
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffered
+      puts "forwarded clock path to $port: [$inst getName] $master given forwarded_path_buffer_$strengthened"
+    }
+  }
+}
+
 # CLOCK FANOUT
 # Liberty's fanout limit of 8 binds clock nets too, and the root of the small
 # SPI tree drove 16 leaf buffers (runs/signoff-1). A clock net with more than
@@ -423,7 +546,10 @@ report_worst_slack -min -digits 3 >> $reports/4_cts_before_repair.rpt
 # Long wires keep the design repair's buffers.
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_buffering
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
+# Hold off the reset trees, and removal at reset pins by delay cells of
+# their own (flow/reset_nets.tcl).
+repair_hold_off_resets 0.05
+reset_pin_delays cts_reset_delay 0.05
 
 detailed_placement
 check_placement -verbose

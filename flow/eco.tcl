@@ -2,6 +2,7 @@ source flow/extract.tcl
 source flow/report_stage.tcl
 source flow/eco_cells.tcl
 source flow/eco_procs.tcl
+source flow/reset_nets.tcl
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -34,7 +35,10 @@ take_states
 global_route -start_incremental
 remove_fillers
 set moved [bypass_delay_chains $reports/5_3_route_jtag_slow_setup_paths.txt]
-trim_delay_runs $reports/5_3_route_jtag_slow_setup_paths.txt 5_3_route $moved
+# Failing paths from pins in the jtag mode, and recovery from rst_n in shift
+# and capture.
+set failing [lmap mode {jtag shift capture} {set file $reports/5_3_route_${mode}_slow_setup_paths.txt}]
+trim_delay_runs $failing 5_3_route $moved
 downsize_clock_leaves 5_4_eco
 resize_on_extraction 5_4_eco
 set drivers [find_slow_drivers 5_4_eco]
@@ -52,7 +56,7 @@ repair_design_eco
 # is kept, and the chains are counted at the end of the round.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70 -skip_pin_swap -match_cell_footprint \
   -skip_buffer_removal
-repair_hold_off_tap_reset 0.05
+repair_hold_off_resets 0.05
 report_stage 5_4_eco_repaired
 route_changes 5_4_eco
 antenna_rounds 5_4_eco

@@ -55,16 +55,12 @@ proc repair_wires {stage} {
 # The board drives jtag_trst_n 45 ns after TCK's falling edge, 5 ns before
 # the rising one, and the same net resets registers of both edges: recovery
 # at the rising-edge ones wants it short, removal at the falling-edge ones of
-# the TAP and the boundary cells' update stages wants delay. On backend-17's
-# route removal met with +0.133 ns at fast and recovery with +0.631 ns at
-# slow; each of the ECO's hold repairs, which read the calibrated estimate
-# and do not look at recovery, then put a delay cell on the tree (0.9 and
-# 0.65 ns at slow), and recovery missed by 0.333 ns after the first round and
-# 0.308 ns in sign-off (design review finding 37). The hold repairs now leave
-# the tree alone: every net from the pad through buffers, inverters and
-# delay cells, and every net that reaches an asynchronous reset or set pin
-# of a register in jtag_trst_n's fanout through such cells. Setup, slew and
-# capacitance repairs may still size and buffer it.
+# the TAP and the boundary cells' update stages wants delay (design review
+# finding 37). The touch-up round's area step makes no delay cell on this
+# tree a buf_1: every net from the pad through buffers, inverters and delay
+# cells, and every net that reaches an asynchronous reset or set pin of a
+# register in jtag_trst_n's fanout through such cells. The hold repairs keep
+# off every reset tree (flow/reset_nets.tcl).
 proc tap_reset_nets {} {
   set block [ord::get_db_block]
   set pad [$block findInst u_pad_jtag_trst_n.u_cell]
@@ -113,17 +109,6 @@ proc tap_reset_nets {} {
   }
   utl::info FLW 113 "hold repair keeps off [dict size $nets] nets of jtag_trst_n's tree ($resets reset and set pins)"
   return [dict values $nets]
-}
-
-proc repair_hold_off_tap_reset {margin} {
-  set nets [tap_reset_nets]
-  foreach net $nets {
-    $net setDoNotTouch 1
-  }
-  repair_timing -hold -hold_margin $margin -max_utilization 70
-  foreach net $nets {
-    $net setDoNotTouch 0
-  }
 }
 
 # TIMING OF EVERY MODE
@@ -306,7 +291,7 @@ proc bypass_delay_chains {file} {
   return $moved
 }
 
-# DELAY CELLS THAT THE JTAG MODE CAN'T AFFORD
+# DELAY CELLS THAT A FAILING PATH FROM A PIN CAN'T AFFORD
 # The test-mode hold stage times its repairs on the global route's estimate,
 # which reads core_clk's trunk from its pad heavier than the route does (a
 # net of 1.1 mm on Metal2 and Metal3: 0.206 pF estimated, 0.121 pF
@@ -317,14 +302,15 @@ proc bypass_delay_chains {file} {
 # the first round) behind eight delay cells on jtag_tms, with 0.849 ns of
 # capture hold to spare at fast. A load moved off a branch above keeps its
 # own delay cells. On each path from a pin that still fails setup in the
-# jtag mode, the delay cells are swapped for buf_1 from the endpoint back
+# jtag mode, or recovery from rst_n in shift or capture (the files given),
+# the delay cells are swapped for buf_1 from the endpoint back
 # until the swaps cover the miss and 0.15 ns more, counting 0.55 ns a swap
 # at slow (0.59 to 0.65 ns on that route). A cell is swapped only where
 # every endpoint in its fan-out keeps 0.1 ns of hold in every mode at every
 # corner on the route's extraction, counting 0.2 ns a swap at fast and
 # 0.6 ns at slow and typical (0.19 to 0.22 and 0.54 to 0.60 ns there). An
 # endpoint that the hold room lists do not name has 2 ns of room or more.
-proc trim_delay_runs {file stage moved} {
+proc trim_delay_runs {files stage moved} {
   global reports
   set room {}
   foreach {mode corners} {func {slow typ fast} shift {slow fast} capture {slow fast} mbist {slow fast} jtag {slow fast}} {
@@ -355,9 +341,15 @@ proc trim_delay_runs {file stage moved} {
   }
   set block [ord::get_db_block]
   set buffer [[ord::get_db] findMaster sg13g2_buf_1]
-  set in [open $file]
-  set lines [split [string trim [read $in]] "\n"]
-  close $in
+  set lines {}
+  foreach file $files {
+    if {![file exists $file]} {
+      utl::error FLW 155 "$file: no failing paths of the mode written"
+    }
+    set in [open $file]
+    lappend lines {*}[split [string trim [read $in]] "\n"]
+    close $in
+  }
   set used {}
   set swapped 0
   set short 0
@@ -431,7 +423,7 @@ proc trim_delay_runs {file stage moved} {
         dict set used fast $end [expr {([dict exists $used fast $end] ? [dict get $used fast $end] : 0.0) + 0.2}]
         dict set used slow $end [expr {([dict exists $used slow $end] ? [dict get $used slow $end] : 0.0) + 0.6}]
       }
-      utl::info FLW 100 "$stage: [$inst getName] ([[$inst getMaster] getName]) made buf_1 on the jtag path to\
+      utl::info FLW 100 "$stage: [$inst getName] ([[$inst getMaster] getName]) made buf_1 on the failing path to\
         $endpoint ([lindex $items 0] ns), [llength $ends] endpoints behind it"
       $inst swapMaster $buffer
       dict set used swapped [$inst getName] 1
@@ -442,7 +434,7 @@ proc trim_delay_runs {file stage moved} {
       incr short
     }
   }
-  utl::info FLW 101 "$stage: $swapped delay cells made buf_1 on the failing jtag paths from pins,\
+  utl::info FLW 101 "$stage: $swapped delay cells made buf_1 on the failing paths from pins,\
     $short of them short of their setup"
 }
 

@@ -7,10 +7,10 @@
 # rounds, its extraction and every mode timed:
 #
 # Pass A (5_6_touch)
-# 1. Recovery. On each path from a pin that fails setup in the jtag mode,
-#    which takes in the recovery checks from jtag_trst_n, delay cells are
-#    swapped for buf_1 from the endpoint back, where every endpoint behind
-#    them keeps its hold and removal (trim_delay_runs).
+# 1. Recovery. On each path from a pin that fails setup in the jtag, shift
+#    or capture mode, which take in the recovery checks from jtag_trst_n and
+#    rst_n, delay cells are swapped for buf_1 from the endpoint back, where
+#    every endpoint behind them keeps its hold and removal (trim_delay_runs).
 # 2. Setup, slew and capacitance on the extraction: sizing alone
 #    (resize_on_extraction), which keeps each wire, so its parasitics stay
 #    exact; a buf_8 at the pin of each driver on a failing path with a slew
@@ -125,7 +125,7 @@ global_route -start_incremental
 remove_fillers
 
 # 1. RECOVERY
-trim_delay_runs $reports/${round}_jtag_slow_setup_paths.txt $round {}
+trim_delay_runs [lmap mode {jtag shift capture} {set file $reports/${round}_${mode}_slow_setup_paths.txt}] $round {}
 
 # 2. SETUP, SLEW AND CAPACITANCE
 resize_on_extraction $stage

@@ -25,7 +25,7 @@ synth_SETTINGS    = SYNTH_HDL_FRONTEND ABC_CLOCK_PERIOD_IN_PS ABC_AREA SYNTH_ARG
                     LIB_FILES ADDITIONAL_LEFS
 floorplan_INPUTS  = flow/floorplan.tcl $(COMMON_SCRIPTS)
 scan_INPUTS       = flow/scan.tcl $(COMMON_SCRIPTS)
-pdn_INPUTS        = flow/pdn.tcl $(COMMON_SCRIPTS)
+pdn_INPUTS        = flow/pdn.tcl flow/pad_straps.tcl $(COMMON_SCRIPTS)
 gplace_INPUTS     = flow/global_place.tcl $(COMMON_SCRIPTS) $(SDC_FILES)
 stitch_INPUTS     = flow/scan_stitch.tcl $(COMMON_SCRIPTS)
 place_INPUTS      = flow/place.tcl flow/decode_tree.tcl $(COMMON_SCRIPTS) $(SDC_FILES)

@@ -11,6 +11,7 @@ source flow/rc_scale.tcl
 set_propagated_clock [all_clocks]
 
 source flow/route_layers.tcl
+source flow/reset_nets.tcl
 
 # Over the banks, Metal4 holds the macros' supply pins, 2.8 um wide and off
 # the track grid, and the global router counted the tracks along their edges
@@ -125,7 +126,8 @@ utl::info FLW 71 "rebuffer chains left: [llength [rebuffer_chains]] cells"
 # for the routed wires: in run backend-7 the ECO left 121 pins over their
 # slew limit and 38 internal pins over their capacitance limit at slow.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
+repair_hold_off_resets 0.05
+reset_pin_delays grt_reset_delay 0.05
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_hold.rpt
@@ -143,7 +145,8 @@ global_connect
 # pins fell 0.02 to 0.07 ns under their hold check after them. One more hold
 # round, with its own incremental reroute.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
+repair_hold_off_resets 0.05
+reset_pin_delays grt_antenna_reset_delay 0.05
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_hold.rpt

@@ -56,6 +56,15 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# PAD STRAPS
+# The grid as pdngen draws it is kept for the pad strap check's bad-input
+# run (make pad-straps-bad), then every core supply pad is joined to the
+# ring line of its own net (flow/pad_straps.tcl).
+write_db $out/2_3_pdn_pdngen.odb
+source flow/pad_straps.tcl
+join_pad_straps
+strap_supply_pads
 check_supplies
 
 write_db $out/2_3_pdn.odb

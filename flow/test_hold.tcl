@@ -228,7 +228,15 @@ branch_delays shift_branch 0.05 12
 keep_nets $clock_nets 1
 
 # RESETS AND LOCKUP LATCHES
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
+# In shift and capture every reset comes from rst_n, and the board's
+# 10 ns leave its recovery at the falling-edge update cells of the boundary
+# register half a scan period: removal at the rising-edge registers wants
+# delay on the tree, recovery at those cells wants it short. The repair
+# keeps 2 ns of setup, which takes in recovery, wherever it adds delay. On
+# backend-22 it kept none: recovery from rst_n read +1.37 ns on this
+# stage's estimate and -0.302 ns after the detailed route, behind five of
+# its delay cells (two of them driving 0.15 and 0.18 pF at 1.3 and 1.7 ns).
+repair_timing -hold -hold_margin 0.05 -setup_margin 2.0 -max_utilization 70
 
 # CAPTURE
 # Capture is shift with the enable low, read on top of it as sign-off reads
@@ -239,7 +247,7 @@ read_sdc flow/sdc/gfec_capture.sdc
 keep_nets $clock_nets 0
 branch_delays capture_branch 0.05 12
 keep_nets $clock_nets 1
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -setup_margin 2.0 -max_utilization 70
 keep_nets $clock_nets 0
 endpoint_delays capture_delay 0.05 12
 

@@ -180,3 +180,67 @@ wide-space-bad:
 	cat $(CHECKS_OUT)/wide_space_bad/check.log
 	grep -q "^wide-space: TM2.bR marker at (50.00, 11.50): 3.00 um over 100.00 um$$" $(CHECKS_OUT)/wide_space_bad/check.log
 	grep -q "^wide-space: FAIL: 1 TM2.bR markers$$" $(CHECKS_OUT)/wide_space_bad/check.log
+
+# CORE SUPPLY PADS ON THE RING
+# Each core supply pad reaches the ring line of its own net through the
+# block's own supply wires, not the pad cells' rails (scripts/check_pad_straps.tcl).
+# On the final database in make signoff; PAD_STRAPS_DB names another.
+PAD_STRAPS_DB ?= $(FLOW_OUT)/final.odb
+PAD_STRAPS_RUN = openroad -exit -no_splash -no_init -threads 1 scripts/check_pad_straps.tcl
+
+.PHONY: pad-straps pad-straps-grid pad-straps-bad
+
+pad-straps:
+	mkdir -p $(CHECKS_OUT)/pad_straps
+	PAD_STRAPS_DB=$(PAD_STRAPS_DB) $(PAD_STRAPS_RUN) > $(CHECKS_OUT)/pad_straps/check.log 2>&1; \
+	  status=$$?; cat $(CHECKS_OUT)/pad_straps/check.log; \
+	  test $$status -eq 0 && grep -q "^pad straps: PASS" $(CHECKS_OUT)/pad_straps/check.log
+
+# The grid stage's own database.
+pad-straps-grid: $(FLOW_OUT)/2_3_pdn.odb
+	$(MAKE) pad-straps PAD_STRAPS_DB=$(FLOW_OUT)/2_3_pdn.odb
+
+# The grid as pdngen draws it, before the straps are mended: the north and
+# south pads' straps end 2 um short of the ring and the core VDD pads have
+# none, so six of the eight core supply pads must be refused.
+pad-straps-bad: $(FLOW_OUT)/2_3_pdn.odb
+	mkdir -p $(CHECKS_OUT)/pad_straps_bad
+	PAD_STRAPS_DB=$(FLOW_OUT)/2_3_pdn_pdngen.odb $(PAD_STRAPS_RUN) > $(CHECKS_OUT)/pad_straps_bad/check.log 2>&1; \
+	  test $$? -ne 0
+	cat $(CHECKS_OUT)/pad_straps_bad/check.log
+	grep -q "^pad straps: u_pad_vss_south.u_cell sg13g2_IOPadVss at (1360.00, 140.00): VSS strap does not reach the VSS ring (1 wires on its pin)$$" \
+	  $(CHECKS_OUT)/pad_straps_bad/check.log
+	grep -q "^pad straps: u_pad_vss_west.u_cell sg13g2_IOPadVss at (140.00, 468.00): VSS strap reaches the VSS ring$$" \
+	  $(CHECKS_OUT)/pad_straps_bad/check.log
+	grep -q "^pad straps: FAIL: 6 of 8 core supply pads do not reach the ring line of their net$$" $(CHECKS_OUT)/pad_straps_bad/check.log
+
+# SAMPLE WITH THE FORWARDED CLOCK'S REAL DELAY
+# The forwarded word clock's delay and the worst SAMPLE path of adc_data on
+# the final database, in func at each corner, one session each
+# (flow/report_forwarded.tcl); the path must hold its bound with the real
+# delay in place of the 10 ns allowed (scripts/check_forwarded_clock.py).
+FORWARDED_OUT = $(CHECKS_OUT)/forwarded_clock
+FORWARDED_RUNS = $(foreach corner,slow typ fast,forwarded-clock-$(corner))
+
+.PHONY: forwarded-clock forwarded-clock-bad $(FORWARDED_RUNS)
+
+forwarded-clock: $(FORWARDED_RUNS)
+	python3 scripts/check_forwarded_clock.py $(foreach corner,slow typ fast,$(FORWARDED_OUT)/forwarded_clock_$(corner).txt)
+
+$(FORWARDED_RUNS): forwarded-clock-%:
+	mkdir -p $(FORWARDED_OUT)
+	rm -f $(FORWARDED_OUT)/forwarded_clock_$*.txt
+	TIMING_CORNER=$* FORWARDED_OUT=$(FORWARDED_OUT) openroad -exit -no_splash -no_init -threads 1 \
+	  -log $(FORWARDED_OUT)/forwarded_$*.log flow/report_forwarded.tcl > /dev/null 2>&1
+
+# Backend-22's figures from make timing-report (tests/cases/forwarded_clock_*.txt):
+# 10.683 ns of delay at slow and +0.528 ns against the bound must read as a
+# miss of 0.155 ns.
+forwarded-clock-bad:
+	mkdir -p $(CHECKS_OUT)/forwarded_clock_bad
+	python3 scripts/check_forwarded_clock.py $(foreach corner,slow typ fast,tests/cases/forwarded_clock_$(corner).txt) \
+	  > $(CHECKS_OUT)/forwarded_clock_bad/check.log 2>&1; test $$? -ne 0
+	cat $(CHECKS_OUT)/forwarded_clock_bad/check.log
+	grep -q "^forwarded clock: slow  delay  10.683 ns, SAMPLE slack   0.528 ns against the bound,  -0.155 ns with the real delay: MISSED$$" \
+	  $(CHECKS_OUT)/forwarded_clock_bad/check.log
+	grep -q "^forwarded clock: FAIL: SAMPLE misses" $(CHECKS_OUT)/forwarded_clock_bad/check.log
