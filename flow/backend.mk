@@ -27,7 +27,7 @@ cts_INPUTS        = flow/cts.tcl flow/reset_nets.tcl $(backend_COMMON)
 cts_SETTINGS      = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES
 grt_INPUTS        = flow/global_route.tcl flow/reset_nets.tcl flow/rc_scale.tcl flow/report_detours.tcl $(backend_COMMON) $(route_COMMON)
 grt_SETTINGS      = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES
-hold_INPUTS       = flow/test_hold.tcl flow/eco_cells.tcl flow/rc_scale.tcl flow/route_layers.tcl $(backend_COMMON) flow/sdc/gfec_shift.sdc flow/sdc/gfec_capture.sdc
+hold_INPUTS       = flow/test_hold.tcl flow/reset_nets.tcl flow/eco_cells.tcl flow/rc_scale.tcl flow/route_layers.tcl $(backend_COMMON) flow/sdc/gfec_shift.sdc flow/sdc/gfec_capture.sdc
 hold_SETTINGS     = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BACKEND_CORES
 drt_INPUTS        = flow/detail_route.tcl flow/eco.tcl flow/eco_procs.tcl flow/reset_nets.tcl flow/eco_cells.tcl flow/extract_copy.tcl flow/report_timing.tcl flow/rc_scale.tcl \
                     $(backend_COMMON) $(route_COMMON) $(ALL_SDC_FILES)

@@ -15,8 +15,9 @@
 # tree stage of backend-22's placement): the clock tree and global route
 # stages give each such pin delay cells of its own, in front of the pin,
 # where they delay no other pin. The test-mode hold stage, which times
-# shift and capture after them, keeps a setup margin that takes in
-# recovery through those cells. After the route, the ECO round's repair
+# shift and capture after them, keeps its repair off every net of a
+# recovery path within 10 ns of its check, which takes in the falling-edge
+# cells' paths through those cells. After the route, the ECO round's repair
 # keeps off the trees, the touch-up round frees failing recovery paths of
 # every mode of delay cells that their removal checks don't need, and its
 # hold pass gives a pin delay cells only within the setup and recovery that
@@ -113,4 +114,34 @@ proc reset_pin_delays {prefix margin} {
     utl::info FLW 159 "$prefix round $round: delay cells in front of [llength $pins] reset and set pins"
   }
   utl::info FLW 160 "$prefix: $count delay cells in front of reset and set pins"
+}
+
+# Every net on a recovery path within the limit of its check at slow, for
+# the test-mode hold stage, whose repair keeps off them. The repair's own
+# setup margin does not guard recovery: with -setup_margin 2.0 on backend-22's
+# global route database it put the same five delay cells on rst_n's branch
+# to the boundary register's update cells, and recovery there read +1.37 ns.
+proc recovery_path_nets {limit} {
+  set nets [dict create]
+  set resets 0
+  foreach path [find_timing_paths -path_delay max -slack_max $limit -group_path_count 5000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[$endpoint is_top_level_port] || [get_property $endpoint lib_pin_name] ni {RESET_B SET_B}} {
+      continue
+    }
+    incr resets
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  utl::info FLW 161 "hold repair keeps off [dict size $nets] nets of the recovery paths of $resets reset and set pins\
+    within $limit ns"
+  return [dict values $nets]
 }

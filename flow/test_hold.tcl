@@ -231,12 +231,23 @@ keep_nets $clock_nets 1
 # In shift and capture every reset comes from rst_n, and the board's
 # 10 ns leave its recovery at the falling-edge update cells of the boundary
 # register half a scan period: removal at the rising-edge registers wants
-# delay on the tree, recovery at those cells wants it short. The repair
-# keeps 2 ns of setup, which takes in recovery, wherever it adds delay. On
-# backend-22 it kept none: recovery from rst_n read +1.37 ns on this
-# stage's estimate and -0.302 ns after the detailed route, behind five of
-# its delay cells (two of them driving 0.15 and 0.18 pF at 1.3 and 1.7 ns).
-repair_timing -hold -hold_margin 0.05 -setup_margin 2.0 -max_utilization 70
+# delay on the tree, recovery at those cells wants it short. On backend-22
+# the repair put five delay cells on rst_n's branch to those cells (two of
+# them driving 0.15 and 0.18 pF, 1.3 and 1.7 ns at slow): recovery read
+# +1.37 ns on this stage's estimate and -0.302 ns after the detailed route.
+# The repair now keeps off every net of a recovery path within 10 ns of its
+# check at slow, so removal elsewhere gets its delay below the branch
+# point. That takes in the falling-edge cells, which have half the scan
+# period less the board's 10 ns, and no rising-edge register, which has
+# 20 ns more.
+source flow/reset_nets.tcl
+proc repair_hold_off_recovery {limit} {
+  set nets [recovery_path_nets $limit]
+  keep_nets $nets 1
+  repair_timing -hold -hold_margin 0.05 -max_utilization 70
+  keep_nets $nets 0
+}
+repair_hold_off_recovery 10.0
 
 # CAPTURE
 # Capture is shift with the enable low, read on top of it as sign-off reads
@@ -247,7 +258,7 @@ read_sdc flow/sdc/gfec_capture.sdc
 keep_nets $clock_nets 0
 branch_delays capture_branch 0.05 12
 keep_nets $clock_nets 1
-repair_timing -hold -hold_margin 0.05 -setup_margin 2.0 -max_utilization 70
+repair_hold_off_recovery 10.0
 keep_nets $clock_nets 0
 endpoint_delays capture_delay 0.05 12
 
