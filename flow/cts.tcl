@@ -336,13 +336,12 @@ foreach net [$block getNets] {
 
 # FORWARDED CLOCK PATHS
 # The SAMPLE bound of adc_data (func constraints) allows 10 ns for the
-# forwarded word clock's own delay from core_clk to its pin. On backend-22
-# it was 10.683 ns at slow: from the word clock register the clock crosses
-# the boundary muxes of the forwarded clock pins, a nand2_1 and an o21ai_1
-# (the o21ai_1 drove 76 fF to its first repeater with a slew of 1.16 ns,
-# 0.44 ns, and the repeater took 0.47 ns more), and a buf_1 beside the pad.
-# Placement had already cut the o21ai_1's wire with repeaters, so the rule
-# above, which looks for a far load, passed it by. Every cell of drive 1
+# forwarded word clock's own delay from core_clk to its pin. From the word
+# clock register the clock crosses the boundary muxes of the forwarded
+# clock pins, whose cells of drive 1 (a nand2, an o21ai and a buffer beside
+# the pad) are slow into a repeated wire; where placement has already cut
+# that wire with repeaters, the rule above, which looks for a far load,
+# passes them by. Every cell of drive 1
 # on a path from the word clock register to a forwarded clock pad is given
 # the strongest size of its kind (nand2_2, buf_4), or where its kind has
 # none, a buf_8 at its output beside it, unless its one load is a strong

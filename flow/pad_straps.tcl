@@ -4,8 +4,8 @@
 # first TopMetal2 line, whatever that line's net. On the east and west sides
 # the ring's lines are TopMetal1 and the straps cross them and join by vias;
 # on the north and south sides both ring lines are TopMetal2, so no strap
-# there reached the ring, and the core supply pads of those sides fed the
-# core only through the pad ring's rails round the corners.
+# there reaches the ring, and the core supply pads of those sides would
+# feed the core only through the pad ring's rails round the corners.
 # Here each such strap is joined to the ring line of its own net: a strap
 # of the outer line's net is drawn on into that line; a strap of the inner
 # line's net gets a TopMetal1 bridge under the outer line, from the strap

@@ -2,17 +2,16 @@
 # A hold repair that times one mode adds delay on a reset pin's path without
 # seeing the recovery checks of the others: in shift and capture every
 # register's reset comes from rst_n through the test-mode reset muxes, over
-# the same tree that carries the functional resets. On backend-22 the path
-# from rst_n to the update cell of g_bsr_output[2] carried six delay cells,
-# one from the global route's func-mode repair at the pin and five from the
-# test-mode hold stage behind the pad, and missed recovery at slow in shift
-# and capture by 0.058 ns.
+# the same tree that carries the functional resets, and the boundary
+# register's update cells, at the falling edge, have half a scan period
+# less the board's 10 ns for recovery. A delay cell on that tree for one
+# pin's hold or removal delays every pin behind it.
 #
 # So the repairs that time func alone (clock tree, global route, ECO round)
 # leave every reset tree alone. Removal in func wants delay at the falling-
 # edge update cells of the boundary register and the TAP, whose reset comes
-# from jtag_trst_n at TCK's falling edge (0.75 ns short at fast on the clock
-# tree stage of backend-22's placement): the clock tree and global route
+# from jtag_trst_n at TCK's falling edge and is short of it at fast on the
+# placement's estimates: the clock tree and global route
 # stages give each such pin delay cells of its own, in front of the pin,
 # where they delay no other pin. The test-mode hold stage, which times
 # shift and capture after them, keeps its repair off every net of a
@@ -118,9 +117,9 @@ proc reset_pin_delays {prefix margin} {
 
 # Every net on a recovery path within the limit of its check at slow, for
 # the test-mode hold stage, whose repair keeps off them. The repair's own
-# setup margin does not guard recovery: with -setup_margin 2.0 on backend-22's
-# global route database it put the same five delay cells on rst_n's branch
-# to the boundary register's update cells, and recovery there read +1.37 ns.
+# setup margin does not stand in for this: it reads the estimate of the
+# global route, and recovery at the falling-edge cells loses more than that
+# margin to the detailed route's wires on a branch that carries delay cells.
 proc recovery_path_nets {limit} {
   set nets [dict create]
   set resets 0

@@ -231,11 +231,10 @@ keep_nets $clock_nets 1
 # In shift and capture every reset comes from rst_n, and the board's
 # 10 ns leave its recovery at the falling-edge update cells of the boundary
 # register half a scan period: removal at the rising-edge registers wants
-# delay on the tree, recovery at those cells wants it short. On backend-22
-# the repair put five delay cells on rst_n's branch to those cells (two of
-# them driving 0.15 and 0.18 pF, 1.3 and 1.7 ns at slow): recovery read
-# +1.37 ns on this stage's estimate and -0.302 ns after the detailed route.
-# The repair now keeps off every net of a recovery path within 10 ns of its
+# delay on the tree, recovery at those cells wants it short, and a delay
+# cell on the shared branch, which drives the long wires of the tree, is
+# slower after the detailed route than on this stage's estimate. The
+# repair keeps off every net of a recovery path within 10 ns of its
 # check at slow, so removal elsewhere gets its delay below the branch
 # point. That takes in the falling-edge cells, which have half the scan
 # period less the board's 10 ns, and no rising-edge register, which has
