@@ -851,24 +851,35 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
        as ``flow/handoff_sdc.tcl`` sets it up, on backend-17's final
        database and hand-off SPEFs (runs/backend-20). Closed
    * - 42
-     - ``make timing-report`` reads the forwarded word clock's delay from
+     - ``make timing-report`` read the forwarded word clock's delay from
        ``core_clk`` to the ``adc_clk`` pin at 10.683 ns at slow on
        backend-22 (10.306 ns on backend-21, 10.313 ns on backend-17), over
-       the 10 ns that the SAMPLE
-       bound of ``adc_data`` (128.72 ns in the func constraints) allows for
-       it.
+       the 10 ns that the SAMPLE bound of ``adc_data`` (128.72 ns in the
+       func constraints) allows for it: SAMPLE met the bound by +0.528 ns
+       and would miss by 0.155 ns with the real delay.
      - The bound counts 110 ns of converter budget after the clock's edge at
        its pin, 10 ns for that clock's own delay and one core period. The
-       clock leaves the word clock's divider register through the forwarded
-       clock buffers and the ``adc_clk`` output pad, whose delay into the
-       10 pF board load is 4.6 ns at slow.
-     - None yet. On backend-22, SAMPLE is met against the bound (+0.528 ns
-       at slow), and would miss by 0.155 ns with the real delay in place of
-       the allowance (backend-21: +0.912 and +0.606 ns).
-     - ``forwarded_clock_slow.txt`` of ``make timing-report``, one session a
-       corner, on backend-17's, backend-20's, backend-21's and backend-22's
-       final databases (runs/backend-20, runs/backend-21, runs/backend-22).
-       Open
+       clock leaves the word clock's divider register through the boundary
+       muxes of the forwarded clock pins and the ``adc_clk`` output pad,
+       whose delay into the 10 pF board load is 4.6 ns at slow. Cells of
+       drive 1 stood on that path (a ``nand2_1``, an ``o21ai_1`` driving
+       76 fF with a slew of 1.16 ns, and a ``buf_1``); the clock tree
+       stage's rule for far loads passed them by, since placement had
+       already cut the wire with repeaters.
+     - The clock tree stage gives every cell of drive 1 on a path from the
+       word clock register to a forwarded clock pad the strongest size of
+       its kind, or a ``buf_8`` at its output (``flow/cts.tcl``). The own
+       check ``forwarded-clock`` (``flow/report_forwarded.tcl``,
+       ``scripts/check_forwarded_clock.py``) in ``make signoff`` fails
+       where SAMPLE misses its bound with the clock's real delay in place
+       of the allowance; CI runs it on backend-22's figures, where it
+       must report the miss.
+     - runs/backend-22 (``make timing-report``, one session a corner;
+       ``make forwarded-clock-bad`` fails on its figures). runs/backend-23:
+       the clock tree stage sized three cells of drive 1 on ``adc_clk``'s
+       path and one on ``dac_clk``'s; the run stopped in its route stage,
+       so the clock's delay on a final database and the ``forwarded-clock``
+       check of it were not reached. Open
    * - 43
      - EXTEST from ``spi_mosi`` to ``g_bsr_input[18]`` was met by
        +0.028 ns at slow on backend-20, against +0.034 ns on backend-17,
@@ -908,31 +919,56 @@ which found 29 and 30, 31 (runs/collar-1), 32 (runs/cts-1), 33
        on the grid stage's layout with the ring at 3.0 um, the two markers
        above. Closed
    * - 45
-     - On the north and south sides, the core supply pads' TopMetal2
-       straps stop 2.0 um short of the ring (at y = 337.44 um, under the
-       ring's line at 339.44 um, on the south side), so only the east and
-       west pad pairs join the ring directly; the north and south pairs
-       reach it through the pad ring's own supply rails.
+     - On backend-22's grid the north and south core supply pads'
+       TopMetal2 straps stopped 2.0 um short of the ring (at y = 337.44 um,
+       under the ring's line at 339.44 um, on the south side), and the four
+       core VDD pads had no strap on their own pin at all, so only the east
+       and west VSS pads joined the ring line of their net; the other six
+       reached the core through the pad ring's own supply rails.
+       ``check_supplies`` passed, since those rails tie every pad into one
+       ring.
      - ``add_pdn_ring -connect_to_pads`` draws each pad's strap on the
        pad pin's layer, TopMetal2, and ends it at the spacing rule before
-       the first ring line of that layer, whatever its net. On the east
+       the first ring line of that layer, whatever its net; on the east
        and west sides the ring is TopMetal1, so the straps cross it and
-       join it by vias.
-     - None yet; the current that the north and south pairs carry, and the
-       drop that sign-off's IR check would then read, have not been
-       analysed.
-     - The grid stage's database at ``6e296a4`` and at the ring's former
-       spacing (runs/backend-22). Open
+       join it by vias. pdngen draws no strap from the core VDD pad's own
+       pin.
+     - The grid stage draws each strap of the outer line's net on into
+       that line, bridges each strap of the inner line's net under the
+       outer line on TopMetal1 with a TopVia2 array at each end, and gives
+       each core supply pad without a strap one of its own on TopMetal2
+       (``flow/pad_straps.tcl``). The own check ``pad-straps``
+       (``scripts/check_pad_straps.tcl``) follows each core supply pad's
+       strap to the ring line of its net through the block's supply wires,
+       the pad cells' rails not counted, on the final database in ``make
+       signoff``; CI runs it on the grid stage's database and on the grid
+       as pdngen draws it, where it must refuse six of the eight pads.
+     - runs/backend-22 (the grid stage's database). runs/backend-23: on its
+       grid stage's database ``pad-straps`` passes (8 of 8 core supply
+       pads, 110 of 110 other straps), and on pdngen's grid it refuses 6
+       of 8. The run stopped before its GDS, so DRC, LVS, antenna, IR drop
+       and ``wide-space`` have not been run on the mended grid. Open
    * - 46
-     - Recovery at slow in shift and capture misses by 0.058 ns on
+     - Recovery at slow in shift and capture missed by 0.058 ns on
        backend-22, from ``rst_n`` to the update cells of
        ``g_bsr_output[2]`` and ``g_bsr_output[3]`` (falling ``core_clk``
        edge); met by +4.172 ns at typical.
-     - Six delay cells of hold repair stand on the path (6.7 ns of its
-       12.7 ns from the pad). The touch-up stage's recovery step takes the
-       failing paths from pins in the jtag mode alone; backend-21, whose
-       route was another, met this recovery.
-     - None yet: the step would take the shift and capture modes' failing
-       recovery paths too, where removal and hold allow.
+     - Six delay cells of hold repair stood on the path (6.7 ns of its
+       12.7 ns from the pad): one of the global route's func-mode repair at
+       the pin and five of the test-mode hold stage behind the pad. The
+       hold repairs add delay on a reset pin's path without looking at
+       recovery, and only the ECO's repair kept off a reset tree,
+       ``jtag_trst_n``'s. The touch-up stage's recovery step took the
+       failing paths from pins in the jtag mode alone, and in shift and
+       capture every reset comes from ``rst_n``.
+     - The func-timed hold repairs of the clock tree, global route and ECO
+       stages keep off every reset tree; removal misses at reset pins in
+       the clock tree and global route stages get delay cells in front of
+       the pin alone (``flow/reset_nets.tcl``). The test-mode hold stage
+       keeps its repair off every net of a recovery path within 10 ns of
+       its check at slow (``flow/test_hold.tcl``). The ECO and touch-up
+       rounds' recovery step reads the jtag, shift and capture modes.
      - runs/backend-22 (sign-off's slack check, shift and capture at
-       slow). Open
+       slow). runs/backend-23: after the detailed route, shift and
+       capture setup at slow, recovery included, +1.012 ns (backend-22:
+       -0.302 ns); the run stopped in its ECO round, before sign-off. Open

@@ -404,3 +404,12 @@ constraints.
      - 0
      - 0 in sign-off's decks, LVS passes; TM2.bR: 0 markers (own ``wide-space``; 2 with the ring's former 3 um)
      - 56.26% final (own check fails); 64,677 placed cells
+   * - :doc:`backend-23`
+     - ``558efd2`` and ``37631b9`` (comments only): core supply pads joined to the ring, hold repairs kept off the reset trees and the test modes' recovery paths, the forwarded clock's path sized; every stage from RTL in one clean ``make signoff``
+     - stopped in the route stage's ECO round; no sign-off
+     - -0.605 after the route (shift and capture +1.012: recovery from ``rst_n`` met there)
+     - 
+     - -0.110 (shift, slow), -0.040 (func, fast) after the route, before the ECO round
+     - 0
+     - 0 router violations after the detailed route; GDS not reached
+     - not reached

@@ -16,18 +16,29 @@ final DEF of run backend-22).
 
 ## Status
 
-**The design is not signed off.** Every figure below comes from run
-backend-22 (`runs/backend-22.rst`), one clean `make signoff` of every stage
-from RTL at `6e296a4`, unless the source column of the table names another
-run. Its verdict is **SIGNOFF FAIL**: 26 checks pass; slack fails on
-recovery in the shift and capture modes at slow (-0.058 ns, on no pending
-row) and is open on the setup row; electrical is open on the output pads'
-capacitance row (`signoff/pending`). Only a SIGNOFF PASS is signed off.
+**The design is not signed off.** The last finished layout is backend-22
+(`runs/backend-22.rst`), one clean `make signoff` of every stage from RTL
+at `6e296a4`. Every figure below comes from it unless the source column of
+the table names another run. Its verdict is **SIGNOFF FAIL**: 26 checks
+pass; slack fails on recovery in the shift and capture modes at slow
+(-0.058 ns, on no pending row) and is open on the setup row; electrical is
+open on the output pads' capacitance row (`signoff/pending`). Only a
+SIGNOFF PASS is signed off.
 
-Backend-22 is the first layout of the flow at main as it stands. Against
-backend-21 (the stages of three runs joined, `0688117`), its core ring's
-two TopMetal2 lines stand 5 um apart, as the kit's rule TM2.bR wants (see
-Known issues); the route that followed is another, and so are the figures.
+The flow at main has changed since `6e296a4`, and no layout of it has
+reached sign-off. Main's grid stage joins every core supply pad to the ring
+line of its own net (`flow/pad_straps.tcl`); its hold repairs keep off the
+reset trees and off the recovery paths of the test modes
+(`flow/reset_nets.tcl`, `flow/test_hold.tcl`); its clock tree stage sizes
+the forwarded word clock's path (`flow/cts.tcl`); and `make signoff` runs
+two more own checks, `pad-straps` and `forwarded-clock`. Backend-22 fails
+three of main's checks: sign-off's slack check (the recovery miss below),
+`pad-straps` (on backend-22's grid, which is the grid as pdngen draws it,
+six of the eight core supply pads do not reach the ring line of their net:
+`make pad-straps-bad`) and `forwarded-clock` (SAMPLE misses by 0.155 ns
+with the clock's real delay: `make forwarded-clock-bad` on backend-22's
+figures). Backend-23, main's flow from RTL in one clean `make signoff`,
+stopped in its route stage before sign-off (`runs/backend-23.rst`).
 
 At slow unless named:
 
@@ -49,11 +60,12 @@ At slow unless named:
   slow);
 * the forwarded word clock's delay at slow is 10.683 ns, over the 10 ns
   that the SAMPLE bound allows for it: SAMPLE is met against the bound
-  (+0.528 ns) and would miss by 0.155 ns with the real delay (design
-  review finding 42);
+  (+0.528 ns) and misses by 0.155 ns with the real delay (design review
+  finding 42), so main's own `forwarded-clock` check fails on it;
 * the own checks: `four-state`, `scan-shift`, `scan-enable`,
   `capacitance` and `wide-space` pass; `physical` fails on utilization
-  alone; `make handoff` passes;
+  alone; `make handoff` passes; main's `pad-straps` and `forwarded-clock`
+  fail on it (above);
 * DRC (sign-off's decks, no marker), the kit's rule TM2.bR (own
   `wide-space` check, no marker), LVS, antenna, IR drop, routing, power,
   clocks, crossings, constraints, the bench, the gate-level runs, coverage
@@ -65,7 +77,7 @@ At slow unless named:
 
 | name | what | state |
 | --- | --- | --- |
-| `gfec:drc:rule/TM2.bR` | 5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than 50.0 um; sign-off's drc does not report it | met on backend-22: no marker (`make wide-space` on the final GDS). The core ring's TopMetal2 lines stood 3.0 um apart over 1,589.92 um before `6e296a4` (two markers on backend-21's GDS, at (1145.04, 352.94) and (1145.04, 1937.74)) |
+| `gfec:drc:rule/TM2.bR` | 5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than 50.0 um; sign-off's drc does not report it | met on backend-22: no marker (`make wide-space` on the final GDS); the core ring's TopMetal2 lines stand 5.0 um apart |
 
 ## Targets and results
 
@@ -115,13 +127,14 @@ Closed:
   `make signoff`: one ECO round in the route's session, then the touch-up
   stage, which repairs on the extraction alone (`flow/eco_touch.tcl`), and
   the pins stage, which sizes weak drivers on tight EXTEST paths
-  (`flow/eco_pins.tcl`); backend-22 ran every stage of it from RTL in one
-  clean `make signoff` at `6e296a4`.
+  (`flow/eco_pins.tcl`). The last layout to run every stage of it from
+  RTL in one clean `make signoff` is backend-22, at `6e296a4`; main's grid,
+  clock tree and hold repairs have changed since (see Open).
 * The kit's rule TM2.bR on the core ring: its TopMetal2 lines stand 5 um
   apart, measured on the final GDS by the own `wide-space` check, whose
   planted bad input CI runs.
-* Hold in every mode at every corner, removal, recovery in func, mbist
-  and jtag, slew and
+* On backend-22: hold in every mode at every corner, removal, recovery in
+  func, mbist and jtag, slew and
   capacitance at every internal pin (the own `capacitance` check stands in
   for the internal pins under the output pads' pending row), clock slew
   and port skew, antennas.
@@ -133,10 +146,18 @@ Closed:
 
 Open:
 
+* A layout of main's flow and its sign-off. Backend-23 (`37631b9`, one
+  clean `make signoff` from RTL) stopped in its route stage before
+  sign-off (`runs/backend-23.rst`); until a layout of main is signed off,
+  the three faults below stand on the handed-over layout, backend-22, and
+  none of their mends is shown to work.
 * Recovery at slow in shift and capture, -0.058 ns at two boundary update
-  cells from `rst_n` (design review finding 46): the touch-up stage's
-  recovery step takes the jtag mode's failing paths alone. This fails
-  sign-off's slack check, on no pending row.
+  cells from `rst_n`, behind six delay cells of hold repair (design review
+  finding 46). This fails sign-off's slack check, on no pending row. The
+  mend at main: the hold repairs keep off the reset trees and, in the
+  test-mode hold stage, off every net of a recovery path within 10 ns of
+  its check; the recovery step of the ECO and touch-up rounds reads the
+  jtag, shift and capture modes.
 * Setup at slow, -0.437 ns (pending row). The multipliers' final adders are
   ripple-carry chains: synthesis's area script maps them so, and they miss
   with ideal clocks on the placed database (design review finding 34).
@@ -149,12 +170,18 @@ Open:
   load plus its own pin (10.25 pF), above the kit's Liberty limit of
   2.215 pF; no pad of the kit is characterized for more.
 * The forwarded word clock's own delay at slow, 10.683 ns, is 0.683 ns
-  over the 10 ns that the SAMPLE bound of `adc_data` allows for it
-  (backend-21: 10.306 ns); SAMPLE is met against the bound (+0.528 ns), and
-  would miss by 0.155 ns with the real delay (design review finding 42).
-* The north and south core supply pads' TopMetal2 straps stop 2.0 um short
-  of the TopMetal2 ring, so those pads reach the ring only through the pad
-  ring's own rails (design review finding 45); not analysed further.
+  over the 10 ns that the SAMPLE bound of `adc_data` allows for it; SAMPLE
+  is met against the bound (+0.528 ns), and misses by 0.155 ns with the
+  real delay, so the own `forwarded-clock` check fails (design review
+  finding 42). The mend at main sizes the cells of drive 1 on the clock's
+  path in the clock tree stage.
+* Six of the eight core supply pads do not join the ring line of their
+  net: the north and south pads' TopMetal2 straps stop 2.0 um short of the
+  ring, and the core VDD pads have no strap of their own, so those pads
+  reach the ring only through the pad ring's own rails (design review
+  finding 45); the own `pad-straps` check refuses them. The mend at main
+  joins each pad to its line in the grid stage; DRC, LVS, antenna and IR
+  drop have not been run on a GDS with that grid.
 * The kit's full deck with its recommended rules has not been run on the
   final GDS (`make layout-drc`); sign-off's drc and the own `wide-space`
   check have.
@@ -180,15 +207,17 @@ PASS from `signoff run signoff/gfec.toml` counts as signed off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command (about 15 minutes on this machine from an empty build folder): model self-test, `signoff run --only lock,design,bench,mutants`, sign-off's coverage check with floors of 99% of lines and 97% of branches, the flow through placement, `signoff run --early` on the placed database, the floorplan and chain check, the bad-input runs of the own checks, the collar registers' keep on a small design with and without collars, the scan enable's constant under the jtag constraints on the placed database, with its bad-input run, and the capacitance check's bad-input run (2 pF planted on a register's net of the placed database must be reported), and the wide-space check's bad-input run |
+| `make ci` | the test command (about 15 minutes on this machine from an empty build folder): model self-test, `signoff run --only lock,design,bench,mutants`, sign-off's coverage check with floors of 99% of lines and 97% of branches, the flow through placement, `signoff run --early` on the placed database, the floorplan and chain check, the bad-input runs of the own checks, the collar registers' keep on a small design with and without collars, the scan enable's constant under the jtag constraints on the placed database, with its bad-input run, and the capacitance check's bad-input run (2 pF planted on a register's net of the placed database must be reported), the wide-space check's bad-input run, the pad strap check on the grid stage's database and on the grid as pdngen draws it (six of the eight core supply pads must be refused), and the forwarded clock check on backend-22's figures (a miss of 0.155 ns at slow must be reported) |
 | `make model` | regenerates the bench's vectors in `tests/cases/` from the reference model |
-| `make place` | synthesis, floorplan, pad ring, grid, scan and placement into `build/flow/` |
+| `make place` | synthesis, floorplan, pad ring, grid (each core supply pad joined to the ring line of its net, `flow/pad_straps.tcl`), scan and placement into `build/flow/` |
 | `make final` | every stage to the routed database and the filled GDS (the backend at twelve threads) |
-| `make route`, `make eco` | the test-mode hold session on calibrated global-route wires, then the route and ECO session: global route, detailed route, every mode timed on the routed database, then one ECO round: EXTEST loads moved off other modes' hold delay cells, clock leaf buffers made `buf_8` where every clock pin stays within 130 ps at slow, sizing and a `buf_8` for weak drivers on the extraction, repair on the calibrated estimate (rebuffering, no buffer removal, sizing within each cell's footprint so delay cells stay delay cells), hold repair off `jtag_trst_n`'s reset tree, a route of the changed nets (the router takes up every net again, design review finding 35), antenna rounds, every mode timed and the chains of repair buffers counted |
-| `make touch` | the touch-up stage, in a session of its own on the ECO round's database and extraction (`flow/eco_touch.tcl`): delay cells on the jtag mode's failing recovery paths from pins made `buf_1` where removal allows, sizing, driver buffers and clock slew buffers on the extraction, tie cells shared and, if still needed, delay cells that no endpoint needs made `buf_1` until utilization is 0.1 points under `TOUCH_UTILIZATION` (56.35), then, on its own extraction, delay cells for every pin within 0.02 ns of its hold check in any mode at any corner; each pass routes its changed nets, runs its antenna rounds and times every mode |
+| `make route`, `make eco` | the test-mode hold session on calibrated global-route wires, whose repair keeps off every net of a recovery path within 10 ns of its check, then the route and ECO session: global route, detailed route, every mode timed on the routed database, then one ECO round: EXTEST loads moved off other modes' hold delay cells, clock leaf buffers made `buf_8` where every clock pin stays within 130 ps at slow, sizing and a `buf_8` for weak drivers on the extraction, repair on the calibrated estimate (rebuffering, no buffer removal, sizing within each cell's footprint so delay cells stay delay cells), hold repair off every reset tree (`flow/reset_nets.tcl`), a route of the changed nets (the router takes up every net again, design review finding 35), antenna rounds, every mode timed and the chains of repair buffers counted |
+| `make touch` | the touch-up stage, in a session of its own on the ECO round's database and extraction (`flow/eco_touch.tcl`): delay cells on the failing paths from pins of the jtag, shift and capture modes (recovery from `jtag_trst_n` and `rst_n`) made `buf_1` where hold and removal allow, sizing, driver buffers and clock slew buffers on the extraction, tie cells shared and, if still needed, delay cells that no endpoint needs made `buf_1` until utilization is 0.1 points under `TOUCH_UTILIZATION` (56.35), then, on its own extraction, delay cells for every pin within 0.02 ns of its hold check in any mode at any corner; each pass routes its changed nets, runs its antenna rounds and times every mode |
 | `make pins` | the pins stage, in a session of its own in the jtag mode on the touch-up stage's database and extraction (`flow/eco_pins.tcl`): each driver with a slew over 0.8 ns at slow on a jtag path from a pin within 0.15 ns of setup is sized one step up in its kind, where every hold path through it keeps 0.1 ns in every mode at every corner (timed a session each by `flow/eco_pins_hold.tcl`); the changed nets routed, antenna rounds, every mode timed |
-| `make signoff` | `make final`, then the full sign-off run with `--record` (it writes the run's figures to `runs/signoff.csv`, now backend-22's), with the hand-off views and the own checks beside it: `four-state`, `scan-shift`, `physical`, `scan-enable`, `capacitance`, `wide-space` |
+| `make signoff` | `make final`, then the full sign-off run with `--record` (it writes the run's figures to `runs/signoff.csv`, now backend-22's), with the hand-off views and the own checks beside it: `four-state`, `scan-shift`, `physical`, `scan-enable`, `capacitance`, `wide-space`, `pad-straps`, `forwarded-clock` |
 | `make wide-space` | the kit's rule TM2.bR (5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um) on the final GDS (`scripts/check_wide_space.py`, `WIDE_SPACE_GDS` for another layout); `make wide-space-bad` runs it on a planted layout, where it must report the one pair of wide lines 3 um apart |
+| `make pad-straps` | each core supply pad's strap reaches the ring line of its own net through the block's supply wires, the pad cells' rails not counted, on the final database (`scripts/check_pad_straps.tcl`, `PAD_STRAPS_DB` for another); `make pad-straps-grid` on the grid stage's database; `make pad-straps-bad` on the grid as pdngen draws it, where it must refuse six of the eight pads |
+| `make forwarded-clock` | the forwarded word clock's delay and the worst SAMPLE path of `adc_data` on the final database, func, one session a corner (`flow/report_forwarded.tcl`); fails where SAMPLE misses its bound with the clock's real delay in place of the 10 ns allowed (`scripts/check_forwarded_clock.py`); `make forwarded-clock-bad` runs the judgement on backend-22's figures, where it must report the miss |
 | `make capacitance` | every pin of the final database but the 19 output pads' against its Liberty `max_capacitance`, in each mode at every corner on extracted wires (`scripts/check_capacitance.tcl`); it stands in for the internal pins under the pads' pending capacitance row |
 | `make timing-report` | the final database's worst setup and hold in each mode and corner, one session each, for comparison with sign-off, and the forwarded word clock's delay at each corner against the 10 ns that the SAMPLE bound allows |
 | `make spi-timing` | `spi_cs_n` and `spi_mosi` against the falling `spi_sck` edge on the final database, func, one session a corner: worst setup (recovery at reset pins) and hold, and the delay cells on each pin's branches (`reports/spi_inputs.txt`) |
